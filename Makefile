@@ -1,0 +1,117 @@
+# Simancas-TVF build
+
+TOP := simancas_tvf
+THREADS ?= 8
+RTL_DIR ?= rtl
+SYNTH_DIR ?= build/synth
+export THREADS RTL_DIR SYNTH_DIR
+
+KIT_MANIFEST := build/kit/manifest
+SYNTH_NETLIST := $(SYNTH_DIR)/$(TOP).v
+SDC := constraints/$(TOP).sdc
+SIGNOFF_CONFIG := signoff/$(TOP).toml
+SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# Stage results that flow/pnr.mk may set to its own paths
+PLACED_ODB ?= build/place/$(TOP).odb
+FINAL_ODB ?= build/final/$(TOP).odb
+FINAL_GDS ?= build/final/$(TOP).gds
+
+# Checks that make ci and make signoff run; the fragments add their own
+CI_CHECKS := ci-function ci-withdrawn ci-early check-floorplan
+SIGNOFF_CHECKS := signoff-full check-withdrawn
+
+.DELETE_ON_ERROR:
+.PHONY: FORCE all kit synth early-synth check-withdrawn ci ci-function ci-withdrawn ci-early signoff signoff-full clean
+
+all: synth
+
+# Rewrite a stamp only when the content of its inputs changes, so that make rebuilds on content, not dates
+define content_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) >$$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $$@ changed"; fi
+endef
+
+# Run each check in its own make, go on past a failure, and count them
+define run_checks
+passed=0; failed=0; \
+for check in $(2); do \
+	echo "$(1): $$check"; \
+	if $(MAKE) --no-print-directory $$check; then \
+		passed=$$((passed + 1)); \
+	else \
+		failed=$$((failed + 1)); \
+		echo "$(1): $$check failed"; \
+	fi; \
+done; \
+echo "$(1): $$passed passed, $$failed failed"; \
+test $$failed -eq 0
+endef
+
+# Technology set-up
+KIT_SOURCES := flow/kit.tcl flow/check_withdrawn.tcl \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/*.lef) \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib) \
+	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/*/*)
+$(eval $(call content_stamp,build/stamps/kit.sha256,$(KIT_SOURCES)))
+
+$(KIT_MANIFEST): build/stamps/kit.sha256
+	tclsh flow/kit.tcl
+
+kit: $(KIT_MANIFEST)
+
+# Synthesis
+RTL_SOURCES = $(RTL_DIR)/tvf_pkg.sv $(filter-out $(RTL_DIR)/tvf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
+$(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_SOURCES) flow/synth.tcl flow/kit.tcl flow/check_withdrawn.tcl $(KIT_MANIFEST)))
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	@mkdir -p $(@D)
+	@echo "synth: $(RTL_DIR) -> $@ with $(THREADS) threads"
+	yosys -q -l $(SYNTH_DIR)/yosys.log -c flow/synth.tcl
+
+synth: $(SYNTH_NETLIST)
+
+# Place and route stages, checks and tests
+-include flow/*.mk
+-include tests/*.mk
+
+ifeq ($(wildcard flow/pnr.mk),)
+.PHONY: floorplan pdn scan place cts route finish check-floorplan
+floorplan pdn scan place cts route finish check-floorplan:
+	@echo "$@: flow/pnr.mk is missing, so the stage can't run"
+	@false
+endif
+
+# Constraints on the synthesized netlist
+early-synth: $(SYNTH_NETLIST)
+	$(SIGNOFF) --early $(SYNTH_NETLIST) --out build/signoff/early-synth
+
+# Withdrawn SRAM in every project file but the check itself, and in the built views
+PROJECT_FILES = $(filter-out flow/check_withdrawn.tcl,$(wildcard $(shell git ls-files --cached --others --exclude-standard)))
+
+check-withdrawn: $(SYNTH_NETLIST)
+	@tclsh flow/check_withdrawn.tcl $(PROJECT_FILES) $(SYNTH_NETLIST) $(wildcard $(PLACED_ODB) $(FINAL_ODB) $(FINAL_GDS))
+
+# Continuous integration
+ci-function:
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+
+ci-withdrawn: check-withdrawn
+
+ci-early: $(PLACED_ODB)
+	$(SIGNOFF) --early $(PLACED_ODB) --out build/signoff/ci-early
+
+ci:
+	@$(call run_checks,ci,$(CI_CHECKS))
+
+# Sign-off from sources to GDS
+signoff-full: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST)
+	$(SIGNOFF)
+
+signoff:
+	@$(call run_checks,signoff,$(SIGNOFF_CHECKS))
+
+clean:
+	rm -rf build/kit build/synth build/stamps

@@ -1,0 +1,60 @@
+Simancas-TVF integration notes
+==============================
+
+You place ``simancas_tvf`` as one hardened block. These notes give what the chip top must provide and what it gets.
+The ports and registers are in the interface document, and the floorplan and clocking in the plan.
+
+Views
+-----
+
+``make views`` writes the hand-off views from the routed database into ``build/views/``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+   * - layout
+     - ``simancas_tvf.gds``
+   * - abstract
+     - ``simancas_tvf.lef``
+   * - netlist
+     - ``simancas_tvf.v``
+   * - parasitics
+     - ``simancas_tvf_slow.spef``, ``simancas_tvf_fast.spef``
+   * - timing models
+     - ``simancas_tvf_slow.lib``, ``simancas_tvf_typ.lib``, ``simancas_tvf_fast.lib``, each written in a session with
+       that corner alone
+   * - constraints
+     - ``constraints/simancas_tvf.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``
+   * - pin order
+     - ``build/views/simancas_tvf_pins.csv`` (edge, layer, position of every pin)
+
+No view names the withdrawn 1024 x 64 macro; ``make check-withdrawn`` searches every view for it.
+
+Supplies
+--------
+
+The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``. TopMetal2 is left empty for the chip's grid,
+whose straps must cross the TopMetal1 stripes and connect to them with vias. The block's static IR drop of at most 3%
+per rail is measured from feed points at the crossings of straps at the pitch given in the sign-off configuration
+(``[power]``), so the chip's own strap drop comes on top and belongs to the chip budget.
+
+Clocks and resets
+-----------------
+
+``pix_clk``, ``fab_clk`` and ``cfg_clk`` are asynchronous to one another, and each reset may be asserted at any time
+without the others. Port budgets are measured from the mean clock arrival at the port registers: thermal 3.8 ns in,
+visible 4.25 ns in, fused 3.4 ns out, pass-through 3.65 ns in and 3.35 ns out, register port 16 ns each way.
+
+The visible stream has no frame marks. After fusion is enabled, after a pixel reset and after BIST ends, the visible
+ISP must start sending at the first beat of a frame. After a pixel reset alone, fusion stays off until software
+writes a new ``COMMIT`` with ``FUSE`` set.
+
+Test
+----
+
+The block has ten scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``pix_clk``, 8 on ``fab_clk`` and 9
+on ``cfg_clk``. Shift runs at 25 MHz with ``scan_mode`` and ``scan_en`` at 1. The BIST port serves all ten macros
+through ``bist_sel``; the memory test controller must raise ``bist_en`` and wait for ``bist_ready`` before its first
+request.

@@ -1,0 +1,320 @@
+Simancas-TVF plan
+=================
+
+Simancas-TVF is the visible-thermal edge-fusion block of the thermal camera SoC. It fuses a 1280 x 1024, 60 Hz thermal
+stream with visible luma that the visible ISP has already scaled to the thermal field of view. For each thermal pixel
+the block warps the visible image by the frame's homography and the current parallax, samples it bilinearly from a
+24-row tile cache, band-passes the result and adds it to the thermal pixel under a programmed gain. Edge maps of both
+images drive a correlation search over 32 candidate shifts, whose frame-end pick sets the parallax of the next frame.
+Throughput is one fused pixel per ``pix_clk`` cycle.
+
+The block is one flat hardened macro, ``simancas_tvf``, on IHP SG13G2, with ten ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+SRAMs and about 31,000 standard cells. The RTL is SystemVerilog, and the flow is Yosys and OpenROAD Tcl driven by make.
+Ports and registers are in the interface document (doc/interface.rst); this plan gives how the block works and how its
+sizes and margins follow.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - period (ns)
+     - setup / hold uncertainty (ns)
+     - clocks
+   * - ``pix_clk``
+     - 8.51
+     - 0.256 / 0.05
+     - pixel pipeline, tile cache, line store, BIST port
+   * - ``fab_clk``
+     - 6.666
+     - 0.200 / 0.05
+     - the two pass-through slices
+   * - ``cfg_clk``
+     - 40.0
+     - 1.2 / 0.05
+     - register port and register file
+
+Setup uncertainty is 3% of each period. The clocks are mutually asynchronous, and every crossing is a two-flop
+synchronizer or data held steady and qualified by one. Timing bounds each crossing with a maximum delay of one
+``pix_clk`` period measured without clock latency.
+
+Sign-off uses two modes. In ``func``, ``scan_mode`` and ``scan_en`` are 0. In ``shift``, both are 1 and each clock port
+runs at 40 ns with the uncertainties of ``cfg_clk``. Chains never cross a clock domain: eight run on ``pix_clk``, one on
+``fab_clk`` and one on ``cfg_clk``, so no lockup latches are needed. In ``scan_mode`` the reset synchronizers pass the
+reset pins straight through, so resets are controllable during test.
+
+Clock gates are the kit's ``sg13g2_slgcp_1`` behind ``tvf_clock_gate``, with ``scan_en`` on the test enable. They gate
+the wide register banks that load rarely or in bursts: the frame settings, the search accumulators and the warp's
+row-start sums. SRAMs, clock gates and synchronizers are always instantiated through their wrappers
+(``tvf_sram_512x64``, ``tvf_clock_gate``, ``tvf_sync``, ``tvf_reset_sync``).
+
+Pipeline
+--------
+
+A thermal pixel is taken only when its row is admitted by band control and the output FIFO has credit for the pixel
+that will come out of it. Behind that issue stage nothing stalls, so the cache latency is fixed and every unit is a
+plain valid-tagged pipeline.
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - module
+     - job
+   * - input
+     - ``tvf_input``
+     - stream registers, frame tracking and checks, frame sets, issue stage, border rows, frame gap
+   * - band control
+     - ``tvf_band_ctrl``
+     - rolling 24-row band, visible write admission and thermal row admission
+   * - warp
+     - ``tvf_warp``, ``tvf_recip``
+     - incremental homography, reciprocal, parallax add, clamps, warp address register
+   * - tile cache
+     - ``tvf_tile_cache``
+     - eight macros, write buffer, bank addresses, bank mux, pixel select
+   * - interpolator
+     - ``tvf_interp``
+     - bilinear sample of the 2 x 2 neighbourhood
+   * - line store
+     - ``tvf_line_store``
+     - two macros with the row delays and edge-map rows
+   * - gradients
+     - ``tvf_gradient`` (two)
+     - Sobel magnitude to a 4-bit edge value
+   * - detail
+     - ``tvf_detail``
+     - 5 x 3 band-pass of warped luma, gain, sum with the thermal pixel
+   * - correlation
+     - ``tvf_search``
+     - candidate scores, frame-end pick, parallax
+   * - output
+     - ``tvf_output``
+     - fused FIFO and issue credits
+   * - registers
+     - ``tvf_regs``, ``tvf_cfg_sync``
+     - register file, commit and readback handshakes
+   * - pass-through
+     - ``tvf_passthru``
+     - two register slices on the DMA stream
+   * - BIST
+     - ``tvf_bist_mux``
+     - port registers, entry and exit sequencer, read-data mux
+
+The fused output runs one row behind the thermal input and the search two rows behind. After the last thermal pixel
+of a frame the input unit issues two border rows by itself. They use no warp or cache access: the row delays replicate
+the last row. The first border row completes the last fused row, and the second completes the last search row. Then
+``thermal_ready`` stays low until the frame-end pick has set the new parallax. That gap is about two rows plus the
+pipeline, 2 x 1280 + 200 cycles at full size, far inside the 647,000 spare cycles of a 60 Hz frame at 117.5 MHz
+(8.51 ns x 1,310,720 pixels = 11.2 ms of the 16.7 ms frame).
+
+Frame settings
+--------------
+
+A ``COMMIT`` copies the holding registers into a committed set on ``cfg_clk``. A four-phase handshake carries it into
+a staging set on ``pix_clk``. The staging set becomes the pending set only when the request falls and the
+configuration side has stayed out of reset, as seen through an asynchronously asserted reset synchronizer, for the
+whole time since the capture. A reset of ``cfg_clk`` that tears the held data during the capture therefore always
+discards it, because the synchronizer's output falls at once while the promotion waits at least two cycles.
+
+The pixel side keeps two active sets, indexed by the parity of the frame number. The first unit to start frame *k*,
+the visible input or the thermal input, copies the pending set into set *k* mod 2. The visible input may start frame
+*k* only after the thermal side has started frame *k* - 1, so two sets always suffice. Every later unit of frame *k*
+uses the same set, which closes the case in which the visible input started a frame under one commit and the warp
+under the next.
+
+Arithmetic
+----------
+
+Warp
+~~~~
+
+``H0``, ``H1``, ``H2`` and ``H3``, ``H4``, ``H5`` are signed Q12.20, and ``H6``, ``H7``, ``H8`` signed Q4.28. The
+running sums ``U = H2 + x H0 + y H1``, ``V = H5 + x H3 + y H4`` and ``D = H8 + x H6 + y H7`` are 32-bit and wrap.
+They are evaluated with one add per pixel and one per row.
+
+The denominator is clamped into [0.5, 2) (``0x08000000`` to ``0x1FFFFFFF``), which sets ``RECIP_RANGE``. It is then
+normalised to a Q1.15 mantissa *m* in [1, 2) with an exponent *e* of 0 or 1. A 64-entry seed table indexed by
+``m[14:9]`` gives ``r0 = round(2^23 / (128 + 2i + 1))``, and two Newton-Raphson steps refine it, each truncating:
+``t = m r``, ``r = (r ((2^32 - t) >> 16)) >> 15``. The reciprocal is ``r2 << e`` in Q2.16. The worst error over all
+mantissas is given by the model's self-test.
+
+The coordinates are ``u = ((U >>> 12) * recip) >>> 20`` and likewise for *v*, in Q.4 visible pixels. The parallax is
+added in whole pixels, and *u* is clamped to [0, *W* - 1] and *v* to the admitted rows [lo, hi] with
+``lo = clamp(t + BAND_LO, 0, H - 1)`` and ``hi = clamp(t + BAND_HI + 1, 0, H - 1)``. The integer parts and the 4-bit
+fractions make the warp address register; the neighbour column is ``min(x0 + 1, W - 1)`` and the neighbour row
+``min(y0 + 1, hi)``, so a fetch never reaches a word that was not written.
+
+Interpolation
+~~~~~~~~~~~~~
+
+``top = a (16 - fx) + b fx``, ``bottom = c (16 - fx) + d fx`` and
+``warped = (top (16 - fy) + bottom fy + 128) >> 8``, exact in 8 bits.
+
+Band-pass and gain
+~~~~~~~~~~~~~~~~~~
+
+The kernel spans 5 columns and rows *y* - 1, *y*, *y* + 1, and sums to zero:
+
+.. code-block:: text
+
+   -1  -1  -2  -1  -1
+   -1  -2  18  -2  -1
+   -1  -1  -2  -1  -1
+
+Its response on 8-bit input lies in -4590 to 4590 (14 bits signed). The detail term is ``(GAIN * bp) >>> 8``, so
+``GAIN`` = 16 adds one sixteenth of the band-pass. The fused pixel is ``clamp(thermal + detail, 0, 255)``. Borders
+replicate the edge pixel in both directions.
+
+Edges
+~~~~~
+
+Both gradient units compute the Sobel pair on a 3 x 3 window with replicated borders, and the edge value is
+``min(15, (|gx| + |gy|) >> 4)``.
+
+Search
+~~~~~~
+
+Each candidate (*dx*, *dy*) scores ``sum E_T(x, y) E_V(x + dx, y + dy)`` over the frame, where both rows and columns
+lie inside the image. *dx* runs from ``-SEARCH_WIDTH/2`` to ``SEARCH_WIDTH/2 - 1``. Even frames score *dy* in {0, +1}
+and odd frames *dy* in {-1, 0}, so a registered scene always has a zero vertical candidate. The search holds the
+current edge row *c* and the delayed row *d* = *c* - 1 of each image. *dy* = 0 pairs V(*d*) with T(*d*), *dy* = +1
+pairs V(*c*) with T(*d*), and *dy* = -1 pairs V(*d*) with T(*c*), so both vertical directions are formed. The largest
+score is 225 x 1280 x 1024 = 294,912,000, inside the 29-bit accumulator.
+
+At frame end, with *S0* the score of (0, 0) and *best* the largest score, the parallax moves only when
+``best > S0 + SEARCH_MARGIN``. It then moves by the first candidate in order (*dy*, then *dx*, ascending) that scores
+*best*, clamped to ``PARALLAX_LIMIT``. Ties and a featureless frame leave it where it is. Visible coordinates are
+``H(x, y) + parallax``, so a match at (*x* + *dx*, *y* + *dy*) adds (*dx*, *dy*).
+
+Tile cache and the rebank
+-------------------------
+
+The band holds 24 rows of up to 1280 pixels, eight pixels to a 64-bit word: 24 x 160 = 3,840 words of the 4,096 in
+eight 512 x 64 macros. Rows go to slots by their running row number modulo 24. Logical bank
+``{slot[0], word[0]}`` is the 2 x 2 interleave of the original plan, and each logical bank is now two macros selected
+by ``word[1]``. A bilinear footprint touches at most two rows and two adjacent words, which always lie in four
+different logical banks, so a fetch never conflicts with itself. The macro address is
+``(slot >> 1) * 40 + (word >> 2)``, which uses 480 of 512 words.
+
+.. list-table:: Read path, from the warp address register to the interpolator input
+   :header-rows: 1
+
+   * - edge
+     - register
+     - logic before it
+   * - 0
+     - warp address register
+     - end of the warp pipeline
+   * - 1
+     - SRAM address latch
+     - per-macro read or write select, wire to the macro
+   * - 2
+     - read register at each macro's ``A_DOUT``
+     - the SRAM access alone (6.4 to 6.7 ns at the slow corner)
+   * - 3
+     - pixel register
+     - bank mux (2:1 by ``word[1]``) and pixel select
+   * - 4
+     - interpolator input register
+     - wire only; this stage absorbs the distance to the interpolator
+
+Reads always win the macros. Visible beats are paired into words in a write buffer of four words, and a word is
+written to its macro in any cycle in which that macro is not read. A fetch reads at most four of the eight macros,
+and moves to a new word every eight pixels, so a waiting word finds its macro free within a few cycles. A row becomes
+readable only when its last word is in the macro. So the latency is 4 cycles in every case, and an assertion in the
+RTL holds it.
+
+Band admission
+~~~~~~~~~~~~~~
+
+Band control counts visible rows with a running row number *R* that does not restart at a frame boundary. Frame *k*
+starts at running row *B(k)*. Thermal row *t* is admitted when running rows up to ``B(k) + hi(t)`` are complete.
+Visible row *R* may be written once ``R - 24`` is older than the oldest row still needed,
+``B(k) + lo(t_old)``, where *t_old* is the oldest thermal row in flight or waiting.
+
+Row *t* + 1 can start without a stall only if row ``t + BAND_HI + 2`` can be written while row *t* is still in
+flight, that is ``t + BAND_HI + 2 - 24 < t + BAND_LO``. That gives ``BAND_HI - BAND_LO <= 21``, the legal range of the
+``BAND`` register. The same bound lets the first ``BAND_HI + 2`` rows of frame *k* + 1 be written while the last rows
+of frame *k* are read, so back-to-back frames neither stall nor deadlock. Clamping both targets into the frame keeps a
+negative ``BAND_HI`` from admitting row 0 before any visible row exists.
+
+Line store
+~~~~~~~~~~
+
+L0 holds two warped-luma row delays and the visible edge-map row, and L1 two thermal row delays and the thermal
+edge-map row, each at addresses 0 to 159, 160 to 319 and 320 to 399 (800 of 1,024 words). In every 16 pixels each
+delay reads and writes two words and the edge row reads and writes one, so each macro is busy on 10 of 16 cycles.
+
+Floorplan
+---------
+
+Each macro is 784.48 x 191.34 um with its signal pins on Metal2 along one long edge and its supply pins on Metal4.
+The core is sized from the synthesized netlist: (standard-cell area + macro area) / core area = 52%, with
+height / width = 1.2. The macros alone are 1.50 mm2.
+
+.. list-table::
+   :header-rows: 1
+
+   * - region
+     - contents
+   * - north half, two columns flush with the west and east core edges
+     - the eight cache macros in four rows; rows 1 and 2 face each other across one pin channel, rows 3 and 4 across
+       another, so each channel holds the read registers and bank mux of one logical bank per column
+   * - centre corridor between the columns, full height
+     - the DMA bus and both slices, free of macros; cache address and read-data routes
+   * - middle band, full width
+     - input, band control and warp toward the west edge, pixel select and interpolator below the corridor, line-store
+       logic, gradients, detail, search and output toward the east edge
+   * - south edge, both columns
+     - L0 and L1, pins facing up into the band
+
+A pin channel carries about 64 write-data, 64 mask, 64 read-data and 40 address and control nets along its length.
+With horizontal routing on Metal3 and Metal5 at a 0.42 um pitch, a 110 um channel offers 2 x 262 = 524 tracks, about
+twice the nets, which leaves room for the pin escapes. The BIST data and mask share the functional nets, so they add
+no tracks. Macros keep a 40 um halo elsewhere.
+
+Power
+-----
+
+The grid has Metal1 rails, Metal5 stripes across every macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on
+``VDD``), and TopMetal1 stripes over the whole core, which are the block's supply pins. Nothing is drawn on TopMetal2,
+which belongs to the chip's grid. Static IR drop is at most 3% on ``VDD`` and on ``VSS``, measured from feed points
+where the chip's TopMetal2 straps will cross the TopMetal1 pins.
+
+Timing plan
+-----------
+
+The SRAM is slow: clock to ``A_DOUT`` is 6.4 to 6.7 ns at the slow corner, and hold on address and data is 0.85 to
+1.05 ns at slow and 0.34 to 0.41 ns at fast. So nothing but a wire lies between ``A_DOUT`` and its read register, and
+the macros' ``A_CLK`` and ``A_BIST_CLK`` are clocked about 0.7 ns before the registers that drive them at the slow
+corner. This useful skew covers most of the input hold and widens the ``A_DOUT`` window
+(8.51 - 0.256 - 6.7 x 1.05 + 0.7 = 1.92 ns before the read register's setup), and it is built by the clock-tree
+script.
+
+Size
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - planned cells
+   * - warp and reciprocal
+     - 6,000
+   * - tile cache control, read registers, bank mux, pixel select
+     - 4,000
+   * - search (32 candidates)
+     - 7,000
+   * - line store, gradients, detail, interpolator
+     - 5,500
+   * - registers and crossings
+     - 3,500
+   * - input, band control, output
+     - 2,500
+   * - pass-through and BIST
+     - 2,500
+   * - total
+     - about 31,000

@@ -1,0 +1,74 @@
+# Placement of simancas_tvf
+
+source [file join [file dirname [info script]] kit.tcl]
+set_thread_count $env(PNR_THREADS)
+foreach lib [kit_liberty slow] {
+    read_liberty $lib
+}
+set out [file join $env(PNR_BUILD) place]
+file mkdir $out
+set step $env(PLACE_STEP)
+if {$step eq "global"} {
+    read_db [file join $env(PNR_BUILD) floorplan pdn.odb]
+} else {
+    read_db [file join $out stitched.odb]
+}
+read_sdc $env(PNR_SDC)
+set_dont_use $kit_dont_use
+
+# Estimate wires with the platform's correlated RC
+set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
+set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Place globally
+# The soft blockages at the channel mouths hold only in this step; repair and legalisation may use them.
+if {$step eq "global"} {
+    set start [clock seconds]
+    global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
+    puts "place: global placement took [expr {[clock seconds] - $start}] s"
+    write_db [file join $out global.odb]
+    puts "place: wrote [file join $out global.odb]"
+    exit
+}
+
+# Buffer ports and repair slew, capacitance and fanout
+lassign $kit_tie_high cell port
+repair_tie_fanout $cell/$port
+lassign $kit_tie_low cell port
+repair_tie_fanout $cell/$port
+buffer_ports -inputs -outputs
+repair_design
+global_connect
+
+# Legalise
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+write_db [file join $out simancas_tvf.odb]
+puts "place: wrote [file join $out simancas_tvf.odb]"
+
+# Report timing at the slow corner
+estimate_parasitics -placement
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+puts "place: worst slack [format %.3f [sta::worst_slack -max]] ns, total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
+        -slack_max 0.0]
+    set tns 0.0
+    foreach path $paths {
+        set tns [expr {$tns + [get_property $path slack]}]
+    }
+    set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
+    puts [format "place: %-8s WNS %7.3f ns  TNS %9.3f ns  %d failing endpoints" $clock \
+        [get_property $worst slack] $tns [llength $paths]]
+    report_checks -path_group $clock -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+}
+report_worst_slack -max
+report_tns
+
+# Estimate congestion by a global route
+set_global_routing_layer_adjustment Metal2 0.5
+set_global_routing_layer_adjustment Metal3 0.3
+set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
+global_route -allow_congestion -congestion_report_file [file join $out congestion.rpt]

@@ -1,0 +1,392 @@
+// Tile cache
+module tvf_tile_cache
+  import tvf_pkg::*;
+(
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+
+  // fetch from the warp address register
+  input  logic             rd_valid,
+  input  logic [10:0]      rd_x0,
+  input  logic [10:0]      rd_x1,
+  input  logic [4:0]       rd_slot0,
+  input  logic [4:0]       rd_slot1,
+  input  logic [3:0]       rd_fx,
+  input  logic [3:0]       rd_fy,
+
+  // visible words
+  input  logic             wr_valid,
+  input  logic [63:0]      wr_word,
+  input  logic [4:0]       wr_slot,
+  input  logic [7:0]       wr_index,
+  input  logic             wr_last,
+  output logic             wr_ready,
+  input  logic             flush,
+
+  // memory test
+  input  logic             bist_mode,
+  input  logic             bist_quiet,
+  input  logic [7:0]       bist_men,
+  input  logic             bist_wen,
+  input  logic             bist_ren,
+  input  logic [8:0]       bist_addr,
+  input  logic [63:0]      bist_din,
+  input  logic [63:0]      bist_bm,
+
+  // interpolator input register
+  output logic             px_valid,
+  output logic [7:0]       px_a,
+  output logic [7:0]       px_b,
+  output logic [7:0]       px_c,
+  output logic [7:0]       px_d,
+  output logic [3:0]       px_fx,
+  output logic [3:0]       px_fy,
+
+  output logic             row_written,
+  output logic             wr_busy,
+  output logic [7:0][63:0] rdata_q
+);
+
+  localparam int MACROS = 8;
+  localparam int DEPTH = 4;
+
+  typedef struct packed {
+    logic       valid;
+    logic [4:0] x0;
+    logic [4:0] x1;
+    logic       odd0;
+    logic       odd1;
+    logic [3:0] fx;
+    logic [3:0] fy;
+  } select_t;
+
+  logic [DEPTH-1:0][63:0] buffer_word;
+  logic [DEPTH-1:0][13:0] buffer_tag;
+  logic [DEPTH-1:0]    buffer_clk;
+  logic [DEPTH-1:0]    buffer_load;
+  logic [1:0]          head;
+  logic [1:0]          tail;
+  logic [2:0]          count;
+  logic [63:0]         head_word;
+  logic                push;
+  logic                write_fire;
+  logic [1:0]          second;
+  logic [4:0]          second_slot;
+  logic [7:0]          second_index;
+  logic                second_last;
+  logic [MACROS-1:0]   write_macro;
+  logic [8:0]          write_address;
+  logic                write_last;
+  logic [MACROS-1:0]   incoming_macro;
+  logic [MACROS-1:0]   second_macro;
+
+  logic [3:0][2:0]     fetch_macro;
+  logic [3:0][8:0]     fetch_address;
+  logic [MACROS-1:0]   read_hit;
+  logic [MACROS-1:0][8:0] read_address;
+
+  logic [MACROS-1:0]   men;
+  logic [MACROS-1:0]   wen;
+  logic [MACROS-1:0][8:0] addr;
+  logic [63:0]         din;
+  logic [63:0]         bm;
+  logic [MACROS-1:0][63:0] dout;
+  logic [MACROS-1:0]   read_done;
+  logic [MACROS-1:0]   read_clk;
+
+  select_t             select_1;
+  select_t             select_2;
+  logic [1:0]          upper_1;
+  logic [1:0]          upper;
+  logic [3:0][63:0]    bank_word;
+  logic [3:0][7:0]     byte_0;
+  logic [3:0][7:0]     byte_1;
+  logic                pixel_valid;
+  logic [7:0]          pixel_a;
+  logic [7:0]          pixel_b;
+  logic [7:0]          pixel_c;
+  logic [7:0]          pixel_d;
+  logic [3:0]          pixel_fx;
+  logic [3:0]          pixel_fy;
+
+  // Slot pairs are 40 words apart: (slot >> 1) * 40 + (word >> 2).
+  function automatic logic [8:0] macro_address(input logic [3:0] slot_pair, input logic [5:0] group);
+    macro_address = {slot_pair, 5'd0} + {2'd0, slot_pair, 3'd0} + {3'd0, group};
+  endfunction
+
+  // write buffer
+
+  assign push = wr_valid & wr_ready;
+  assign wr_ready = count != 3'(DEPTH);
+  assign wr_busy = count != 3'd0;
+  assign head_word = buffer_word[head];
+  assign second = head + 2'd1;
+  assign {second_slot, second_index, second_last} = buffer_tag[second];
+
+  for (genvar i = 0; i < DEPTH; i++) begin : g_entry
+    assign buffer_load[i] = push & (tail == 2'(i));
+
+    tvf_clock_gate u_gate (
+      .clk(clk),
+      .enable(buffer_load[i]),
+      .test_enable(scan_en),
+      .gclk(buffer_clk[i])
+    );
+
+    logic [63:0] word;
+    logic [13:0] tag;
+
+    always_ff @(posedge buffer_clk[i] or negedge rst_n) begin
+      if (!rst_n) begin
+        word <= '0;
+        tag <= '0;
+      end else begin
+        word <= wr_word;
+        tag <= {wr_slot, wr_index, wr_last};
+      end
+    end
+
+    assign buffer_word[i] = word;
+    assign buffer_tag[i] = tag;
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else if (flush) begin
+      head <= '0;
+      tail <= '0;
+      count <= '0;
+    end else begin
+      if (push) begin
+        tail <= tail + 2'd1;
+      end
+      if (write_fire) begin
+        head <= head + 2'd1;
+      end
+      count <= count + 3'(push) - 3'(write_fire);
+    end
+  end
+
+  // map the four fetch words to macros
+  assign fetch_macro[0] = {rd_slot0[0], rd_x0[4:3]};
+  assign fetch_macro[1] = {rd_slot0[0], rd_x1[4:3]};
+  assign fetch_macro[2] = {rd_slot1[0], rd_x0[4:3]};
+  assign fetch_macro[3] = {rd_slot1[0], rd_x1[4:3]};
+  assign fetch_address[0] = macro_address(rd_slot0[4:1], rd_x0[10:5]);
+  assign fetch_address[1] = macro_address(rd_slot0[4:1], rd_x1[10:5]);
+  assign fetch_address[2] = macro_address(rd_slot1[4:1], rd_x0[10:5]);
+  assign fetch_address[3] = macro_address(rd_slot1[4:1], rd_x1[10:5]);
+
+  // Words of one fetch that share a macro are the same word, so the lowest match gives the address.
+  always_comb begin
+    read_hit = '0;
+    read_address = '0;
+    for (int m = 0; m < MACROS; m++) begin
+      for (int f = 3; f >= 0; f--) begin
+        if (rd_valid && fetch_macro[f] == 3'(m)) begin
+          read_hit[m] = 1'b1;
+          read_address[m] = fetch_address[f];
+        end
+      end
+    end
+  end
+
+  // Keep the head word's macro, address and last flag in registers, so that a read only has to be compared
+  // with them. The next head is the entry behind it, or the word arriving now when the buffer runs empty.
+  assign incoming_macro = MACROS'(1) << {wr_slot[0], wr_index[1:0]};
+  assign second_macro = MACROS'(1) << {second_slot[0], second_index[1:0]};
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_macro <= '0;
+      write_address <= '0;
+      write_last <= 1'b0;
+    end else if (write_fire && count != 3'd1) begin
+      write_macro <= second_macro;
+      write_address <= macro_address(second_slot[4:1], second_index[7:2]);
+      write_last <= second_last;
+    end else if (push && (count == 3'd0 || write_fire)) begin
+      write_macro <= incoming_macro;
+      write_address <= macro_address(wr_slot[4:1], wr_index[7:2]);
+      write_last <= wr_last;
+    end
+  end
+
+  // write the head word where no read is
+  assign write_fire = wr_busy & ((write_macro & read_hit) == '0) & ~bist_quiet & ~bist_mode & ~flush;
+
+  always_comb begin
+    for (int m = 0; m < MACROS; m++) begin
+      wen[m] = write_fire & write_macro[m];
+      men[m] = ~bist_quiet & (read_hit[m] | wen[m]);
+      addr[m] = read_hit[m] ? read_address[m] : write_address;
+    end
+  end
+
+  // BIST data and mask share the functional nets
+  assign din = bist_mode ? bist_din : head_word;
+  assign bm = bist_mode ? bist_bm : '1;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      row_written <= 1'b0;
+    end else begin
+      row_written <= write_fire & write_last;
+    end
+  end
+
+  // macros and their read registers
+  for (genvar m = 0; m < MACROS; m++) begin : g_macro
+    tvf_sram_512x64 u_sram (
+      .clk(clk),
+      .men(men[m]),
+      .wen(wen[m]),
+      .ren(read_hit[m]),
+      .addr(addr[m]),
+      .din(din),
+      .bm(bm),
+      .dout(dout[m]),
+      .bist_en(bist_mode),
+      .bist_men(bist_men[m]),
+      .bist_wen(bist_wen),
+      .bist_ren(bist_ren),
+      .bist_addr(bist_addr)
+    );
+
+    // note a read at the macro edge
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        read_done[m] <= 1'b0;
+      end else if (bist_mode) begin
+        read_done[m] <= bist_men[m] & bist_ren;
+      end else begin
+        read_done[m] <= men[m] & read_hit[m];
+      end
+    end
+
+    // The read register is clock gated so that nothing but a wire lies between A_DOUT and its D input.
+    tvf_clock_gate u_read_gate (
+      .clk(clk),
+      .enable(read_done[m]),
+      .test_enable(scan_en),
+      .gclk(read_clk[m])
+    );
+
+    logic [63:0] read_data;
+
+    always_ff @(posedge read_clk[m] or negedge rst_n) begin
+      if (!rst_n) begin
+        read_data <= '0;
+      end else begin
+        read_data <= dout[m];
+      end
+    end
+
+    assign rdata_q[m] = read_data;
+  end
+
+  // Carry the pixel selects to the read registers. Word[1] of each logical bank's word is decoded a stage
+  // early, because it steers 128 bank-mux bits.
+  assign upper_1[0] = (select_1.x0[3] == 1'b0) ? select_1.x0[4] : select_1.x1[4];
+  assign upper_1[1] = (select_1.x0[3] == 1'b1) ? select_1.x0[4] : select_1.x1[4];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      select_1 <= '0;
+      select_2 <= '0;
+      upper <= '0;
+    end else begin
+      select_1.valid <= rd_valid;
+      select_1.x0 <= rd_x0[4:0];
+      select_1.x1 <= rd_x1[4:0];
+      select_1.odd0 <= rd_slot0[0];
+      select_1.odd1 <= rd_slot1[0];
+      select_1.fx <= rd_fx;
+      select_1.fy <= rd_fy;
+      select_2 <= select_1;
+      upper <= upper_1;
+    end
+  end
+
+  // Logical bank {slot[0], word[0]} holds macros {slot[0], 0, word[0]} and {slot[0], 1, word[0]}.
+  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+    localparam int LOWER = (bank / 2) * 4 + (bank % 2);
+    localparam int UPPER = LOWER + 2;
+
+    assign bank_word[bank] = upper[bank % 2] ? rdata_q[UPPER] : rdata_q[LOWER];
+    assign byte_0[bank] = bank_word[bank][8 * select_2.x0[2:0] +: 8];
+    assign byte_1[bank] = bank_word[bank][8 * select_2.x1[2:0] +: 8];
+  end
+
+  // Select the four pixels. An idle cycle gives zeros, so unread macros never reach the interpolator.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pixel_valid <= 1'b0;
+      pixel_a <= '0;
+      pixel_b <= '0;
+      pixel_c <= '0;
+      pixel_d <= '0;
+      pixel_fx <= '0;
+      pixel_fy <= '0;
+    end else if (select_2.valid) begin
+      pixel_valid <= 1'b1;
+      pixel_a <= byte_0[{select_2.odd0, select_2.x0[3]}];
+      pixel_b <= byte_1[{select_2.odd0, select_2.x1[3]}];
+      pixel_c <= byte_0[{select_2.odd1, select_2.x0[3]}];
+      pixel_d <= byte_1[{select_2.odd1, select_2.x1[3]}];
+      pixel_fx <= select_2.fx;
+      pixel_fy <= select_2.fy;
+    end else begin
+      pixel_valid <= 1'b0;
+      pixel_a <= '0;
+      pixel_b <= '0;
+      pixel_c <= '0;
+      pixel_d <= '0;
+      pixel_fx <= '0;
+      pixel_fy <= '0;
+    end
+  end
+
+  // interpolator input register
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      px_valid <= 1'b0;
+      px_a <= '0;
+      px_b <= '0;
+      px_c <= '0;
+      px_d <= '0;
+      px_fx <= '0;
+      px_fy <= '0;
+    end else begin
+      px_valid <= pixel_valid;
+      px_a <= pixel_a;
+      px_b <= pixel_b;
+      px_c <= pixel_c;
+      px_d <= pixel_d;
+      px_fx <= pixel_fx;
+      px_fy <= pixel_fy;
+    end
+  end
+
+  // The checks sample the reset in their disable condition.
+  // verilator lint_off SYNCASYNCNET
+
+  // fixed read latency
+  assert property (@(posedge clk) disable iff (!rst_n) px_valid == $past(rd_valid, CACHE_LATENCY));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !px_valid || (px_fx == $past(rd_fx, CACHE_LATENCY) && px_fy == $past(rd_fy, CACHE_LATENCY)));
+
+  // one word per macro and fetch
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || rd_x1 == rd_x0 || rd_x1 == rd_x0 + 11'd1);
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || rd_slot1 == rd_slot0 || rd_slot0[0] != rd_slot1[0]);
+
+  // never write a macro that is read
+  assert property (@(posedge clk) disable iff (!rst_n) (wen & read_hit) == '0);
+
+  // verilator lint_on SYNCASYNCNET
+
+endmodule
