@@ -29,3 +29,46 @@ reason = "scan flops are swapped in and the ten chains are stitched during place
 
 [power]
 workload = "test=workload"
+
+# Port budgets that the specification's limits leave to the implementation.
+# A ready signal takes the budget of its stream.
+[[timing.port]]
+name = "fused_ready"
+modes = ["func"]
+input_ns = [0.0, 3.4]
+
+[[timing.port]]
+name = "thermal_ready"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "visible_ready"
+modes = ["func"]
+output_ns = [0.0, 4.25]
+
+# The BIST port is registered next to its pins, so the test controller gets half a period each way.
+[[timing.port]]
+name = "bist_*"
+modes = ["func"]
+input_ns = [0.0, 4.25]
+output_ns = [0.0, 4.25]
+
+# Scan ports are held or unused in functional mode.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 2.6]
+output_ns = [0.0, 2.6]
+
+# In shift every port runs at 40 ns; no budget below the tightest functional one.
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.35]
+output_ns = [0.0, 3.35]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 10
