@@ -73,13 +73,14 @@
     "plusargs": [
       "+test=workload",
       "+test=stalls +seed=1",
+      "+test=stalls +seed=2 +case=band_negative",
       "+test=resets",
       "+test=commit",
       "+test=bist",
-      "+test=passthru",
+      "+test=passthru +seed=3",
       "+test=band",
       "+test=search",
-      "+test=sets",
+      "+test=sets +seed=4",
       "+test=warp",
       "+test=fuse_off"
     ]

@@ -1,7 +1,7 @@
 # Floorplan of simancas_tvf
 
 source [file join [file dirname [info script]] kit.tcl]
-set_thread_count $env(PNR_THREADS)
+set_thread_count $env(THREADS)
 set out [file join $env(PNR_BUILD) floorplan]
 file mkdir $out
 
@@ -61,9 +61,16 @@ set width [expr {sqrt($core_area / $aspect)}]
 set height [expr {$width * $aspect}]
 
 # Round the core to whole sites and rows
+# The die keeps a margin of eight sites and one row around the core, so that the rails on the core's edge rows and
+# their vias stay inside it.
 set width [expr {$site_width * round($width / $site_width)}]
 set height [expr {$row_height * round($height / $row_height)}]
-initialize_floorplan -site $kit_site -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height]
+set core_x [expr {8 * $site_width}]
+set core_y $row_height
+set die_width [expr {$width + 2 * $core_x}]
+set die_height [expr {$height + 2 * $core_y}]
+initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height] \
+    -core_area [list $core_x $core_y [expr {$core_x + $width}] [expr {$core_y + $height}]]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, height/width %.3f" $width $height \
     [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] [expr {$height / $width}]]
 
@@ -75,8 +82,8 @@ make_tracks TopMetal1
 make_tracks TopMetal2
 
 # Split the macros by hierarchy
-set cache_macros [lsearch -all -inline -glob $srams *tile_cache*]
-set line_macros [lsearch -all -inline -not -glob $srams *tile_cache*]
+set cache_macros [lsearch -all -inline -glob $srams u_cache.*]
+set line_macros [lsearch -all -inline -glob $srams u_line_store.*]
 if {[llength $cache_macros] != 8 || [llength $line_macros] != 2} {
     error "floorplan: expected 8 tile-cache and 2 line-store macros, found [llength $cache_macros] and [llength $line_macros]"
 }
@@ -89,12 +96,12 @@ set channel [expr {$row_height * ceil((110.0 + $macro_height) / $row_height) - $
 set gap [expr {$row_height * ceil((2 * $halo + $macro_height) / $row_height) - $macro_height}]
 # The east column and the top row stay on the site and row grid, so they sit up to one site or row short of the
 # east and north core edges.
-set row1 [expr {$row_height * floor(($height - $macro_height) / $row_height)}]
+set row1 [expr {$core_y + $row_height * floor(($height - $macro_height) / $row_height)}]
 set row2 [expr {$row1 - $channel - $macro_height}]
 set row3 [expr {$row2 - $gap - $macro_height}]
 set row4 [expr {$row3 - $channel - $macro_height}]
-set west 0.0
-set east [expr {$site_width * floor(($width - $macro_width) / $site_width)}]
+set west $core_x
+set east [expr {$core_x + $site_width * floor(($width - $macro_width) / $site_width)}]
 
 # Place each logical bank in one channel
 # Macro b serves slot[0] * 4 + word[1:0], so b and b ^ 2 form logical bank {slot[0], word[0]}. Each pair faces
@@ -114,8 +121,8 @@ foreach {bank spot} $bank_sites {
 
 # Place the line store on the south edge, pins up
 foreach name $line_macros column {west east} {
-    place_macro -macro_name $name -location [list [set $column] 0] -orientation MX -exact
-    puts [format "floorplan: line store  %-45s at (%8.2f, %8.2f) MX" $name [set $column] 0.0]
+    place_macro -macro_name $name -location [list [set $column] $core_y] -orientation MX -exact
+    puts [format "floorplan: line store  %-45s at (%8.2f, %8.2f) MX" $name [set $column] $core_y]
 }
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -145,10 +152,12 @@ foreach inst [$block getInsts] {
     set x2 [um [$box xMax]]
     set y1 [um [$box yMin]]
     set y2 [um [$box yMax]]
+    set x1 [expr {max($x1 - $halo, $core_x)}]
+    set x2 [expr {min($x2 + $halo, $core_x + $width)}]
     if {[$inst getOrient] eq "R0"} {
-        set keepout [list $x1 $y2 $x2 [expr {min($y2 + $halo, $height)}]]
+        set keepout [list $x1 $y2 $x2 [expr {min($y2 + $halo, $core_y + $height)}]]
     } else {
-        set keepout [list $x1 [expr {max($y1 - $halo, 0.0)}] $x2 $y1]
+        set keepout [list $x1 [expr {max($y1 - $halo, $core_y)}] $x2 $y1]
     }
     if {[lindex $keepout 3] > [lindex $keepout 1]} {
         odb::dbBlockage_create $block {*}[micron_box {*}$keepout]
@@ -198,14 +207,14 @@ proc place_side {side pins from to} {
         set at [expr {$track * round($from / $track)}]
         switch $side {
             west {place_pin -pin_name $pin -layer Metal3 -location [list 0.5 $at] -pin_size {1.0 0.2}}
-            east {place_pin -pin_name $pin -layer Metal3 -location [list [expr {$::width - 0.5}] $at] -pin_size {1.0 0.2}}
-            north {place_pin -pin_name $pin -layer Metal2 -location [list $at [expr {$::height - 0.5}]] -pin_size {0.2 1.0}}
+            east {place_pin -pin_name $pin -layer Metal3 -location [list [expr {$::die_width - 0.5}] $at] -pin_size {1.0 0.2}}
+            north {place_pin -pin_name $pin -layer Metal2 -location [list $at [expr {$::die_height - 0.5}]] -pin_size {0.2 1.0}}
             south {place_pin -pin_name $pin -layer Metal2 -location [list $at 0.5] -pin_size {0.2 1.0}}
         }
     }
     puts [format "floorplan: %3d pins on the %s edge, pitch %.2f um" $count $side $pitch]
 }
-set band_bottom [expr {$macro_height + $halo}]
+set band_bottom [expr {$core_y + $macro_height + $halo}]
 set band_top [expr {$row4 - $halo}]
 place_side west [pin_list {visible_* thermal_* pix_rst_n pix_clk cfg_clk cfg_rst_n reg_*}] $band_bottom $band_top
 place_side east [pin_list {scan_* bist_* fused_*}] $band_bottom $band_top
@@ -214,7 +223,7 @@ place_side east [pin_list {scan_* bist_* fused_*}] $band_bottom $band_top
 set north [pin_list {dma_in_data* dma_in_valid dma_in_ready fab_clk fab_rst_n}]
 set south [pin_list {dma_out_data* dma_out_valid dma_out_ready}]
 set corridor_pitch [expr {2 * $site_width}]
-set corridor_from [expr {$width / 2 - $corridor_pitch * ([llength $north] + 1) / 2}]
+set corridor_from [expr {($west + $macro_width + $east) / 2 - $corridor_pitch * ([llength $north] + 1) / 2}]
 set corridor_to [expr {$corridor_from + $corridor_pitch * ([llength $north] + 1)}]
 place_side north $north $corridor_from $corridor_to
 foreach pin $south {

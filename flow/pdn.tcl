@@ -1,7 +1,7 @@
 # Power grid of simancas_tvf
 
 source [file join [file dirname [info script]] kit.tcl]
-set_thread_count $env(PNR_THREADS)
+set_thread_count $env(THREADS)
 read_db [file join $env(PNR_BUILD) floorplan scan.odb]
 
 # Connect cell and macro supplies

@@ -1,7 +1,7 @@
 # Placement of simancas_tvf
 
 source [file join [file dirname [info script]] kit.tcl]
-set_thread_count $env(PNR_THREADS)
+set_thread_count $env(THREADS)
 foreach lib [kit_liberty slow] {
     read_liberty $lib
 }
@@ -67,8 +67,27 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 report_worst_slack -max
 report_tns
 
+# Draw the placement
+# The renderer draws only in a GUI session, and it wants absolute paths.
+set picture [file normalize [file join $out placement.png]]
+gui::show [join [list \
+    {gui::set_display_controls "Nets/*" visible false} \
+    {gui::set_display_controls "Layers/*" visible false} \
+    {gui::set_display_controls "Instances/Physical/*" visible false} \
+    "save_image -width 1600 $picture"] \n] false
+puts "place: drew $picture"
+
 # Estimate congestion by a global route
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
-global_route -allow_congestion -congestion_report_file [file join $out congestion.rpt]
+set start [clock seconds]
+global_route -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $out congestion.rpt]
+puts "place: global route for the congestion estimate took [expr {[clock seconds] - $start}] s"
+set picture [file normalize [file join $out congestion.png]]
+gui::show [join [list \
+    {gui::set_display_controls "Nets/*" visible false} \
+    {gui::set_display_controls "Layers/*" visible false} \
+    {gui::set_display_controls "Heat Maps/Routing Congestion" visible true} \
+    "save_image -width 1600 $picture"] \n] false
+puts "place: drew $picture"

@@ -1,7 +1,7 @@
 # Scan insertion for simancas_tvf
 
 source [file join [file dirname [info script]] kit.tcl]
-set_thread_count $env(PNR_THREADS)
+set_thread_count $env(THREADS)
 foreach lib [kit_liberty slow] {
     read_liberty $lib
 }

@@ -166,7 +166,7 @@ module tvf_line_store
     end else if (bk_valid) begin
       frame_width <= bk_set.width;
       frame_height <= bk_set.height;
-      single_edge_word <= bk_set.width <= 11'd16;
+      single_edge_word <= (bk_set.width <= 11'd16);
       frame_fuse <= bk_set.fuse;
       col_gain <= bk_set.gain;
       step_parity <= bk_parity;

@@ -288,6 +288,7 @@ module tvf_recip (
     endcase
   end
 
+  // r2 stays below 1.0 (its largest value is 0xFFFF, at m = 0x8000), so 16 bits hold it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       r <= '0;

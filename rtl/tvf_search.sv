@@ -107,6 +107,7 @@ module tvf_search
   logic [28:0]                         best;
   logic [INDEX_BITS-1:0]               best_index;
   logic [29:0]                         threshold;
+  logic                                threshold_carry;
   logic [INDEX_BITS-1:0]               zero_index;
   logic [28:0]                         margin;
   logic signed [7:0]                   x_min;
@@ -367,7 +368,8 @@ module tvf_search
   end
 
   // The first candidate of the highest score wins, so a later one must be strictly higher. Each candidate takes
-  // two cycles so that the 29-bit compare has a cycle of its own.
+  // two cycles so that the 29-bit compare has a cycle of its own, and the zero shift's score plus the margin is
+  // added in two halves over the same two cycles.
   assign zero_index = step_parity ? INDEX_BITS'(SEARCH_WIDTH + HALF) : INDEX_BITS'(HALF);
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -382,14 +384,23 @@ module tvf_search
     if (!rst_n) begin
       best <= '0;
       best_index <= '0;
-      threshold <= '0;
     end else if (state == SCAN && read_phase) begin
       if (read_index == '0 || higher) begin
         best <= score[0];
         best_index <= read_index;
       end
-      if (read_index == zero_index) begin
-        threshold <= {1'b0, score[0]} + {1'b0, margin};
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      threshold <= '0;
+      threshold_carry <= 1'b0;
+    end else if (state == SCAN && read_index == zero_index) begin
+      if (!read_phase) begin
+        {threshold_carry, threshold[14:0]} <= {1'b0, score[0][14:0]} + {1'b0, margin[14:0]};
+      end else begin
+        threshold[29:15] <= {1'b0, score[0][28:15]} + {1'b0, margin[28:15]} + {14'd0, threshold_carry};
       end
     end
   end

@@ -217,7 +217,9 @@ module tvf_warp
     end
   end
 
-  // frame constants, captured with the first token of a frame
+  // Capture the frame constants with the first token of a frame. Every stage reads them, so a frame's first
+  // token must follow the last token of the one before by at least WARP_LATENCY - 1 cycles, which the two
+  // border rows between frames always give.
   logic frame_enable;
   logic frame_clk;
   logic load_parallax;
@@ -262,7 +264,7 @@ module tvf_warp
     end
   end
 
-  // stage 1: running denominator D
+  // stage 1: running denominator D, in raster order from the first token
   logic denominator_enable;
   logic denominator_row_enable;
   logic denominator_clk;
@@ -391,7 +393,8 @@ module tvf_warp
     end
   end
 
-  // stage 8: running numerators U and V, timed to meet the reciprocal
+  // Run U and V seven stages behind D, on the delayed token flags, so they meet the reciprocal without being
+  // carried down the pipeline.
   logic numerator_valid;
   logic numerator_sof;
   logic numerator_row_start;
@@ -455,7 +458,7 @@ module tvf_warp
     end
   end
 
-  // stage 9: carry-save products with the parallax, u * 2^20 and v * 2^20 (scaled by 2^-e)
+  // stage 9: products with the parallax, in carry-save form
   logic exponent_s8;
   booth_t digits;
   pair_t tree_u;

@@ -205,7 +205,6 @@ module simancas_tvf_tb;
     return !cfg_rst_n || (cfg_edges - cfg_release_edge <= 2);
   endfunction
 
-  // ---------------------------------------------------------------------------------------------
   // reporting
 
   int error_count = 0;
@@ -250,7 +249,6 @@ module simancas_tvf_tb;
     watchdog_deadline = $realtime + pixel_cycles * pix_period;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // case files
 
   logic [11:0] thermal_mem [THERMAL_CAP];
@@ -444,7 +442,6 @@ module simancas_tvf_tb;
                    thermal_offset[frames], visible_offset[frames], line));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // register map
 
   function automatic bit is_holding(input logic [7:0] address);
@@ -487,7 +484,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // register port master
 
   bit reg_busy = 1'b0;
@@ -495,7 +491,6 @@ module simancas_tvf_tb;
   realtime reg_last_ack_time = -1.0;
   bit reg_in_flight = 1'b0;
   logic [7:0] reg_current_address = '0;
-  longint reg_acks = 0;
 
   task automatic reg_access(input bit write, input logic [7:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, input int max_latency, input bit poller,
@@ -548,7 +543,6 @@ module simancas_tvf_tb;
         if (write && reg_rdata != 32'h0) begin
           fail($sformatf("reg_rdata is 0x%08x on the acknowledge of a write to 0x%02x", reg_rdata, address));
         end
-        reg_acks++;
         break;
       end
       if (waited == 2000) begin
@@ -622,14 +616,12 @@ module simancas_tvf_tb;
     reg_ack_before = reg_ack;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // readback monitor: polls FRAME_COUNT and checks every new snapshot
 
   bit readback_enable = 1'b0;
   int readback_mode = 0;          // 0 case frames, 1 frames made by the bench
   int readback_last_count = 0;
   int readback_last_frame = -1;
-  int readback_snapshots = 0;
   bit readback_allow_skip = 1'b0;
   bit readback_lenient_count = 1'b0;
   int readback_abort_frame = -1;
@@ -694,7 +686,6 @@ module simancas_tvf_tb;
     logic [1:0] expected_status;
     logic [15:0] expected_parallax;
 
-    readback_snapshots++;
     if (parallax[31:16] != 0 || score[31:29] != 0 || status[31:4] != 0 || count > 32'hFFFF) begin
       fail($sformatf("readback with unused bits set: PARALLAX 0x%08x BEST_SCORE 0x%08x STATUS 0x%08x FRAME_COUNT 0x%08x",
                      parallax, score, status, count));
@@ -776,11 +767,10 @@ module simancas_tvf_tb;
     if (frame > readback_last_frame) begin
       readback_last_frame = frame;
     end
-    note($sformatf("case %s frame %0d readback: parallax (%0d, %0d), best score %0d, status 0x%x", case_name, frame,
-                   signed_byte(parallax[7:0]), signed_byte(parallax[15:8]), score, status[3:0]));
+    note($sformatf("case %s frame %0d readback: FRAME_COUNT %0d, parallax (%0d, %0d), best score %0d, status 0x%x", case_name,
+                   frame, count, signed_byte(parallax[7:0]), signed_byte(parallax[15:8]), score, status[3:0]));
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // thermal source
 
   int thermal_next = 0;
@@ -812,7 +802,6 @@ module simancas_tvf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // visible source; junk beats stand in while fusion is off and must never be taken
 
   int visible_next = 0;
@@ -851,7 +840,6 @@ module simancas_tvf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // fused sink and checker
 
   int fused_mode = 0;             // 0 case, 1 queue, 2 capture, 3 nothing expected
@@ -957,7 +945,6 @@ module simancas_tvf_tb;
     fused_ready <= $urandom_range(99) >= fused_gap_percent;
   end
 
-  // ---------------------------------------------------------------------------------------------
   // pass-through source, sink and scoreboard
 
   bit dma_run = 1'b0;
@@ -1052,7 +1039,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // ports stay closed in reset
 
   always @(posedge pix_clk) begin
@@ -1071,7 +1057,6 @@ module simancas_tvf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // resets
 
   task automatic on_pix_reset();
@@ -1164,7 +1149,6 @@ module simancas_tvf_tb;
     repeat (4) @(posedge cfg_clk);
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // BIST port
 
   logic [63:0] bist_model [MACROS][512];
@@ -1227,7 +1211,6 @@ module simancas_tvf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // progress: pixels must keep moving while a case runs
 
   bit progress_watch = 1'b0;
@@ -1250,7 +1233,6 @@ module simancas_tvf_tb;
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
   // case runner
 
   bit setup_done [FRAME_CAP];
@@ -1453,7 +1435,6 @@ module simancas_tvf_tb;
     case_finished = 1'b1;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // frames made by the bench: unfused, two sizes told apart by their output
 
   int geometry_width [2] = '{16, 24};
@@ -1535,7 +1516,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // test selection helpers
 
   string case_list [$];
@@ -1570,7 +1550,6 @@ module simancas_tvf_tb;
     fused_gap_percent = 0;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // workload: sustained stream, throughput figure
 
   task automatic test_workload();
@@ -1596,7 +1575,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // stalls: random gaps on every stream
 
   task automatic test_stalls();
@@ -1619,7 +1597,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // resets: each domain alone in mid-traffic
 
   task automatic check_reset_values(input string context_text);
@@ -1637,9 +1614,14 @@ module simancas_tvf_tb;
     longint received;
     int cycles;
     wait (dma_words_received > 20);
+
+    // hold the output so that both slices fill, then reset with the source still presenting
     dma_in_gap_percent = 0;
-    note("fab_rst_n pulsed with words in both slices");
+    dma_out_gap_percent = 100;
+    repeat (12) @(posedge fab_clk);
+    note($sformatf("fab_rst_n pulsed with %0d words in the slices", dma_expect_queue.size()));
     pulse_fab_reset(6);
+    dma_out_gap_percent = 20;
     received = dma_words_received;
     cycles = 0;
     while (dma_words_received < received + 64 && cycles < 5000) begin
@@ -1650,7 +1632,7 @@ module simancas_tvf_tb;
     if (dma_words_received < received + 64) begin
       fail($sformatf("pass-through moved %0d words in %0d cycles after its reset", dma_words_received - received, cycles));
     end else begin
-      note($sformatf("pass-through restarted in order, %0d words lost in the reset", dma_words_flushed));
+      note($sformatf("pass-through restarted in order after losing %0d words in the reset", dma_words_flushed));
     end
   endtask
 
@@ -1763,7 +1745,7 @@ module simancas_tvf_tb;
     repeat (20) @(posedge pix_clk);
   endtask
 
-  // review case 6: a configuration reset at each cycle of a COMMIT leaves the old or the new set
+  // a configuration reset at each cycle of a COMMIT leaves the old or the new set, never a mix
   task automatic sweep_cfg_reset_commit(inout int applied);
     int kept;
     int taken;
@@ -1989,7 +1971,6 @@ module simancas_tvf_tb;
     fused_mode = 3;
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // commit: sets recorded during a pixel reset, writes during a handshake, late and early commits
 
   task automatic register_map_check();
@@ -2152,7 +2133,6 @@ module simancas_tvf_tb;
     register_map_check();
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // BIST
 
   task automatic bist_memory_test(input bit full);
@@ -2346,7 +2326,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // pass-through
 
   task automatic dma_phase(input int words, input int in_gap, input int out_gap, input bit measure);
@@ -2398,8 +2377,7 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
-  // review runs
+  // band, search, sets, warp and unfused runs
 
   task automatic test_band();
     bit wide;
@@ -2555,7 +2533,6 @@ module simancas_tvf_tb;
     end
   endtask
 
-  // ---------------------------------------------------------------------------------------------
   // run selection
 
   initial begin

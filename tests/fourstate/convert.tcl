@@ -3,7 +3,7 @@
 yosys -import
 
 set rtl_dir [expr {[info exists env(RTL_DIR)] ? $env(RTL_DIR) : "rtl"}]
-set out_file $env(FOURSTATE_VERILOG)
+set out_file $env(FOURSTATE_OUTPUT)
 set lib_dir [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
 
 # Collect the package first, then every other module
@@ -25,7 +25,7 @@ read_slang --ignore-assertions --no-proc --top simancas_tvf {*}$sources
 hierarchy -check -top simancas_tvf
 
 # Turn processes into registers and multiplexers
-# No ROMs, so that the only initial blocks left would be flop initialisers, and opt_expr keeps x as it is.
+# Case tables stay logic rather than ROMs, so that any initial block in the output is a register initialiser.
 yosys proc -norom
 opt_clean
 

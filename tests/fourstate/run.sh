@@ -24,7 +24,7 @@ if [ $# -ge 1 ]; then
 else
     verilog=$build/rtl.v
     echo "fourstate: converting ${RTL_DIR:-rtl} to $verilog"
-    FOURSTATE_VERILOG=$verilog yosys -q -l $build/convert.log -c tests/fourstate/convert.tcl \
+    FOURSTATE_OUTPUT=$verilog yosys -q -l $build/convert.log -c tests/fourstate/convert.tcl \
         || fail "conversion failed, see $build/convert.log"
 fi
 [ -f "$verilog" ] || fail "$verilog does not exist"

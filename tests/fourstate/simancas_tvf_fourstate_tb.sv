@@ -133,14 +133,21 @@ module simancas_tvf_fourstate_tb;
     return ^value === 1'bx;
   endfunction
 
-  // Report an unknown control output, the first few times only
-  task automatic check_control(input string name, input logic [9:0] value, input string domain);
+  // Report an unknown control output, and stop after a few
+  task automatic check_control(input string name, input int width, input logic [9:0] value, input string domain);
+    string shown;
     if (unknown(value)) begin
       unknown_reports = unknown_reports + 1;
-      if (unknown_reports <= 20) begin
-        fail($sformatf("%s is %b at a %s edge at %0t ps after that reset was released", name, value, domain, $time));
+      if (width == 1) begin
+        shown = $sformatf("%b", value[0]);
       end else begin
-        failures = failures + 1;
+        shown = $sformatf("%b", value);
+      end
+      fail($sformatf("%s is %s at the %s edge at %0.3f ns, after that reset was released", name, shown, domain,
+                     $realtime));
+      if (unknown_reports == 20) begin
+        $display("FOURSTATE FAIL: %0d unknown control outputs, stopping", unknown_reports);
+        $finish;
       end
     end
   endtask
@@ -156,28 +163,28 @@ module simancas_tvf_fourstate_tb;
   always @(posedge pix_clk) begin
     if (pix_check) begin
       pix_checked = pix_checked + 1;
-      check_control("thermal_ready", thermal_ready, "pix_clk");
-      check_control("visible_ready", visible_ready, "pix_clk");
-      check_control("fused_valid", fused_valid, "pix_clk");
-      check_control("fused_sof", fused_sof, "pix_clk");
-      check_control("fused_eol", fused_eol, "pix_clk");
-      check_control("bist_ready", bist_ready, "pix_clk");
-      check_control("scan_out", scan_out, "pix_clk");
+      check_control("thermal_ready", 1, thermal_ready, "pix_clk");
+      check_control("visible_ready", 1, visible_ready, "pix_clk");
+      check_control("fused_valid", 1, fused_valid, "pix_clk");
+      check_control("fused_sof", 1, fused_sof, "pix_clk");
+      check_control("fused_eol", 1, fused_eol, "pix_clk");
+      check_control("bist_ready", 1, bist_ready, "pix_clk");
+      check_control("scan_out", 10, scan_out, "pix_clk");
     end
   end
 
   always @(posedge cfg_clk) begin
     if (cfg_check) begin
       cfg_checked = cfg_checked + 1;
-      check_control("reg_ack", reg_ack, "cfg_clk");
+      check_control("reg_ack", 1, reg_ack, "cfg_clk");
     end
   end
 
   always @(posedge fab_clk) begin
     if (fab_check) begin
       fab_checked = fab_checked + 1;
-      check_control("dma_in_ready", dma_in_ready, "fab_clk");
-      check_control("dma_out_valid", dma_out_valid, "fab_clk");
+      check_control("dma_in_ready", 1, dma_in_ready, "fab_clk");
+      check_control("dma_out_valid", 1, dma_out_valid, "fab_clk");
     end
   end
 
@@ -299,7 +306,7 @@ module simancas_tvf_fourstate_tb;
 
   // watchdog
   initial begin
-    #200us;
+    #50us;
     fail("watchdog expired");
     $display("FOURSTATE FAIL: %0d failures", failures);
     $finish;
@@ -353,7 +360,7 @@ module simancas_tvf_fourstate_tb;
         fab_check = 1'b1;
       end
     join
-    $display("fourstate: resets released at %0t ps", $time);
+    $display("fourstate: resets released at %0.3f ns", $realtime);
     repeat (4) @(posedge cfg_clk);
 
     // Read the ID and commit a small fused frame
@@ -379,11 +386,11 @@ module simancas_tvf_fourstate_tb;
     fork
       for (int frame = 0; frame < FRAMES; frame++) begin
         send_thermal(frame);
-        $display("fourstate: thermal frame %0d sent at %0t ps", frame, $time);
+        $display("fourstate: thermal frame %0d sent at %0.3f ns", frame, $realtime);
       end
       for (int frame = 0; frame < FRAMES; frame++) begin
         send_visible(frame);
-        $display("fourstate: visible frame %0d sent at %0t ps", frame, $time);
+        $display("fourstate: visible frame %0d sent at %0.3f ns", frame, $realtime);
       end
       send_dma();
     join

@@ -1,0 +1,106 @@
+# Clock tree, routing, finishing and hand-off views
+
+ROUTE_BUILD ?= build
+CTS_ODB := $(ROUTE_BUILD)/cts/$(TOP).odb
+GRT_ODB := $(ROUTE_BUILD)/grt/$(TOP).odb
+DRT_ODB := $(ROUTE_BUILD)/drt/$(TOP).odb
+FINAL_DIR := $(patsubst %/,%,$(dir $(FINAL_ODB)))
+ECO_DIR := $(ROUTE_BUILD)/eco
+VIEWS_DIR := $(ROUTE_BUILD)/views
+LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
+
+# Parasitics that sign-off extracted, read by the ECO stage
+ECO_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
+
+ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
+KLAYOUT_RUN = klayout -b -zz -r
+
+# Run one stage script, logging to its folder and timing it
+# $(1) script, $(2) input database, $(3) stage folder, $(4) log name
+define route_stage
+	@mkdir -p $(3)
+	@echo "$(4): $(2) -> $(3) with $(THREADS) threads"
+	$(ROUTE_ENV) ROUTE_INPUT=$(2) ROUTE_DIR=$(3) /usr/bin/time -f "$(4): %e s, %M kB peak" -o $(3)/$(4).time \
+		$(OPENROAD_RUN) -log $(3)/$(4).log $(1) >/dev/null
+	@cat $(3)/$(4).time
+endef
+
+.PHONY: cts grt drt finish gds views eco eco-gds clock-report layout-picture
+
+# Rerun a stage when its script or the constraints change
+ROUTE_COMMON := flow/kit.tcl flow/clock_report.tcl $(SDC)
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/cts.sha256,flow/cts.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/drt.sha256,flow/drt.tcl flow/kit.tcl))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/finish.sha256,flow/finish.tcl flow/kit.tcl))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/gds.sha256,flow/gds.py))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/eco.sha256,flow/eco.tcl $(ROUTE_COMMON)))
+
+# Clock trees, macro taps and repair after the tree
+$(CTS_ODB): $(PLACED_ODB) $(ROUTE_BUILD)/stamps/cts.sha256 | $(KIT_MANIFEST)
+	$(call route_stage,flow/cts.tcl,$<,$(@D),cts)
+
+cts: $(CTS_ODB)
+
+# Global route, congestion map, repair and antennas
+# The stage leaves no database when global route overflows, so detailed routing can't start from it.
+$(GRT_ODB): $(CTS_ODB) $(ROUTE_BUILD)/stamps/grt.sha256 | $(KIT_MANIFEST)
+	$(call route_stage,flow/grt.tcl,$<,$(@D),grt)
+	python3 flow/gds.py congestion $(@D)/congestion.csv $(@D)/congestion.png
+
+grt: $(GRT_ODB)
+
+# Detailed route
+$(DRT_ODB): $(GRT_ODB) $(ROUTE_BUILD)/stamps/drt.sha256 | $(KIT_MANIFEST)
+	$(call route_stage,flow/drt.tcl,$<,$(@D),drt)
+
+drt: $(DRT_ODB)
+
+# Fill, final checks, database, DEF and netlist
+$(FINAL_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
+	$(call route_stage,flow/finish.tcl,$<,$(@D),finish)
+
+finish: $(FINAL_ODB)
+
+# GDS with the cells' and macros' layouts merged
+$(FINAL_GDS): $(FINAL_ODB) $(ROUTE_BUILD)/stamps/gds.sha256
+	@echo "gds: $(FINAL_DIR)/$(TOP).def -> $@"
+	/usr/bin/time -f "gds: %e s, %M kB peak" -o $(FINAL_DIR)/gds.time \
+		python3 flow/gds.py stream $(FINAL_DIR)/$(TOP).def $@ >$(FINAL_DIR)/gds.log 2>&1
+	@cat $(FINAL_DIR)/gds.time
+
+gds: $(FINAL_GDS)
+
+$(LAYOUT_PICTURE): $(FINAL_GDS)
+	python3 flow/gds.py picture $< $@
+
+layout-picture: $(LAYOUT_PICTURE)
+
+# Hand-off views: abstract, parasitics, pin order and constraints, then one timing model per corner
+# Each corner's model is written in a session of its own, so that no other corner's delays leak into it.
+$(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT_MANIFEST)
+	$(call route_stage,flow/views.tcl,$<,$(@D),views)
+	for corner in slow typ fast; do \
+		VIEW_CORNER=$$corner $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) \
+			$(OPENROAD_RUN) -log $(@D)/views_$$corner.log flow/views.tcl >/dev/null || exit 1; \
+		echo "views: $(@D)/$(TOP)_$$corner.lib"; \
+	done
+
+views: $(VIEWS_DIR)/$(TOP).lef
+
+# Timing ECO on the final database, against sign-off's parasitics
+$(ECO_DIR)/$(TOP).odb: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
+	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
+
+$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb flow/gds.py
+	python3 flow/gds.py stream $(ECO_DIR)/$(TOP).def $@ >$(ECO_DIR)/gds.log 2>&1
+
+eco: $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).gds
+
+# Clock skew, insertion delay and utilization of a stage's database
+CLOCK_REPORT_DB ?= $(FINAL_ODB)
+clock-report: | $(KIT_MANIFEST)
+	@test -f $(CLOCK_REPORT_DB) || { echo "clock-report: $(CLOCK_REPORT_DB) is missing"; false; }
+	$(ROUTE_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) $(OPENROAD_RUN) flow/clock_report.tcl
