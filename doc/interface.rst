@@ -320,7 +320,9 @@ enabled, after a pixel reset and after BIST ends. The visible ISP must therefore
 times. The visible side can run at most one frame ahead of the thermal side and up to the capacity of the 24-row band.
 
 The fused stream has the thermal geometry. ``fused_sof`` marks pixel (0, 0) and ``fused_eol`` the last pixel of every
-row. A fused row leaves while the next thermal row enters, so the output runs one row behind the input. After the
+row. A fused row leaves while the next thermal row enters, so the output runs one row behind the input. The last
+two pixels of fused row *y* wait for the first two pixels of thermal row *y* + 2, because the band-pass window
+reaches two columns ahead and the row end is replicated when the next row starts. After the
 last thermal pixel of a frame the block finishes the last fused row by itself, and ``thermal_ready`` stays low until the
 frame's search result has been applied (about two rows and the pipeline, the frame gap). So frame *n* + 1 is always
 warped with the parallax that frame *n* chose. The block passes one fused pixel per ``pix_clk`` cycle. With both inputs

@@ -5,11 +5,12 @@ Simancas-TVF is the visible-thermal edge-fusion block of the thermal camera SoC.
 stream with visible luma that the visible ISP has already scaled to the thermal field of view. For each thermal pixel
 the block warps the visible image by the frame's homography and the current parallax, samples it bilinearly from a
 24-row tile cache, band-passes the result and adds it to the thermal pixel under a programmed gain. Edge maps of both
-images drive a correlation search over 32 candidate shifts, whose frame-end pick sets the parallax of the next frame.
+images drive a correlation search over 24 candidate shifts (12 horizontal by 2 vertical), whose frame-end pick sets
+the parallax of the next frame.
 Throughput is one fused pixel per ``pix_clk`` cycle.
 
 The block is one flat hardened macro, ``simancas_tvf``, on IHP SG13G2, with ten ``RM_IHPSG13_1P_512x64_c2_bm_bist``
-SRAMs and about 31,000 standard cells. The RTL is SystemVerilog, and the flow is Yosys and OpenROAD Tcl driven by make.
+SRAMs and about 46,600 standard cells (section Size). The RTL is SystemVerilog, and the flow is Yosys and OpenROAD Tcl driven by make.
 Ports and registers are in the interface document (doc/interface.rst); this plan gives how the block works and how its
 sizes and margins follow.
 
@@ -297,24 +298,36 @@ script.
 Size
 ----
 
-.. list-table::
+``SEARCH_WIDTH`` (12 to 24, even) sets the search's size and so the block's. The first synthesis of the full RTL,
+at ``SEARCH_WIDTH`` = 16 (32 candidates), gave 47,848 logic cells (without buffers and ties), with 10,684
+flip-flops making 61% of the standard-cell area. The search alone costs about 1,340 cells plus 234 per candidate,
+so no width in the allowed range reaches the planned 31,000. ``SEARCH_WIDTH`` = 12 comes nearest and is the chosen
+value: 46,573 logic cells, 10,366 flip-flops and 0.834 mm2 of standard cells before scan (``make synth``, commit
+recorded in the runs table). The horizontal search range is then -6 to +5 pixels a frame.
+
+.. list-table:: Cells by unit, each synthesized alone at the slow corner with scan flops
    :header-rows: 1
 
    * - unit
-     - planned cells
-   * - warp and reciprocal
-     - 6,000
+     - planned
+     - measured
+   * - search (24 candidates)
+     - 7,000
+     - 6,948
+   * - line store, gradients, detail, output
+     - 5,500
+     - 7,261
+   * - input and band control
+     - 2,500
+     - 3,628
    * - tile cache control, read registers, bank mux, pixel select
      - 4,000
-   * - search (32 candidates)
-     - 7,000
-   * - line store, gradients, detail, interpolator
-     - 5,500
-   * - registers and crossings
-     - 3,500
-   * - input, band control, output
-     - 2,500
-   * - pass-through and BIST
-     - 2,500
-   * - total
-     - about 31,000
+     - 2,715
+   * - interpolator
+     - (in line store)
+     - 848
+
+The excess over the plan lies mostly in flip-flops: four copies of the 410-bit frame settings on the pixel side
+(staging, pending and the two active sets), the row-delay assembly registers of the line store, and the pipelined
+warp. Each copy is needed by a rule of the interface (a frame never mixes two sets, a torn capture is never
+applied), so the size was accepted rather than cut by dropping function. The locked size limit is 62,000 cells.

@@ -2,7 +2,7 @@
 
 from dataclasses import dataclass, field, replace
 
-SEARCH_WIDTH = 16
+SEARCH_WIDTH = 12
 MAX_WIDTH = 1280
 MAX_HEIGHT = 1024
 

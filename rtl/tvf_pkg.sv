@@ -2,7 +2,7 @@
 package tvf_pkg;
 
   // sizing
-  localparam int SEARCH_WIDTH = 16;
+  localparam int SEARCH_WIDTH = 12;
   localparam int CANDIDATES = 2 * SEARCH_WIDTH;
   localparam int BAND_ROWS = 24;
   localparam int MAX_WIDTH = 1280;
