@@ -142,7 +142,9 @@ normalised to a Q1.15 mantissa *m* in [1, 2) with an exponent *e* of 0 or 1. A 6
 ``t = m r``, ``r = (r ((2^32 - t) >> 16)) >> 15``. The reciprocal is ``r2 << e`` in Q2.16. The worst error over all
 mantissas is given by the model's self-test.
 
-The coordinates are ``u = ((U >>> 12) * recip) >>> 20`` and likewise for *v*, in Q.4 visible pixels. The parallax is
+The coordinates are ``u = ((U >>> 12) * recip + 2^19) >>> 20`` and likewise for *v*, in Q.4 visible pixels. The
+rounding matters: the truncating steps give ``recip(1.0) = 65535``, and without it the reset homography would
+read every pixel 1/16 of a pixel toward the origin. The parallax is
 added in whole pixels, and *u* is clamped to [0, *W* - 1] and *v* to the admitted rows [lo, hi] with
 ``lo = clamp(t + BAND_LO, 0, H - 1)`` and ``hi = clamp(t + BAND_HI + 1, 0, H - 1)``. The integer parts and the 4-bit
 fractions make the warp address register; the neighbour column is ``min(x0 + 1, W - 1)`` and the neighbour row

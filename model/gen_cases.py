@@ -180,6 +180,21 @@ def case_search_flat():
                 "at its initial (-3, 2).", frames, check)
 
 
+def case_search_limits():
+    texture = Texture(313)
+    scene = still(texture, NO_WARP, (4, -1), seed=15)
+    frames = [Frame(scene, setup(48, 24, fuse=1, load=1, margin=256, pinit=(0, 0),
+                                 parallax_limits=(-32, 2, 0, 15)))]
+    frames += [Frame(scene) for _ in range(3)]
+
+    def check(records):
+        expect_parallax(records, [(2, 0)] * 4)
+        assert records[0][3].chosen[1] > 2, records[0][3].chosen
+        assert any(record[3].chosen is not None and record[3].chosen[0] == -1 for record in records[1:])
+    return Case("search_limits", "A planted shift of (4, -1) against PARALLAX_LIMIT X_MAX = 2 and Y_MIN = 0. "
+                "The picks keep asking for more, and the parallax stays clamped at (2, 0).", frames, check)
+
+
 def case_band_wide():
     texture = Texture(606)
     squeeze = Homography([[1, 0, 0], [0, "0.67", 13], [0, 0, 1]])
@@ -207,6 +222,22 @@ def case_band_negative():
     return Case("band_negative", "BAND_LO = -12 and BAND_HI = -3 on frames streamed back to back, so every "
                 "thermal row reads visible rows above it and row 0 reads only visible row 0. Rows near the top "
                 "are clamped to t - 12 and rows near the bottom to t - 2.", frames, check)
+
+
+def case_extent():
+    texture = Texture(1010)
+    lean = Homography([["1.01", "0.01", "-0.4"], [0, "1.02", "0.3"], [0, 0, 1]])
+    scene = still(texture, lean, (1, 0), seed=16)
+    frames = [
+        Frame(scene, setup(1280, 4, fuse=1, gain=40, margin=1024, homography=lean)),
+        Frame(scene, setup(16, 264, fuse=1, gain=40, margin=1024, homography=lean)),
+    ]
+
+    def check(records):
+        assert [record[3].frame_set.width for record in records] == [1280, 16]
+        assert [record[3].frame_set.height for record in records] == [4, 264]
+    return Case("extent", "A frame of the full 1280 columns and four rows, then a frame of 16 columns and 264 "
+                "rows, so the column, word and row counters run past their upper bits.", frames, check)
 
 
 def case_sets():
@@ -245,8 +276,8 @@ def case_fuse_off():
                 "BEST_SCORE 0. The odd frame 1 fuses and finds a planted shift of (2, -1).", frames, check)
 
 
-CASES = [case_workload, case_warp, case_search_shift, case_search_static, case_search_flat,
-         case_band_wide, case_band_negative, case_sets, case_fuse_off]
+CASES = [case_workload, case_warp, case_search_shift, case_search_static, case_search_flat, case_search_limits,
+         case_band_wide, case_band_negative, case_extent, case_sets, case_fuse_off]
 
 
 def expect_parallax(records, expected):

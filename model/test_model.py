@@ -11,7 +11,7 @@ import cache_model
 import tvf_model as tvf
 from scenes import NO_WARP, Random, Texture, thermal_image, visible_image
 
-EXACT_IDENTITY = (tvf.H_ONE_Q20, 0, 0x5000, 0, tvf.H_ONE_Q20, 0x5000, 0, 0, tvf.H_ONE_Q28)
+IDENTITY = (tvf.H_ONE_Q20, 0, 0, 0, tvf.H_ONE_Q20, 0, 0, 0, tvf.H_ONE_Q28)
 
 
 def report(text):
@@ -73,29 +73,23 @@ class Reciprocal(unittest.TestCase):
 
 class Warp(unittest.TestCase):
     def test_identity_coefficients(self):
-        report("reset coefficients give u = 16x - 1 for x >= 1, because recip(1.0) is 65535")
+        report("reset coefficients map every pixel to itself, although recip(1.0) is 65535")
         frame_set = fused_set(1280, 1024, band_lo=-8, band_hi=7)
         for x, y in ((0, 0), (1, 1), (100, 37), (1279, 1023)):
             address = tvf.warp_pixel(frame_set, x, y, 0, 0)
-            expected_x = (x - 1, 15) if x else (0, 0)
-            expected_y = (y - 1, 15) if y else (0, 0)
-            self.assertEqual((address.x0, address.fx), expected_x)
-            self.assertEqual((address.y0, address.fy), expected_y)
+            self.assertEqual((address.x0, address.fx), (x, 0))
+            self.assertEqual((address.y0, address.fy), (y, 0))
             self.assertFalse(address.clamped)
 
-    def test_exact_identity_reproduces_visible(self):
-        report("identity with H2 = H5 = 0x5000 gives warped luma equal to the visible frame")
+    def test_identity_reproduces_visible(self):
+        report("the reset homography gives warped luma equal to the visible frame")
         width, height = 48, 24
         visible = random_image(width, height, 5)
         thermal = random_image(width, height, 6)
         model = tvf.TvfModel()
-        result = model.run_frame(thermal, visible, fused_set(width, height, h=EXACT_IDENTITY))
+        result = model.run_frame(thermal, visible, fused_set(width, height, h=IDENTITY))
         self.assertEqual(result.warped, visible)
         self.assertEqual(result.status, 0)
-        frame_set = fused_set(1280, 1024, h=EXACT_IDENTITY)
-        for x, y in ((1279, 1023), (640, 511), (1, 1)):
-            address = tvf.warp_pixel(frame_set, x, y, 0, 0)
-            self.assertEqual((address.x0, address.fx, address.y0, address.fy), (x, 0, y, 0))
 
     def test_wrap_around(self):
         report("running sums wrap at 32 bits: H2 = 0x7FFF0000 plus 1.0 is negative")
@@ -158,14 +152,15 @@ class BackEnd(unittest.TestCase):
 
 class Search(unittest.TestCase):
     def test_candidates_by_parity(self):
-        report("even frames try dy 0 and +1, odd frames -1 and 0, 16 shifts each, in pick order")
+        half = tvf.SEARCH_WIDTH // 2
+        report(f"even frames try dy 0 and +1, odd frames -1 and 0, {tvf.SEARCH_WIDTH} shifts each, in pick order")
         even = tvf.candidates(0)
         odd = tvf.candidates(7)
-        self.assertEqual(len(even), 32)
-        self.assertEqual(even[0], (0, -8))
-        self.assertEqual(even[-1], (1, 7))
-        self.assertEqual(odd[0], (-1, -8))
-        self.assertEqual(odd[-1], (0, 7))
+        self.assertEqual(len(even), 2 * tvf.SEARCH_WIDTH)
+        self.assertEqual(even[0], (0, -half))
+        self.assertEqual(even[-1], (1, half - 1))
+        self.assertEqual(odd[0], (-1, -half))
+        self.assertEqual(odd[-1], (0, half - 1))
 
     def test_pick_rules(self):
         report("pick needs best > S0 + MARGIN without wrap, and takes the first of equal scores")
@@ -186,7 +181,7 @@ class Search(unittest.TestCase):
             visible = visible_image(texture, width, height, NO_WARP, shift)
             model = tvf.TvfModel()
             model.frame_number = number
-            result = model.run_frame(thermal, visible, fused_set(width, height, margin=256, h=EXACT_IDENTITY))
+            result = model.run_frame(thermal, visible, fused_set(width, height, margin=256, h=IDENTITY))
             print(f"    frame {number}: S0 {result.scores[(0, 0)]}, best {result.best_score} at {result.chosen}")
             self.assertEqual(result.chosen, chosen)
             self.assertEqual((result.parallax_x, result.parallax_y), shift)
@@ -197,7 +192,7 @@ class Search(unittest.TestCase):
         thermal = thermal_image(texture, 48, 24)
         visible = visible_image(texture, 48, 24, NO_WARP, (5, 1))
         model = tvf.TvfModel()
-        frame_set = fused_set(48, 24, margin=256, h=EXACT_IDENTITY, xmin=-1, xmax=2, ymin=0, ymax=0)
+        frame_set = fused_set(48, 24, margin=256, h=IDENTITY, xmin=-1, xmax=2, ymin=0, ymax=0)
         result = model.run_frame(thermal, visible, frame_set)
         self.assertEqual((result.parallax_x, result.parallax_y), (2, 0))
 

@@ -210,8 +210,8 @@ def warp_pixel(frame_set, x, y, parallax_x, parallax_y):
     recip, recip_range = reciprocal(denominator)
 
     # project and add the parallax
-    u = ((numerator_u >> 12) * recip) >> 20
-    v = ((numerator_v >> 12) * recip) >> 20
+    u = ((numerator_u >> 12) * recip + (1 << 19)) >> 20
+    v = ((numerator_v >> 12) * recip + (1 << 19)) >> 20
     uq = u + parallax_x * 16
     vq = v + parallax_y * 16
 

@@ -188,10 +188,10 @@ module tvf_recip (
   logic [17:0] sum_q5;
   logic [17:0] carry_q5;
 
-  // seed, and 2^31 - m * r0 modulo 2^25
+  // seed, and 2^31 - m * r0 modulo 2^25, with m Booth coded so that its digits settle beside the table
   always_comb begin
     seed = seed_of(m[14:9]);
-    rows_first = booth_rows(m, negate(booth_digits(18'(seed), DIGITS), DIGITS), DIGITS);
+    rows_first = booth_rows(seed, negate(booth_digits(18'(m), DIGITS), DIGITS), DIGITS);
     tree_first = compress(rows_first, DIGITS + 2);
   end
 

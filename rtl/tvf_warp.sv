@@ -161,7 +161,8 @@ module tvf_warp
     end
     rows[DIGITS] = negatives;
     rows[DIGITS + 1] = SIGN_CORRECTION;
-    rows[DIGITS + 2] = word_t'(WORD'(parallax)) << (exponent ? 23 : 24);
+    // round to the nearest 1/16 pixel, so the identity reciprocal (1 - 2^-16) maps x to 16x exactly
+    rows[DIGITS + 2] = (word_t'(WORD'(parallax)) << (exponent ? 23 : 24)) | (word_t'(1) << (exponent ? 18 : 19));
     return rows;
   endfunction
 
