@@ -98,8 +98,8 @@ Second review
    * - BIST entry waited for the write buffer to drain, which can need rows that the interrupted thermal row will
        never release, so ``bist_ready`` never rose.
      - serious
-     - Issued accesses finish, then the write buffer, a single visible beat and partial line-store words are
-       discarded.
+     - Issued accesses finish, then the write buffer, a single visible beat, partial line-store words and up to two
+       taken but unissued thermal pixels are discarded (a taken pixel may itself wait for a row that never comes).
      - ``bist`` (entry with the band full)
    * - After a pixel reset alone the visible stream was counted from mid-frame, and the settings were undefined.
      - serious

@@ -351,7 +351,8 @@ L1, and 10 to 15 select none (``bist_dout`` reads 0). Cache macro C\ *b* holds t
 
 Every ``bist_*`` input is registered at the port. When ``bist_en`` rises, the block stops both input streams, lets the
 pixels already issued finish (they still leave on the fused port), discards buffered visible words, any single
-visible beat and partial line-store words, keeps every macro idle for one cycle, switches all macros to test mode,
+visible beat, partial line-store words and up to two thermal pixels that were taken but not yet issued, keeps every
+macro idle for one cycle, switches all macros to test mode,
 keeps them idle for one more cycle and raises ``bist_ready``. This takes at most 110 ``pix_clk`` cycles. The
 interrupted frame is abandoned: its fused frame ends early, and ``BIST_ABORT`` is set.
 

@@ -199,14 +199,16 @@ def case_band_wide():
     texture = Texture(606)
     squeeze = Homography([[1, 0, 0], [0, "0.67", 13], [0, 0, 1]])
     scene = still(texture, squeeze, seed=11)
-    frames = [Frame(scene, setup(32, 76, fuse=1, band_rows=(-10, 11), gain=20, margin=2048, homography=squeeze))]
+    frames = [Frame(scene, setup(32, 76, fuse=1, band_rows=(-10, 60), gain=20, margin=2048, homography=squeeze))]
     frames += [Frame(scene), Frame(scene)]
 
     def check(records):
         for record in records:
+            assert (record[3].frame_set.band_lo, record[3].frame_set.band_hi) == (-10, 11)
             assert band_edges_clamped(record[3]) == (True, True)
-    return Case("band_wide", "BAND_LO = -10 and BAND_HI = 11, the widest band, on 76-row frames streamed back "
-                "to back. The top rows read at t + 12 and the bottom rows at t - 10, both clamped.", frames, check)
+    return Case("band_wide", "BAND written as -10 and 60 and legalised to BAND_HI = 11, the widest band, on 76-row "
+                "frames streamed back to back. The top rows read at t + 12 and the bottom rows at t - 10, both "
+                "clamped.", frames, check)
 
 
 def case_band_negative():
@@ -229,15 +231,58 @@ def case_extent():
     lean = Homography([["1.01", "0.01", "-0.4"], [0, "1.02", "0.3"], [0, 0, 1]])
     scene = still(texture, lean, (1, 0), seed=16)
     frames = [
-        Frame(scene, setup(1280, 4, fuse=1, gain=40, margin=1024, homography=lean)),
+        Frame(scene, setup(2040, 4, fuse=1, gain=40, margin=1024, homography=lean)),
         Frame(scene, setup(16, 264, fuse=1, gain=40, margin=1024, homography=lean)),
+        Frame(scene, setup(8, 2)),
     ]
 
     def check(records):
-        assert [record[3].frame_set.width for record in records] == [1280, 16]
-        assert [record[3].frame_set.height for record in records] == [4, 264]
-    return Case("extent", "A frame of the full 1280 columns and four rows, then a frame of 16 columns and 264 "
-                "rows, so the column, word and row counters run past their upper bits.", frames, check)
+        assert [record[3].frame_set.width for record in records] == [1280, 16, 16]
+        assert [record[3].frame_set.height for record in records] == [4, 264, 4]
+    return Case("extent", "A frame written 2040 columns wide and legalised to the full 1280, four rows high, then a "
+                "frame of 16 columns and 264 rows, so the column, word and row counters run past their upper "
+                "bits, then one written as 8 x 2 and legalised to the smallest, 16 x 4.", frames, check)
+
+
+def case_divide():
+    texture = Texture(1111)
+    other = Texture(1112)
+    rising = Homography([["0.75", "0.01", "0.3"], ["0.002", "0.9", "0.5"], ["0.0234375", "0.004", "0.5"]])
+    falling = Homography([["0.75", "0.02", "0.7"], ["-0.003", "0.95", "0.25"], ["-0.025", "0.002", "1.94"]])
+    frames = [
+        Frame(still(texture, NO_WARP, seed=17, visible_texture=other),
+              setup(64, 24, fuse=1, gain=48, band_rows=(-10, 11), margin=0x1FFFFFFF, homography=rising)),
+        Frame(still(texture, NO_WARP, seed=18, visible_texture=other), setup(homography=falling)),
+    ]
+
+    def check(records):
+        seeds = set()
+        for record in records:
+            frame_set = record[3].frame_set
+            for y in range(frame_set.height):
+                for x in range(frame_set.width):
+                    _, _, denominator = tvf.warp_sums(frame_set.h, x, y)
+                    if 0x08000000 <= denominator <= 0x1FFFFFFF:
+                        exponent = denominator < 0x10000000
+                        mantissa = (denominator >> 12) if exponent else (denominator >> 13)
+                        seeds.add((exponent, (mantissa >> 9) & 0x3F))
+        assert len(seeds) == 128, len(seeds)
+        assert records[1][3].status & tvf.STATUS_RECIP_RANGE
+    return Case("divide", "A denominator that rises from 0.5 past 2 along each row, so the reciprocal meets every "
+                "seed entry with both exponents, then one that falls from 1.94 below the range. SEARCH_MARGIN is at "
+                "its maximum.", frames, check)
+
+
+def case_odd_rows():
+    texture = Texture(1212)
+    scene = still(texture, NO_WARP, (-1, 0), seed=19)
+    frames = [Frame(scene, setup(56, 15, fuse=1, gain=20, band_rows=(-6, 5), margin=512))]
+    frames += [Frame(scene), Frame(scene)]
+
+    def check(records):
+        expect_parallax(records, [(-1, 0)] * 3)
+    return Case("odd_rows", "Frames of 56 columns and 15 rows streamed back to back, so frames start on even and "
+                "odd band slots and the last column ends in the third word of four.", frames, check)
 
 
 def case_sets():
@@ -276,8 +321,8 @@ def case_fuse_off():
                 "BEST_SCORE 0. The odd frame 1 fuses and finds a planted shift of (2, -1).", frames, check)
 
 
-CASES = [case_workload, case_warp, case_search_shift, case_search_static, case_search_flat, case_search_limits,
-         case_band_wide, case_band_negative, case_extent, case_sets, case_fuse_off]
+CASES = [case_workload, case_warp, case_divide, case_search_shift, case_search_static, case_search_flat,
+         case_search_limits, case_band_wide, case_band_negative, case_extent, case_odd_rows, case_sets, case_fuse_off]
 
 
 def expect_parallax(records, expected):

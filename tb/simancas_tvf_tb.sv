@@ -38,6 +38,7 @@ module simancas_tvf_tb;
   localparam int ORDINARY_ACK = 2;
   localparam int COMMIT_ACK = 64;
   localparam int BIST_ENTRY_BOUND = 1000;
+  localparam int BIST_DISCARD_MAX = 2;
   localparam int BENCH_FRAME_PIXELS = 144;
 
   // clocks
@@ -192,17 +193,17 @@ module simancas_tvf_tb;
     cfg_rst_n = 1'b0;
   end
 
-  // a domain is quiet in reset and in the two edges of synchroniser release
+  // a domain is quiet in reset and in the two edges of synchroniser release, which scan_mode bypasses
   function automatic bit pix_quiet();
-    return !pix_rst_n || (pix_edges - pix_release_edge <= 2);
+    return !pix_rst_n || (!scan_mode && pix_edges - pix_release_edge <= 2);
   endfunction
 
   function automatic bit fab_quiet();
-    return !fab_rst_n || (fab_edges - fab_release_edge <= 2);
+    return !fab_rst_n || (!scan_mode && fab_edges - fab_release_edge <= 2);
   endfunction
 
   function automatic bit cfg_quiet();
-    return !cfg_rst_n || (cfg_edges - cfg_release_edge <= 2);
+    return !cfg_rst_n || (!scan_mode && cfg_edges - cfg_release_edge <= 2);
   endfunction
 
   // reporting
@@ -1638,7 +1639,12 @@ module simancas_tvf_tb;
 
   task automatic cfg_reset_in_traffic();
     logic [31:0] gain;
-    note("cfg_rst_n pulsed while a register read waits for its acknowledge");
+    logic [31:0] count_before;
+    logic [31:0] count;
+    logic [31:0] parallax;
+    logic [31:0] score;
+    reg_read(REG_FRAME_COUNT, count_before);
+    note($sformatf("cfg_rst_n pulsed while a register read waits for its acknowledge, FRAME_COUNT %0d", count_before));
     readback_allow_skip = 1'b1;
     fork
       reg_read(REG_GAIN, gain);
@@ -1652,6 +1658,17 @@ module simancas_tvf_tb;
     if (gain != holding_reset(REG_GAIN)) begin
       fail($sformatf("GAIN read across the configuration reset gives 0x%08x, reset value 0x%08x", gain,
                      holding_reset(REG_GAIN)));
+    end
+
+    // the readback registers restart from 0 unless a new frame has read back since
+    reg_read(REG_FRAME_COUNT, count);
+    reg_read(REG_PARALLAX, parallax);
+    reg_read(REG_BEST_SCORE, score);
+    if (count == 0 && (parallax != 0 || score != 0)) begin
+      fail($sformatf("after the configuration reset: FRAME_COUNT 0 with PARALLAX 0x%08x BEST_SCORE %0d", parallax, score));
+    end
+    if (count != 0 && count <= count_before) begin
+      fail($sformatf("FRAME_COUNT reads %0d after the configuration reset, as before it", count));
     end
     check_reset_values("after the configuration reset");
   endtask
@@ -1902,6 +1919,93 @@ module simancas_tvf_tb;
     note($sformatf("pixel reset across COMMIT: %0d of 14 commits were re-run after the reset", reran));
   endtask
 
+  // edges from a pass-through reset release until dma_in_ready is up, with the slices empty
+  task automatic fab_ready_latency(output int edges);
+    dma_pause = 1'b1;
+    repeat (6) @(posedge fab_clk);
+    #(fab_period * 0.3);
+    fab_rst_n = 1'b0;
+    on_fab_reset();
+    repeat (3) @(posedge fab_clk);
+    #(fab_period * 0.4);
+    fab_rst_n = 1'b1;
+    fab_release_edge = fab_edges;
+    edges = 0;
+    while (!dma_in_ready && edges < 20) begin
+      @(posedge fab_clk);
+      #(fab_period * 0.2);
+      edges++;
+    end
+    dma_pause = 1'b0;
+  endtask
+
+  // in scan_mode the reset pins reach the flops directly
+  task automatic scan_mode_resets();
+    int functional_edges;
+    int scan_edges;
+    int cycles;
+    note("scan_mode: a pass-through reset without its synchroniser, and a pixel reset shorter than a cycle");
+    commit_geometry(1);
+    fab_ready_latency(functional_edges);
+    @(posedge fab_clk);
+    #(fab_period * 0.3);
+    scan_mode = 1'b1;
+    fab_ready_latency(scan_edges);
+    note($sformatf("dma_in_ready up %0d edges after the reset pin rises, %0d in scan_mode", functional_edges, scan_edges));
+    if (functional_edges < 2 || scan_edges != functional_edges - 2) begin
+      fail($sformatf("scan_mode should take the two synchroniser edges off the pass-through reset release (%0d, %0d edges)",
+                     functional_edges, scan_edges));
+    end
+
+    // an unfused 24x6 frame in flight, stopped by a pixel reset between two edges
+    for (int i = 0; i < BENCH_FRAME_PIXELS; i++) begin
+      generated_thermal[i] = {i == 0, i % 24 == 23, 8'($urandom)};
+    end
+    fused_capture.delete();
+    fused_mode = 2;
+    thermal_generated = 1'b1;
+    thermal_next = 0;
+    thermal_limit = BENCH_FRAME_PIXELS;
+    thermal_pause = 1'b0;
+    cycles = 0;
+    while (fused_capture.size() < 30 && cycles < 5000) begin
+      @(posedge pix_clk);
+      cycles++;
+    end
+    if (fused_capture.size() < 30) begin
+      fail($sformatf("scan_mode: only %0d fused pixels of the unfused frame came out", fused_capture.size()));
+    end
+    thermal_pause = 1'b1;
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    pix_rst_n = 1'b0;
+    on_pix_reset();
+    fused_mode = 3;
+    #(pix_period * 0.3);
+    pix_rst_n = 1'b1;
+    pix_release_edge = pix_edges;
+    note($sformatf("pix_rst_n low for %0.2f ns with %0d thermal pixels taken and %0d fused out", pix_period * 0.3,
+                   thermal_next, fused_capture.size()));
+
+    // nothing that was in flight may come out afterwards
+    repeat (300) @(posedge pix_clk);
+    #(pix_period * 0.3);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge pix_clk);
+
+    // and the case runs again as after any pixel reset
+    note("case restarted after the pixel reset in scan_mode");
+    for (int a = 1; a <= REG_PARALLAX_LIMIT; a++) begin
+      if (is_holding(8'(a))) begin
+        reg_write(8'(a), holding_reset(8'(a)));
+      end
+    end
+    reg_write(REG_STATUS, 32'hF);
+    clear_case_state();
+    extend_watchdog(real'(thermal_offset[frames]) * 8.0 + 200000.0);
+    run_case();
+  endtask
+
   task automatic test_resets();
     int cfg_frame;
     int applied;
@@ -1924,7 +2028,7 @@ module simancas_tvf_tb;
     fab_reset_in_traffic();
 
     // configuration reset with frames still to come
-    cfg_frame = frames >= 4 ? 1 : 0;
+    cfg_frame = frames >= 3 ? 1 : 0;
     wait_thermal_at(thermal_offset[cfg_frame] + frame_pixels(cfg_frame) * 3 / 4);
     cfg_reset_in_traffic();
 
@@ -1968,6 +2072,7 @@ module simancas_tvf_tb;
     sweep_reset_readback(1'b0, applied);
     sweep_reset_readback(1'b1, applied);
     sweep_pix_reset_commit(applied);
+    scan_mode_resets();
     fused_mode = 3;
   endtask
 
@@ -1985,6 +2090,7 @@ module simancas_tvf_tb;
         value = $urandom;
         reg_write(8'(a), value);
         expect_register(8'(a), value & holding_mask(8'(a)), "holding register");
+        expect_register(8'(a), value & holding_mask(8'(a)), "holding register read again");
         reg_write(8'(a), ~value);
         expect_register(8'(a), ~value & holding_mask(8'(a)), "holding register");
       end
@@ -2008,6 +2114,20 @@ module simancas_tvf_tb;
     expect_register(REG_BEST_SCORE, earlier, "write to BEST_SCORE");
     expect_register(REG_COMMIT, 32'h0, "COMMIT at rest");
     readback_enable = 1'b1;
+
+    // a COMMIT legalises its copy and leaves the holding registers as written
+    note("COMMIT of sizes and bands beyond the legal range");
+    reg_write(REG_FRAME_SIZE, 32'h07FF_07F8);
+    reg_write(REG_BAND, 32'h0000_7F80);
+    reg_commit();
+    expect_register(REG_FRAME_SIZE, 32'h07FF_07F8, "FRAME_SIZE after a legalising COMMIT");
+    expect_register(REG_BAND, 32'h0000_7F80, "BAND after a legalising COMMIT");
+    reg_write(REG_FRAME_SIZE, 32'h0001_0008);
+    reg_write(REG_BAND, 32'h0000_807F);
+    reg_commit();
+    expect_register(REG_FRAME_SIZE, 32'h0001_0008, "FRAME_SIZE after a legalising COMMIT");
+    expect_register(REG_BAND, 32'h0000_807F, "BAND after a legalising COMMIT");
+    wait_commit_idle();
   endtask
 
   task automatic test_commit();
@@ -2183,6 +2303,16 @@ module simancas_tvf_tb;
       bist_request(1'b1, 1'b0, 1'b1, 4'(sel), address, 64'h0, 64'h0);
     end
 
+    // without bist_men a request neither writes nor reads, whichever macro it selects
+    for (int sel = 0; sel < MACROS; sel++) begin
+      bist_request(1'b1, 1'b0, 1'b1, 4'(sel), 9'(addresses[0]), 64'h0, 64'h0);
+      bist_request(1'b0, 1'b1, 1'b0, 4'(sel), address, ~bist_model[sel][address], '1);
+      bist_request(1'b0, 1'b0, 1'b1, 4'(sel), address, 64'h0, 64'h0);
+    end
+    for (int sel = 0; sel < MACROS; sel++) begin
+      bist_request(1'b1, 1'b0, 1'b1, 4'(sel), address, 64'h0, 64'h0);
+    end
+
     // read data holds over idle cycles, a new selection, a disabled read and a write
     bist_request(1'b1, 1'b0, 1'b1, 4'd7, address, 64'h0, 64'h0);
     bist_request(1'b0, 1'b0, 1'b0, 4'd2, address, 64'h0, 64'h0);
@@ -2208,9 +2338,29 @@ module simancas_tvf_tb;
     repeat (8) @(posedge pix_clk);
   endtask
 
+  // a bist_en pulse of `length` cycles, then time for the exit sequence; the inputs stay stopped in between
+  task automatic bist_pulse(input int length, input int settle);
+    @(posedge pix_clk);
+    #(pix_period * 0.1);
+    bist_en = 1'b1;
+    repeat (4) @(posedge pix_clk);
+    pixel_inputs_blocked = 1'b1;
+    repeat (length - 4) @(posedge pix_clk);
+    #(pix_period * 0.1);
+    bist_en = 1'b0;
+    bist_en_low_edge = pix_edges;
+    pixel_inputs_blocked = 1'b0;
+    repeat (settle) @(posedge pix_clk);
+    if (bist_ready) begin
+      fail($sformatf("bist_ready still high %0d cycles after a bist_en pulse of %0d cycles", settle, length));
+    end
+  endtask
+
   // raise bist_en in frame `frame`, test the macros, leave, and restart at the next frame
-  task automatic bist_session(input int frame, input bit full);
+  task automatic bist_session(input int frame, input bit full, input bit pulses);
     int cycles;
+    int taken;
+    int out;
     note($sformatf("bist_en raised in frame %0d with thermal pixel %0d and visible beat %0d taken", frame,
                    thermal_next - thermal_offset[frame], visible_next - visible_offset[frame]));
     progress_watch = 1'b0;
@@ -2234,6 +2384,7 @@ module simancas_tvf_tb;
       finish_run();
     end
     note($sformatf("bist_ready after %0d cycles", cycles));
+    taken = thermal_next - thermal_offset[frame];
     pixel_inputs_blocked = 1'b1;
     thermal_pause = 1'b1;
     visible_pause = 1'b1;
@@ -2246,13 +2397,31 @@ module simancas_tvf_tb;
     bist_check = 1'b0;
     note($sformatf("BIST: %0d writes and %0d reads checked", bist_writes, bist_reads));
 
+    // every issued pixel has left, one row and two columns behind the input
+    // The interface discards at most two pixels that were taken but not yet issued when bist_en was seen.
+    out = fused_frame == frame ? fused_next - thermal_offset[frame] : -1;
+    note($sformatf("abandoned frame %0d: %0d thermal pixels taken, %0d fused out", frame, taken, out));
+    if (out < taken - frame_width[frame] - 2 - BIST_DISCARD_MAX || out > taken) begin
+      fail($sformatf("abandoned frame %0d: %0d fused pixels out for %0d thermal pixels taken, expected at least %0d", frame,
+                     out, taken, taken - frame_width[frame] - 2 - BIST_DISCARD_MAX));
+    end
+
     // leave, then restart both streams at the next frame
     @(posedge pix_clk);
     #(pix_period * 0.1);
     bist_en = 1'b0;
     bist_en_low_edge = pix_edges;
     repeat (4) @(posedge pix_clk);
+
+    // bist_en falling at each cycle around the end of the entry, and long before it
     pixel_inputs_blocked = 1'b0;
+    if (pulses) begin
+      note($sformatf("bist_en pulses of 8 and %0d to %0d cycles, entry taking %0d", cycles - 3, cycles + 1, cycles));
+      bist_pulse(8, 2 * cycles + 20);
+      for (int length = cycles - 3; length <= cycles + 1; length++) begin
+        bist_pulse(length, cycles + 20);
+      end
+    end
     thermal_next = thermal_offset[frame + 1];
     visible_next = visible_offset[frame + 1];
     thermal_gap_percent = 0;
@@ -2287,7 +2456,7 @@ module simancas_tvf_tb;
       run_case();
     join_none
     wait_thermal_at(thermal_offset[frame] + frame_pixels(frame) / 2);
-    bist_session(frame, 1'b1);
+    bist_session(frame, 1'b1, 1'b0);
     wait (case_finished);
     if (!status_abort_seen) begin
       fail("STATUS.BIST_ABORT not set after the interrupted frame");
@@ -2319,7 +2488,7 @@ module simancas_tvf_tb;
     end else begin
       note("visible input held off with the thermal input stalled");
     end
-    bist_session(frame, 1'b0);
+    bist_session(frame, 1'b0, 1'b1);
     wait (case_finished);
     if (!status_abort_seen) begin
       fail("STATUS.BIST_ABORT not set after the interrupted frame");
@@ -2383,16 +2552,21 @@ module simancas_tvf_tb;
     bit wide;
     bit negative;
     bit streamed;
-    choose_cases("band_wide,band_negative");
+    bit full_width;
+    bit tall;
+    choose_cases("band_wide,band_negative,extent");
     wide = 1'b0;
     negative = 1'b0;
     streamed = 1'b0;
+    full_width = 1'b0;
+    tall = 1'b0;
     foreach (case_list[i]) begin
       for (int late = 0; late < 2; late++) begin
         start_case(case_list[i]);
+        // hold one stream back by six rows, or half the frame if it is shorter
         for (int f = 0; f < frames; f++) begin
-          if (late == 1) visible_delay[f] = 6 * frame_width[f];
-          else thermal_delay[f] = 6 * frame_width[f];
+          if (late == 1) visible_delay[f] = (frame_height[f] < 12 ? frame_height[f] / 2 : 6) * frame_width[f];
+          else thermal_delay[f] = (frame_height[f] < 12 ? frame_height[f] / 2 : 6) * frame_width[f];
         end
         note($sformatf("case %s with the visible frames %s", case_name, late == 1 ? "late" : "early"));
         run_case();
@@ -2408,10 +2582,14 @@ module simancas_tvf_tb;
       for (int f = 1; f < frames; f++) begin
         if (setup_count[f] == 0 && frame_fuse[f]) streamed = 1'b1;
       end
+      for (int f = 0; f < frames; f++) begin
+        if (frame_fuse[f] && frame_width[f] == 1280) full_width = 1'b1;
+        if (frame_fuse[f] && frame_height[f] > 256) tall = 1'b1;
+      end
     end
-    if (!wide || !negative || !streamed) begin
-      fail($sformatf("band cases lack a band of 21 rows (%0d), a negative BAND_HI (%0d) or back-to-back frames (%0d)",
-                     wide, negative, streamed));
+    if (!wide || !negative || !streamed || !full_width || !tall) begin
+      fail($sformatf("band cases lack a band of 21 rows (%0d), a negative BAND_HI (%0d), back-to-back frames (%0d), a fused frame 1280 wide (%0d) or one over 256 rows (%0d)",
+                     wide, negative, streamed, full_width, tall));
     end
   endtask
 
@@ -2434,16 +2612,23 @@ module simancas_tvf_tb;
     bit column;
     bit flat;
     bit static_scene;
+    bit limited;
     int held;
-    choose_cases("search_shift,search_static,search_flat,workload");
+    logic [31:0] limits;
+    choose_cases("search_shift,search_static,search_flat,search_limits,workload");
     row_up = 1'b0;
     row_down = 1'b0;
     column = 1'b0;
     flat = 1'b0;
     static_scene = 1'b0;
+    limited = 1'b0;
     foreach (case_list[i]) begin
       run_plain_case(case_list[i], 0);
       held = 0;
+      limits = holding_reset(REG_PARALLAX_LIMIT);
+      for (int line = setup_first[0]; line < setup_first[0] + setup_count[0]; line++) begin
+        if (setup_address(line) == REG_PARALLAX_LIMIT) limits = setup_data(line);
+      end
       for (int f = 0; f < frames; f++) begin
         int dx;
         int dy;
@@ -2459,22 +2644,30 @@ module simancas_tvf_tb;
         if (model_score(f) == 0 && dx == 0 && dy == 0) flat = 1'b1;
         held = (dx == 0 && dy == 0 && model_score(f) != 0) ? held + 1 : 0;
         if (held >= 2) static_scene = 1'b1;
+        if (limits != holding_reset(REG_PARALLAX_LIMIT) && after[7:0] == limits[15:8] && after[15:8] == limits[23:16]) begin
+          limited = 1'b1;
+        end
       end
     end
-    if (!row_up || !row_down || !column || !flat || !static_scene) begin
-      fail($sformatf("search cases lack a row move down (%0d) or up (%0d), a column move (%0d), a flat frame (%0d) or a static scene (%0d)",
-                     row_up, row_down, column, flat, static_scene));
+    if (!row_up || !row_down || !column || !flat || !static_scene || !limited) begin
+      fail($sformatf("search cases lack a row move down (%0d) or up (%0d), a column move (%0d), a flat frame (%0d), a static scene (%0d) or a parallax held at X_MAX and Y_MIN (%0d)",
+                     row_up, row_down, column, flat, static_scene, limited));
     end
   endtask
 
   task automatic test_sets();
     bit width_changed;
     bit gain_changed;
-    choose_cases("sets");
+    bit odd_height;
+    choose_cases("sets,odd_rows");
     width_changed = 1'b0;
     gain_changed = 1'b0;
+    odd_height = 1'b0;
     foreach (case_list[i]) begin
       run_plain_case(case_list[i], 20);
+      for (int f = 0; f < frames; f++) begin
+        if (frame_fuse[f] && frame_height[f] % 2 == 1) odd_height = 1'b1;
+      end
       for (int f = 1; f < frames; f++) begin
         if (frame_width[f] != frame_width[f - 1]) width_changed = 1'b1;
         for (int line = setup_first[f]; line < setup_first[f] + setup_count[f]; line++) begin
@@ -2482,15 +2675,15 @@ module simancas_tvf_tb;
         end
       end
     end
-    if (!width_changed || !gain_changed) begin
-      fail($sformatf("sets cases lack a width change (%0d) or a gain change (%0d) between frames", width_changed,
-                     gain_changed));
+    if (!width_changed || !gain_changed || !odd_height) begin
+      fail($sformatf("sets cases lack a width change (%0d) or a gain change (%0d) between frames, or a fused frame of odd height (%0d)",
+                     width_changed, gain_changed, odd_height));
     end
   endtask
 
   task automatic test_warp();
     bit perspective;
-    choose_cases("warp");
+    choose_cases("warp,divide");
     perspective = 1'b0;
     foreach (case_list[i]) begin
       run_plain_case(case_list[i], 0);
