@@ -354,7 +354,7 @@ proc clock_of {inst} {
 
 # A synchroniser's first stage takes D from a port, a tie or another clock, or is named so
 proc first_stage {inst} {
-    if {[regexp {(^|\.)(capture_reg|release_stage_reg\\?\[0\\?\])} [$inst getName]]} {
+    if {[regexp {\.(capture(\\?\[\d+\\?\])?|release_stage\\?\[0\\?\])_reg$} [$inst getName]]} {
         return 1
     }
     lassign [source_of [[$inst findITerm D] getNet]] kind source
@@ -400,8 +400,8 @@ for {set chain 0} {$chain < 10} {incr chain} {
     }
     set sync [expr {$last ne "" && [first_stage $last]}]
     verdict [expr {$length > 0 && !$wrong && $end eq "scan_out\[$chain\]" && !$sync}] \
-        [format "chain %d: %d flops on %s (%d on another clock), ends at %s%s" $chain $length $clock $wrong $end \
-            [expr {$sync ? " after a synchroniser's first stage" : ""}]]
+        [format "chain %d: %d flops on %s (%d on another clock), ends at %s from %s, %s synchroniser's first stage" \
+            $chain $length $clock $wrong $end [expr {$last eq "" ? "none" : [$last getName]}] [expr {$sync ? "a" : "no"}]]
     lappend lengths $length
 }
 set pixel [lrange $lengths 0 7]

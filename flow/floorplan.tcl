@@ -90,12 +90,11 @@ if {[llength $cache_macros] != 8 || [llength $line_macros] != 2} {
 
 # Stack the cache rows from the north edge
 # Row pitches are whole rows, so each channel is the smallest row multiple of at least 110 um and the back-to-back
-# gap the smallest one of at least two halos.
+# gap the smallest one of at least two halos. The east column and the top row stay on the site and row grid, so
+# they sit up to one site or row short of the east and north core edges.
 set halo 40.0
 set channel [expr {$row_height * ceil((110.0 + $macro_height) / $row_height) - $macro_height}]
 set gap [expr {$row_height * ceil((2 * $halo + $macro_height) / $row_height) - $macro_height}]
-# The east column and the top row stay on the site and row grid, so they sit up to one site or row short of the
-# east and north core edges.
 set row1 [expr {$core_y + $row_height * floor(($height - $macro_height) / $row_height)}]
 set row2 [expr {$row1 - $channel - $macro_height}]
 set row3 [expr {$row2 - $gap - $macro_height}]
@@ -135,7 +134,7 @@ foreach inst [$block getInsts] {
 set pin_keepout [expr {2 * $row_height}]
 cut_rows -halo_width_x $halo -halo_width_y $pin_keepout
 
-# Block the halos of the edges without pins
+# Block the halos of the edges without pins, corners included
 proc micron_box {x1 y1 x2 y2} {
     set box {}
     foreach value [list $x1 $y1 $x2 $y2] {
@@ -148,12 +147,10 @@ foreach inst [$block getInsts] {
         continue
     }
     set box [$inst getBBox]
-    set x1 [um [$box xMin]]
-    set x2 [um [$box xMax]]
+    set x1 [expr {max([um [$box xMin]] - $halo, $core_x)}]
+    set x2 [expr {min([um [$box xMax]] + $halo, $core_x + $width)}]
     set y1 [um [$box yMin]]
     set y2 [um [$box yMax]]
-    set x1 [expr {max($x1 - $halo, $core_x)}]
-    set x2 [expr {min($x2 + $halo, $core_x + $width)}]
     if {[$inst getOrient] eq "R0"} {
         set keepout [list $x1 $y2 $x2 [expr {min($y2 + $halo, $core_y + $height)}]]
     } else {

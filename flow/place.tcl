@@ -38,7 +38,8 @@ repair_tie_fanout $cell/$port
 lassign $kit_tie_low cell port
 repair_tie_fanout $cell/$port
 buffer_ports -inputs -outputs
-repair_design
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 global_connect
 
 # Legalise
@@ -51,43 +52,43 @@ puts "place: wrote [file join $out simancas_tvf.odb]"
 # Report timing at the slow corner
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-puts "place: worst slack [format %.3f [sta::worst_slack -max]] ns, total negative slack [format %.3f [sta::total_negative_slack -max]] ns"
-foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    set paths [find_timing_paths -path_group $clock -path_delay max -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max 0.0]
+report_worst_slack -max
+report_tns
+report_checks -path_delay max -group_path_count 1 -format end
+foreach group [sta::path_group_names] {
+    set paths [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max 0.0]
     set tns 0.0
     foreach path $paths {
         set tns [expr {$tns + [get_property $path slack]}]
     }
-    set worst [find_timing_paths -path_group $clock -path_delay max -group_path_count 1]
-    puts [format "place: %-8s WNS %7.3f ns  TNS %9.3f ns  %d failing endpoints" $clock \
+    set worst [find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1]
+    if {![llength $worst]} {
+        continue
+    }
+    puts [format "place: %-12s WNS %7.3f ns  TNS %9.3f ns  %d failing endpoints" $group \
         [get_property $worst slack] $tns [llength $paths]]
-    report_checks -path_group $clock -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
+    report_checks -path_group [list $group] -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 }
-report_worst_slack -max
-report_tns
-
-# Draw the placement
-# The renderer draws only in a GUI session, and it wants absolute paths.
-set picture [file normalize [file join $out placement.png]]
-gui::show [join [list \
-    {gui::set_display_controls "Nets/*" visible false} \
-    {gui::set_display_controls "Layers/*" visible false} \
-    {gui::set_display_controls "Instances/Physical/*" visible false} \
-    "save_image -width 1600 $picture"] \n] false
-puts "place: drew $picture"
 
 # Estimate congestion by a global route
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
 set start [clock seconds]
-global_route -allow_congestion -congestion_iterations 10 -congestion_report_file [file join $out congestion.rpt]
+global_route -allow_congestion -congestion_iterations 10 -verbose \
+    -congestion_report_file [file join $out congestion.rpt]
 puts "place: global route for the congestion estimate took [expr {[clock seconds] - $start}] s"
-set picture [file normalize [file join $out congestion.png]]
+
+# Draw the placement and the congestion map
+# The renderer works only inside a GUI session, which wants absolute paths and takes over the log.
+set pictures [file normalize $out]
 gui::show [join [list \
     {gui::set_display_controls "Nets/*" visible false} \
     {gui::set_display_controls "Layers/*" visible false} \
+    {gui::set_display_controls "Instances/Physical/*" visible false} \
+    "save_image -width 1600 $pictures/placement.png" \
+    {gui::set_heatmap Routing rebuild} \
     {gui::set_display_controls "Heat Maps/Routing Congestion" visible true} \
-    "save_image -width 1600 $picture"] \n] false
-puts "place: drew $picture"
+    "save_image -width 1600 $pictures/congestion.png"] \n] false
+puts "place: drew $pictures/placement.png and $pictures/congestion.png"

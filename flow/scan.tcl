@@ -89,11 +89,18 @@ foreach inst [$block getInsts] {
 foreach clock [lsort [array names flops]] {
     puts "scan: [llength $flops($clock)] flops on $clock"
 }
+if {[lsort [array names flops]] ne {cfg_clk fab_clk pix_clk}} {
+    error "scan: expected flops on pix_clk, fab_clk and cfg_clk only, found [array names flops]"
+}
 
 # Decide whether a flop may end a chain
-# A synchroniser's first stage takes its D from a port, a tie cell or another clock's flop. Ending a chain there
-# puts that stage on a scan output, which the crossing check rejects.
+# A synchroniser's first stage (capture in tvf_sync, release_stage[0] in tvf_reset_sync) takes its D from a port, a
+# tie cell or another clock's flop. Ending a chain there puts that stage on a scan output, which the crossing check
+# rejects.
 proc may_end_chain {inst} {
+    if {[regexp {\.(capture(\\?\[\d+\\?\])?|release_stage\\?\[0\\?\])_reg$} [$inst getName]]} {
+        return 0
+    }
     lassign [net_source [[$inst findITerm D] getNet]] kind source
     switch $kind {
         port - tie - none {return 0}
@@ -138,9 +145,6 @@ for {set chain 0} {$chain < 8} {incr chain} {
 }
 lappend chains [serpentine $flops(fab_clk)]
 lappend chains [serpentine $flops(cfg_clk)]
-if {[array size flops] != 3} {
-    error "scan: expected flops on pix_clk, fab_clk and cfg_clk only, found [array names flops]"
-}
 
 # Move the last flop that may end a chain to its end
 for {set chain 0} {$chain < 10} {incr chain} {

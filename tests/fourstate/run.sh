@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Four-state reset simulation
-#
-# Usage: tests/fourstate/run.sh [CONVERTED_VERILOG]
-# Without an argument the RTL is converted to build/fourstate/rtl.v first.
 
 set -u -o pipefail
 
@@ -17,7 +14,7 @@ fail() {
     exit 1
 }
 
-# Convert the RTL unless a converted file is given
+# Convert the RTL, unless a converted netlist is given to check instead
 if [ $# -ge 1 ]; then
     verilog=$1
     echo "fourstate: using $verilog as given"

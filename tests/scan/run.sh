@@ -1,8 +1,5 @@
 #!/usr/bin/env bash
 # Scan shift simulation
-#
-# Usage: tests/scan/run.sh NETLIST
-# NETLIST is a Verilog netlist with stitched chains, or an OpenROAD database to write one from.
 
 set -u -o pipefail
 
@@ -16,7 +13,7 @@ fail() {
     exit 1
 }
 
-[ $# -eq 1 ] || fail "give the netlist or database with stitched chains"
+[ $# -eq 1 ] || fail "usage: tests/scan/run.sh NETLIST.v|DATABASE.odb, with stitched chains"
 input=$1
 [ -f "$input" ] || fail "$input does not exist"
 
