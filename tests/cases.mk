@@ -7,7 +7,7 @@ CACHE_UNIT_DIR := $(MODEL_BUILD)/unit-cache
 SRAM_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
-.PHONY: cases model-test unit-cache
+.PHONY: cases cases-check model-test unit-cache
 
 # Regenerate the cases, or with CHECK=1 compare a fresh copy with the committed ones
 cases:
@@ -37,3 +37,9 @@ unit-cache:
 		rtl/tvf_pkg.sv tests/unit/tvf_tile_cache_tb.sv \
 		>$(CACHE_UNIT_DIR)/build.log 2>&1 || { tail -40 $(CACHE_UNIT_DIR)/build.log; false; }
 	$(CACHE_UNIT_DIR)/tvf_tile_cache_tb +stimulus=$(CACHE_STIMULUS)
+
+# Hold the committed cases to the model
+cases-check:
+	$(MAKE) --no-print-directory cases CHECK=1
+
+CI_CHECKS += model-test cases-check unit-cache

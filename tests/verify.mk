@@ -11,3 +11,6 @@ SCAN_NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) $(PLACED_ODB))
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan/run.sh $(SCAN_NETLIST)
+
+CI_CHECKS += fourstate
+SIGNOFF_CHECKS += fourstate scan-shift
