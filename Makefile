@@ -22,7 +22,7 @@ CI_CHECKS := ci-function ci-withdrawn ci-early check-floorplan
 SIGNOFF_CHECKS := signoff-full check-withdrawn
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all kit synth early-synth check-withdrawn ci ci-function ci-withdrawn ci-early signoff signoff-full clean
+.PHONY: FORCE all kit synth early-synth check-withdrawn ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images
 
 all: synth
 
@@ -115,3 +115,8 @@ signoff:
 
 clean:
 	rm -rf build/kit build/synth build/stamps
+
+# Pictures in doc/images, drawn by the placement stage and scaled down for the documents
+doc-images: $(PLACED_ODB)
+	convert build/place/placement.png -resize 480x -colors 64 doc/images/placement.png
+	convert build/place/congestion.png -resize 480x -colors 64 doc/images/congestion.png

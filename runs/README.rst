@@ -1,0 +1,52 @@
+Runs
+====
+
+Each row is one run of the flow on the full design, at the slow corner unless noted. Timing before the clock tree is
+with ideal clocks and placement parasitics. The records below the table give the tool's lines, the diagnosis and
+what followed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS pix / fab (ns)
+     - TNS (ns)
+     - hold
+     - overflow
+     - DRC
+     - standard-cell area (um2)
+   * - 1
+     - 48067ca
+     - synthesis, ``SEARCH_WIDTH`` 16
+     -
+     -
+     -
+     -
+     -
+     - 861,716
+   * - 2
+     - 6fb28a5
+     - synthesis, ``SEARCH_WIDTH`` 12
+     -
+     -
+     -
+     -
+     -
+     - 834,120
+   * - 3
+     - 763dfb5
+     - detailed placement, global-route estimate
+     - -0.143 / -0.030
+     - -0.291 / -0.174
+     - not timed
+     - 870
+     - not run
+     - 863,883 with scan flops
+
+Records
+-------
+
+- ``01_synthesis.rst``: runs 1 and 2, the cell count and the choice of ``SEARCH_WIDTH``
+- ``03_placement.rst``: run 3, placed timing and the pin-channel congestion
