@@ -4,6 +4,7 @@
     "rtl/tvf_pkg.sv",
     "rtl/tvf_band_ctrl.sv",
     "rtl/tvf_bist_mux.sv",
+    "rtl/tvf_cache_bank.sv",
     "rtl/tvf_cfg_sync.sv",
     "rtl/tvf_clock_gate.sv",
     "rtl/tvf_detail.sv",

@@ -213,8 +213,7 @@ module simancas_tvf
   logic [8:0]      macro_addr;
   logic [63:0]     macro_din;
   logic [63:0]     macro_bm;
-  logic [9:0][63:0] macro_rdata;
-  logic [7:0][63:0] cache_rdata;
+  logic [3:0][63:0] cache_rdata;
   logic [1:0][63:0] line_rdata;
 
   // synchronise resets
@@ -620,8 +619,6 @@ module simancas_tvf
   );
 
   // memory test
-  assign macro_rdata = {line_rdata, cache_rdata};
-
   tvf_bist_mux u_bist (
     .clk(pix_clk),
     .rst_n(pix_rst_sync_n),
@@ -635,7 +632,8 @@ module simancas_tvf
     .port_bm(bist_bm),
     .port_ready(bist_ready),
     .port_dout(bist_dout),
-    .macro_rdata(macro_rdata),
+    .bank_rdata(cache_rdata),
+    .line_rdata(line_rdata),
     .bist_hold(bist_hold),
     .bist_flush(bist_flush),
     .bist_clear(bist_clear),

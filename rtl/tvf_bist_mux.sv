@@ -17,8 +17,9 @@ module tvf_bist_mux
   output logic             port_ready,
   output logic [63:0]      port_dout,
 
-  // read registers of C0 to C7, L0 and L1
-  input  logic [9:0][63:0] macro_rdata,
+  // bank mux of each cache logical bank, read registers of L0 and L1
+  input  logic [3:0][63:0] bank_rdata,
+  input  logic [1:0][63:0] line_rdata,
 
   // pipeline control
   output logic             bist_hold,
@@ -184,12 +185,18 @@ module tvf_bist_mux
     end
   end
 
-  // select the read register
+  // Select the read data. Cache macros b and b + 2 share the mux of logical bank {b[2], b[0]}, which has
+  // already picked the macro that was read.
   always_comb begin
     read_data = '0;
-    for (int i = 0; i < MACROS; i++) begin
+    for (int i = 0; i < 8; i++) begin
       if (select_pipe[1] == 4'(i)) begin
-        read_data = macro_rdata[i];
+        read_data = bank_rdata[(i / 4) * 2 + i % 2];
+      end
+    end
+    for (int i = 0; i < 2; i++) begin
+      if (select_pipe[1] == 4'(8 + i)) begin
+        read_data = line_rdata[i];
       end
     end
   end

@@ -45,21 +45,32 @@ module tvf_tile_cache
 
   output logic             row_written,
   output logic             wr_busy,
-  output logic [7:0][63:0] rdata_q
+  output logic [3:0][63:0] rdata_q
 );
 
   localparam int MACROS = 8;
+  localparam int BANKS = 4;
   localparam int DEPTH = 4;
 
   typedef struct packed {
     logic       valid;
-    logic [4:0] x0;
-    logic [4:0] x1;
+    logic [3:0] x0;
+    logic [3:0] x1;
     logic       odd0;
     logic       odd1;
     logic [3:0] fx;
     logic [3:0] fy;
   } select_t;
+
+  typedef struct packed {
+    logic       valid;
+    logic       odd0;
+    logic       odd1;
+    logic       word0;
+    logic       word1;
+    logic [3:0] fx;
+    logic [3:0] fy;
+  } assemble_t;
 
   logic [DEPTH-1:0][63:0] buffer_word;
   logic [DEPTH-1:0][13:0] buffer_tag;
@@ -92,23 +103,15 @@ module tvf_tile_cache
   logic [63:0]         din;
   logic [63:0]         bm;
   logic [MACROS-1:0][63:0] dout;
-  logic [MACROS-1:0]   read_done;
-  logic [MACROS-1:0]   read_clk;
+  logic [MACROS-1:0]   read_start;
 
   select_t             select_1;
   select_t             select_2;
-  logic [1:0]          upper_1;
-  logic [1:0]          upper;
-  logic [3:0][63:0]    bank_word;
-  logic [3:0][7:0]     byte_0;
-  logic [3:0][7:0]     byte_1;
-  logic                pixel_valid;
-  logic [7:0]          pixel_a;
-  logic [7:0]          pixel_b;
-  logic [7:0]          pixel_c;
-  logic [7:0]          pixel_d;
-  logic [3:0]          pixel_fx;
-  logic [3:0]          pixel_fy;
+  logic [BANKS-1:0]    take_0;
+  logic [BANKS-1:0]    take_1;
+  logic [BANKS-1:0][7:0] pixel_0;
+  logic [BANKS-1:0][7:0] pixel_1;
+  assemble_t           assemble;
 
   // Slot pairs are 40 words apart: (slot >> 1) * 40 + (word >> 2).
   function automatic logic [8:0] macro_address(input logic [3:0] slot_pair, input logic [5:0] group);
@@ -239,7 +242,7 @@ module tvf_tile_cache
     end
   end
 
-  // macros and their read registers
+  // macros
   for (genvar m = 0; m < MACROS; m++) begin : g_macro
     tvf_sram_512x64 u_sram (
       .clk(clk),
@@ -257,97 +260,72 @@ module tvf_tile_cache
       .bist_addr(bist_addr)
     );
 
-    // note a read at the macro edge
-    always_ff @(posedge clk or negedge rst_n) begin
-      if (!rst_n) begin
-        read_done[m] <= 1'b0;
-      end else if (bist_mode) begin
-        read_done[m] <= bist_men[m] & bist_ren;
-      end else begin
-        read_done[m] <= men[m] & read_hit[m];
-      end
-    end
-
-    // The read register is clock gated so that nothing but a wire lies between A_DOUT and its D input.
-    tvf_clock_gate u_read_gate (
-      .clk(clk),
-      .enable(read_done[m]),
-      .test_enable(scan_en),
-      .gclk(read_clk[m])
-    );
-
-    logic [63:0] read_data;
-
-    always_ff @(posedge read_clk[m] or negedge rst_n) begin
-      if (!rst_n) begin
-        read_data <= '0;
-      end else begin
-        read_data <= dout[m];
-      end
-    end
-
-    assign rdata_q[m] = read_data;
+    assign read_start[m] = bist_mode ? (bist_men[m] & bist_ren) : (men[m] & read_hit[m]);
   end
 
-  // Carry the pixel selects to the read registers. Word[1] of each logical bank's word is decoded a stage
-  // early, because it steers 128 bank-mux bits.
-  assign upper_1[0] = (select_1.x0[3] == 1'b0) ? select_1.x0[4] : select_1.x1[4];
-  assign upper_1[1] = (select_1.x0[3] == 1'b1) ? select_1.x0[4] : select_1.x1[4];
-
+  // carry the pixel selects to the read registers
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       select_1 <= '0;
       select_2 <= '0;
-      upper <= '0;
     end else begin
       select_1.valid <= rd_valid;
-      select_1.x0 <= rd_x0[4:0];
-      select_1.x1 <= rd_x1[4:0];
+      select_1.x0 <= rd_x0[3:0];
+      select_1.x1 <= rd_x1[3:0];
       select_1.odd0 <= rd_slot0[0];
       select_1.odd1 <= rd_slot1[0];
       select_1.fx <= rd_fx;
       select_1.fy <= rd_fy;
       select_2 <= select_1;
-      upper <= upper_1;
     end
   end
 
-  // Logical bank {slot[0], word[0]} holds macros {slot[0], 0, word[0]} and {slot[0], 1, word[0]}.
-  for (genvar bank = 0; bank < 4; bank++) begin : g_bank
+  // Logical bank {slot[0], word[0]} holds macros {slot[0], 0, word[0]} and {slot[0], 1, word[0]}. Each bank
+  // registers the pixels at x0 and x1 of its own row and word, so that only 16 bits leave it toward the
+  // interpolator.
+  for (genvar bank = 0; bank < BANKS; bank++) begin : g_bank
     localparam int LOWER = (bank / 2) * 4 + (bank % 2);
     localparam int UPPER = LOWER + 2;
+    localparam logic ODD = 1'(bank / 2);
+    localparam logic WORD = 1'(bank % 2);
 
-    assign bank_word[bank] = upper[bank % 2] ? rdata_q[UPPER] : rdata_q[LOWER];
-    assign byte_0[bank] = bank_word[bank][8 * select_2.x0[2:0] +: 8];
-    assign byte_1[bank] = bank_word[bank][8 * select_2.x1[2:0] +: 8];
+    logic row_read;
+
+    assign row_read = select_2.odd0 == ODD || select_2.odd1 == ODD;
+    assign take_0[bank] = select_2.valid & row_read & (select_2.x0[3] == WORD);
+    assign take_1[bank] = select_2.valid & row_read & (select_2.x1[3] == WORD);
+
+    tvf_cache_bank u_bank (
+      .clk(clk),
+      .rst_n(rst_n),
+      .scan_en(scan_en),
+      .read_start({read_start[UPPER], read_start[LOWER]}),
+      .dout({dout[UPPER], dout[LOWER]}),
+      .take_0(take_0[bank]),
+      .take_1(take_1[bank]),
+      .index_0(select_2.x0[2:0]),
+      .index_1(select_2.x1[2:0]),
+      .pixel_0(pixel_0[bank]),
+      .pixel_1(pixel_1[bank]),
+      .bank_word(rdata_q[bank])
+    );
   end
 
-  // Select the four pixels. An idle cycle gives zeros, so unread macros never reach the interpolator.
+  // Carry the row and word parities to the last stage. An idle cycle gives zeros, so unread macros never reach
+  // the interpolator.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pixel_valid <= 1'b0;
-      pixel_a <= '0;
-      pixel_b <= '0;
-      pixel_c <= '0;
-      pixel_d <= '0;
-      pixel_fx <= '0;
-      pixel_fy <= '0;
+      assemble <= '0;
     end else if (select_2.valid) begin
-      pixel_valid <= 1'b1;
-      pixel_a <= byte_0[{select_2.odd0, select_2.x0[3]}];
-      pixel_b <= byte_1[{select_2.odd0, select_2.x1[3]}];
-      pixel_c <= byte_0[{select_2.odd1, select_2.x0[3]}];
-      pixel_d <= byte_1[{select_2.odd1, select_2.x1[3]}];
-      pixel_fx <= select_2.fx;
-      pixel_fy <= select_2.fy;
+      assemble.valid <= 1'b1;
+      assemble.odd0 <= select_2.odd0;
+      assemble.odd1 <= select_2.odd1;
+      assemble.word0 <= select_2.x0[3];
+      assemble.word1 <= select_2.x1[3];
+      assemble.fx <= select_2.fx;
+      assemble.fy <= select_2.fy;
     end else begin
-      pixel_valid <= 1'b0;
-      pixel_a <= '0;
-      pixel_b <= '0;
-      pixel_c <= '0;
-      pixel_d <= '0;
-      pixel_fx <= '0;
-      pixel_fy <= '0;
+      assemble <= '0;
     end
   end
 
@@ -362,13 +340,13 @@ module tvf_tile_cache
       px_fx <= '0;
       px_fy <= '0;
     end else begin
-      px_valid <= pixel_valid;
-      px_a <= pixel_a;
-      px_b <= pixel_b;
-      px_c <= pixel_c;
-      px_d <= pixel_d;
-      px_fx <= pixel_fx;
-      px_fy <= pixel_fy;
+      px_valid <= assemble.valid;
+      px_a <= pixel_0[{assemble.odd0, assemble.word0}];
+      px_b <= pixel_1[{assemble.odd0, assemble.word1}];
+      px_c <= pixel_0[{assemble.odd1, assemble.word0}];
+      px_d <= pixel_1[{assemble.odd1, assemble.word1}];
+      px_fx <= assemble.fx;
+      px_fy <= assemble.fy;
     end
   end
 

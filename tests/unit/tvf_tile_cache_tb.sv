@@ -52,7 +52,7 @@ module tvf_tile_cache_tb;
   logic             wr_busy;
   // The read registers serve BIST and are checked through px_a to px_d only.
   /* verilator lint_off UNUSEDSIGNAL */
-  logic [7:0][63:0] rdata_q;
+  logic [3:0][63:0] rdata_q;
   /* verilator lint_on UNUSEDSIGNAL */
 
   tvf_tile_cache dut (
