@@ -218,11 +218,16 @@ different logical banks, so a fetch never conflicts with itself. The macro addre
      - read register at each macro's ``A_DOUT``
      - the SRAM access alone (6.4 to 6.7 ns at the slow corner)
    * - 3
-     - pixel register
-     - bank mux (2:1 by ``word[1]``) and pixel select
+     - pixel register, one per logical bank
+     - bank mux (2:1 by ``word[1]``) and the byte select of the pixels that this bank gives to the fetch
    * - 4
      - interpolator input register
-     - wire only; this stage absorbs the distance to the interpolator
+     - a 4:1 byte mux per pixel by row and word parity; this stage also absorbs the distance to the interpolator
+
+Each logical bank's read registers, bank mux and pixel register form one unit (``tvf_cache_bank``), which the
+placer keeps in that bank's half of a pin channel. Only the two bytes that the bank gives to a fetch and one 64-bit
+word for the BIST read leave it, 80 nets against 128 read-register bits before the restructuring that the first
+placement called for (runs, run 3).
 
 Reads always win the macros. Visible beats are paired into words in a write buffer of four words, and a word is
 written to its macro in any cycle in which that macro is not read. A fetch reads at most four of the eight macros,

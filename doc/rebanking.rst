@@ -41,8 +41,9 @@ Latency
 -------
 
 The specification's read latency stands: 4 cycles from the warp address register to the interpolator input register,
-SRAM read included. The rebank adds a 2:1 bank mux by ``word[1]`` per logical bank in front of the pixel select. Both
-sit in the stage after the read registers, which hold nothing but the SRAM access, and the last stage is a wire to the
+SRAM read included. The rebank adds a 2:1 bank mux by ``word[1]`` per logical bank in front of the byte select. Both
+sit in the stage after the read registers, which hold nothing but the SRAM access. The last stage picks each of the
+four pixels from the four banks' bytes by row and word parity, a 4:1 byte mux, and covers the distance to the
 interpolator. The plan (section Tile cache and the rebank) gives the stage table, an assertion in ``tvf_tile_cache``
 holds the latency, and the tile-cache unit test compares the RTL with the reference model's read trace cycle for
 cycle.
@@ -51,7 +52,8 @@ Cost
 ----
 
 Eight macros instead of four double the macro count of the cache and its read buses: 512 read-data bits reach the
-bank muxes, against 256 before. The macros take 1.20 mm2, against 1.06 mm2 for the four withdrawn ones (14% more), because each macro carries its
+bank muxes, against 256 before. Each logical bank's bank mux sits in its own pin channel, so those wires stay short
+and only the selected bytes and one BIST word per bank leave the channel. The macros take 1.20 mm2, against 1.06 mm2 for the four withdrawn ones (14% more), because each macro carries its
 own periphery. The floorplan places them in two
 columns of four rows, with each pair of rows facing across a pin channel that holds the read registers and the bank
 mux of its logical banks.
