@@ -108,6 +108,8 @@ module tvf_input
   logic [10:0]       port_x;
   logic [10:0]       port_y;
   logic              port_last;
+  logic              port_x_last;
+  logic              port_y_last;
   logic              reopen;
 
   // issue stage
@@ -276,7 +278,7 @@ module tvf_input
   assign thermal_push = thermal_valid & thermal_ready;
   assign thermal_pop = drop | issue_pixel;
   assign thermal_count_next = bist_hold ? 2'd0 : thermal_count + 2'(thermal_push) - 2'(thermal_pop);
-  assign port_last = port_in_frame & (port_x == width_last) & (port_y == height_last);
+  assign port_last = port_in_frame & port_x_last & port_y_last;
   assign reopen = (state == GAP) & pick_done;
   assign port_done_next = ~bist_clear & ~reopen & (port_done | (thermal_push & port_last));
 
@@ -305,29 +307,39 @@ module tvf_input
   end
 
   // Follow the frame at the port so that thermal_ready falls right after its last pixel.
+  // The row and frame ends are compared one pixel ahead, so that the late thermal_valid only selects.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       port_in_frame <= 1'b0;
       port_done <= 1'b0;
       port_x <= '0;
       port_y <= '0;
+      port_x_last <= 1'b0;
+      port_y_last <= 1'b0;
     end else begin
       port_done <= port_done_next;
       if (bist_clear) begin
         port_in_frame <= 1'b0;
         port_x <= '0;
         port_y <= '0;
+        port_x_last <= 1'b0;
+        port_y_last <= 1'b0;
       end else if (thermal_push) begin
         if (!port_in_frame) begin
           port_in_frame <= thermal_sof;
           port_x <= 11'd1;
           port_y <= '0;
-        end else if (port_x == width_last) begin
+          port_x_last <= width_last == 11'd1;
+          port_y_last <= height_last == 11'd0;
+        end else if (port_x_last) begin
           port_x <= '0;
-          port_in_frame <= port_y != height_last;
+          port_in_frame <= ~port_y_last;
           port_y <= port_y + 11'd1;
+          port_x_last <= width_last == 11'd0;
+          port_y_last <= height_last == port_y + 11'd1;
         end else begin
           port_x <= port_x + 11'd1;
+          port_x_last <= width_last == port_x + 11'd1;
         end
       end
     end
