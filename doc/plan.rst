@@ -310,7 +310,8 @@ at ``SEARCH_WIDTH`` = 16 (32 candidates), gave 47,848 logic cells (without buffe
 flip-flops making 61% of the standard-cell area. The search alone costs about 1,340 cells plus 234 per candidate,
 so no width in the allowed range reaches the planned 31,000. ``SEARCH_WIDTH`` = 12 comes nearest and is the chosen
 value: 46,573 logic cells, 10,366 flip-flops and 0.834 mm2 of standard cells before scan (``make synth``, commit
-recorded in the runs table). The horizontal search range is then -6 to +5 pixels a frame.
+recorded in the runs table). The horizontal search range is then -6 to +5 pixels a frame. The per-bank read path
+and the port counter changes that placement called for bring the count to 46,175 (runs table, run 5).
 
 .. list-table:: Cells by unit, each synthesized alone at the slow corner with scan flops
    :header-rows: 1

@@ -29,9 +29,6 @@ The global-route estimate overflowed:
    TopMetal1       100440         12058           12.01%             0 /  1 / 63
    Total          2786970        641950           23.03%            11 /  5 / 870
 
-.. image:: ../doc/images/congestion.png
-   :alt: congestion map at placement
-
 Usage is low overall, and 843 of the 870 overflows lie at the mouths of the lower pin channel. The corridor is
 saturated along its whole height. The cause is the read path: all 512 read-register bits of the eight cache macros
 leave the channels toward the bank mux, the pixel select and the BIST read mux, which the placer puts in the corridor.

@@ -45,8 +45,28 @@ what followed.
      - not run
      - 863,883 with scan flops
 
+   * - 4
+     - b09f1fe
+     - detailed placement, global-route estimate
+     - -0.464 / +0.112
+     - -1.038 / 0
+     - not timed
+     - 1,105
+     - not run
+     - 833,835 before scan
+   * - 5
+     - ada2961
+     - detailed placement, global-route estimate
+     - +0.112 / -0.027
+     - 0 / -0.120
+     - not timed
+     - 1,060
+     - not run
+     - 833,884 before scan
+
 Records
 -------
 
 - ``01_synthesis.rst``: runs 1 and 2, the cell count and the choice of ``SEARCH_WIDTH``
 - ``03_placement.rst``: run 3, placed timing and the pin-channel congestion
+- ``04_read_path.rst``: runs 4 and 5, the per-bank read path, the thermal port's counters and the remaining overflow
