@@ -269,8 +269,8 @@ height / width = 1.2. The macros alone are 1.50 mm2.
    * - region
      - contents
    * - north half, two columns flush with the west and east core edges
-     - the eight cache macros in four rows; rows 1 and 2 face each other across one pin channel, rows 3 and 4 across
-       another, so each channel holds the read registers and bank mux of one logical bank per column
+     - the eight cache macros in four rows; rows 1 and 2 face each other across one 130 um pin channel, rows 3 and 4
+       across another, so each channel holds the read registers and bank mux of one logical bank per column
    * - centre corridor between the columns, full height
      - the DMA bus and both slices, free of macros; cache address and read-data routes
    * - middle band, full width
@@ -281,8 +281,10 @@ height / width = 1.2. The macros alone are 1.50 mm2.
 
 A pin channel carries about 64 write-data, 64 mask, 64 read-data and 40 address and control nets along its length.
 With horizontal routing on Metal3 and Metal5 at a 0.42 um pitch, a 110 um channel offers 2 x 262 = 524 tracks, about
-twice the nets, which leaves room for the pin escapes. The BIST data and mask share the functional nets, so they add
-no tracks. Macros keep a 40 um halo elsewhere.
+twice the nets. The BIST data and mask share the functional nets, so they add no tracks. The placed design still
+overflowed at the mouths of the lower channel at 110 um, where every net turns from the corridor into the channel,
+so the channels are 130 um (2 x 309 tracks) and logic is kept 60 um clear of each mouth (runs 5 and 6). Macros keep
+a 40 um halo elsewhere.
 
 Power
 -----

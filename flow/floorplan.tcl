@@ -89,11 +89,13 @@ if {[llength $cache_macros] != 8 || [llength $line_macros] != 2} {
 }
 
 # Stack the cache rows from the north edge
-# Row pitches are whole rows, so each channel is the smallest row multiple of at least 110 um and the back-to-back
+# Channels are 130 um, above the 110 um that their nets need, because the placement estimate overflowed at 110 um
+# beside the lower channel's mouths (runs 5 and 6).
+# Row pitches are whole rows, so each channel is the smallest row multiple of at least 130 um and the back-to-back
 # gap the smallest one of at least two halos. The east column and the top row stay on the site and row grid, so
 # they sit up to one site or row short of the east and north core edges.
 set halo 40.0
-set channel [expr {$row_height * ceil((110.0 + $macro_height) / $row_height) - $macro_height}]
+set channel [expr {$row_height * ceil((130.0 + $macro_height) / $row_height) - $macro_height}]
 set gap [expr {$row_height * ceil((2 * $halo + $macro_height) / $row_height) - $macro_height}]
 set row1 [expr {$core_y + $row_height * floor(($height - $macro_height) / $row_height)}]
 set row2 [expr {$row1 - $channel - $macro_height}]
@@ -164,7 +166,7 @@ foreach inst [$block getInsts] {
 # Keep the channel mouths clear
 # The channels can only be entered from the corridor, so every pin escape passes their mouths; logic there would
 # compete for the same tracks. A soft blockage keeps global placement out while repair can still use the area.
-set mouth 30.0
+set mouth 60.0
 foreach {y1 y2} [list [expr {$row2 + $macro_height}] $row1 [expr {$row4 + $macro_height}] $row3] {
     foreach {x1 x2} [list [expr {$west + $macro_width - $mouth}] [expr {$west + $macro_width + $halo}] \
             [expr {$east - $halo}] [expr {$east + $mouth}]] {

@@ -38,8 +38,4 @@ all of it horizontal, in gcells of 7.2 um at the corridor's edges beside the low
 1150 to 1225 um, y about 1475 to 1615 um), where the capacity is 2 to 27 tracks. The nets there are the warp's (the
 reciprocal's carry-save sums, the address bits) and the cache banks' select and pixel nets: the placer puts the warp in
 the corridor, between the eight macros that its address reaches. The read data itself no longer crowds the mouths.
-Design-review finding 9 stays open: the next step is a fence or a soft blockage that keeps the warp below the
-macro stack, judged again at global route.
-
-.. image:: ../doc/images/congestion.png
-   :alt: congestion map of run 5 at placement
+Run 6 (``06_channels.rst``) took the next step.

@@ -64,9 +64,20 @@ what followed.
      - not run
      - 833,884 before scan
 
+   * - 6
+     - (this floorplan)
+     - detailed placement, global-route estimate, 130 um channels
+     - -0.366 / +0.089
+     - -0.801 / 0
+     - not timed
+     - 336
+     - not run
+     - 833,884 before scan
+
 Records
 -------
 
 - ``01_synthesis.rst``: runs 1 and 2, the cell count and the choice of ``SEARCH_WIDTH``
 - ``03_placement.rst``: run 3, placed timing and the pin-channel congestion
 - ``04_read_path.rst``: runs 4 and 5, the per-bank read path, the thermal port's counters and the remaining overflow
+- ``06_channels.rst``: run 6, pin channels of 130 um with wider mouths
