@@ -65,7 +65,7 @@ what followed.
      - 833,884 before scan
 
    * - 6
-     - (this floorplan)
+     - 9adae2e
      - detailed placement, global-route estimate, 130 um channels
      - -0.366 / +0.089
      - -0.801 / 0
