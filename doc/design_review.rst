@@ -62,8 +62,9 @@ First review
      - every run (the bench drives only data, valid and ready)
    * - A 60 um pin channel had to carry about 296 nets on about 284 tracks.
      - serious
-     - Pin channels of at least 110 um; BIST data and mask share the functional nets.
-     - global route with the congestion map, runs table
+     - Pin channels of at least 110 um, now 130 um with 60 um mouths; BIST data and mask share the functional nets;
+       each logical bank's read path stays in its channel.
+     - global route with the congestion map (runs 3 to 6); still open, 336 overflows at placement
    * - A fetch at the last column read a word that is never written, which gives X in four-state simulation.
      - minor
      - Neighbour indices clamped into the image and the admitted rows.
