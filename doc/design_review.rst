@@ -17,8 +17,8 @@ First review
      - fix
      - covered by
    * - Band rows counted within a frame: with 1024 = 42 x 24 + 16 the next visible frame's rows 0 to 15 overwrite
-       the slots of rows 1008 to 1023 while the last thermal rows still read them; a late visible frame lets thermal
-       row 0 read the last frame; a negative target admits row 0 before any visible row exists.
+       the slots of rows 1008 to 1023 while the last thermal rows still read them. A late visible frame lets thermal
+       row 0 read the last frame. A negative target admits row 0 before any visible row exists.
      - serious
      - Running row number across frames, slot counter, admission targets clamped into the frame, the waiting thermal
        row counts as in flight, ``BAND_HI - BAND_LO <= 21``.
@@ -32,7 +32,7 @@ First review
    * - A half-row vertical bias left no zero vertical candidate, so a registered scene flips every frame and a
        featureless frame walks the parallax to its limit.
      - serious
-     - Vertical candidates {0, +1} on even and {-1, 0} on odd frames; the parallax moves only past
+     - Vertical candidates {0, +1} on even and {-1, 0} on odd frames. The parallax moves only past
        ``SEARCH_MARGIN``.
      - ``search`` (static scene, flat frame, planted shift)
    * - Raising ``bist_en`` only refused new transfers: accesses in flight hit the macros around the ``A_BIST_EN``
@@ -43,7 +43,7 @@ First review
      - ``bist``; RTL assertion on the idle cycles
    * - With ``pix_rst_n`` held low a ``COMMIT`` never finished and the next register write hung the port.
      - serious
-     - The pixel reset is seen on ``cfg_clk``; a ``COMMIT`` during it is recorded, acknowledged and delivered after
+     - The pixel reset is seen on ``cfg_clk``. A ``COMMIT`` during it is recorded, acknowledged and delivered after
        the reset.
      - ``commit``, ``resets``
    * - A reset edge inside a handshake changed the held data while the other side copied it, and a mixed set was
@@ -58,20 +58,20 @@ First review
      - ``sets``
    * - The plan added visible frame marks that the required interface lacks.
      - serious
-     - No visible marks; rows and frames are counted in beats against the committed size.
+     - No visible marks. Rows and frames are counted in beats against the committed size.
      - every run (the bench drives only data, valid and ready)
    * - A 60 um pin channel had to carry about 296 nets on about 284 tracks.
      - serious
      - Pin channels of at least 110 um, now 130 um with 60 um mouths; BIST data and mask share the functional nets;
        each logical bank's read path stays in its channel.
-     - global route with the congestion map (runs 3 to 6); still open, 336 overflows at placement
+     - global route with the congestion map (runs 3 to 6). Still open, 336 overflows at placement
    * - A fetch at the last column read a word that is never written, which gives X in four-state simulation.
      - minor
      - Neighbour indices clamped into the image and the admitted rows.
-     - four-state simulation after reset; unit test of the tile cache at the row and column edges
+     - four-state simulation after reset. Unit test of the tile cache at the row and column edges
    * - The chip's TopMetal2 drop adds to the block's own.
      - minor
-     - None to the limit; the block keeps 3% from its TopMetal1 pins at modelled strap crossings and the integration
+     - None to the limit. The block keeps 3% from its TopMetal1 pins at modelled strap crossings and the integration
        notes state the strap pitch.
      - sign-off ``ir`` with feed points at the modelled crossings
 
@@ -90,11 +90,11 @@ Second review
        scored twice and the other never.
      - serious
      - *dy* = +1 pairs the current visible row with the delayed thermal row, *dy* = -1 the delayed visible row with
-       the current thermal row; the sign convention is in the plan.
+       the current thermal row. The sign convention is in the plan.
      - ``search`` (shifts of one row in each direction)
    * - A ``COMMIT`` between the visible and the thermal start of one frame gave the frame two sets.
      - serious
-     - Sets are chosen per frame number by the first unit to start the frame; two active sets.
+     - Sets are chosen per frame number by the first unit to start the frame. Two active sets.
      - ``sets``, ``commit``
    * - BIST entry waited for the write buffer to drain, which can need rows that the interrupted thermal row will
        never release, so ``bist_ready`` never rose.
@@ -104,7 +104,7 @@ Second review
      - ``bist`` (entry with the band full)
    * - After a pixel reset alone the visible stream was counted from mid-frame, and the settings were undefined.
      - serious
-     - A pixel reset clears the sets and turns fusion off until a new ``COMMIT``; the integration notes require the
+     - A pixel reset clears the sets and turns fusion off until a new ``COMMIT``. The integration notes require the
        ISP to restart on a frame boundary.
      - ``resets``
    * - A ``COMMIT`` recorded during a pixel reset was carried from the holding registers, which later writes had

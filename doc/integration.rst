@@ -30,7 +30,7 @@ Views
    * - pin order
      - ``build/views/simancas_tvf_pins.csv`` (edge, layer, position of every pin)
 
-No view names the withdrawn 1024 x 64 macro; ``make check-withdrawn`` searches every view for it.
+No view names the withdrawn 1024 x 64 macro. ``make check-withdrawn`` searches every view for it.
 
 Supplies
 --------
@@ -56,5 +56,5 @@ Test
 
 The block has ten scan chains, ``scan_in[i]`` to ``scan_out[i]``: chains 0 to 7 on ``pix_clk``, 8 on ``fab_clk`` and 9
 on ``cfg_clk``. Shift runs at 25 MHz with ``scan_mode`` and ``scan_en`` at 1. The BIST port serves all ten macros
-through ``bist_sel``; the memory test controller must raise ``bist_en`` and wait for ``bist_ready`` before its first
+through ``bist_sel``. The memory test controller must raise ``bist_en`` and wait for ``bist_ready`` before its first
 request.

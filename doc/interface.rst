@@ -193,7 +193,7 @@ Register port
 -------------
 
 You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold them until ``reg_ack`` is 1 for one
-cycle. For a read, ``reg_rdata`` is valid in that cycle; for a write it is 0. You may lower ``reg_req`` in the cycle
+cycle. For a read, ``reg_rdata`` is valid in that cycle. For a write it is 0. You may lower ``reg_req`` in the cycle
 after the acknowledge, or present the next request there. The port never acknowledges in the cycle right after an
 acknowledge. An ordinary access is acknowledged 1 or 2 cycles after ``reg_req`` is first seen. A ``COMMIT`` write
 that meets a commit handshake in progress is acknowledged when that handshake ends, a few ``pix_clk`` and ``cfg_clk``
@@ -222,7 +222,7 @@ and have no effect.
      - [0] ``FUSE``, [1] ``LOAD_PARALLAX``
    * - 0x02
      - ``COMMIT``
-     - write; read gives [0] commit pending
+     - write. Read gives [0] commit pending
      - 0
      - any value commits
    * - 0x03
@@ -375,13 +375,13 @@ Reset of one domain
      - what it does
      - what the other domains see
    * - ``pix_rst_n``
-     - clears the pixel pipeline, band, line store, search, parallax (0), frame counters and both frame sets; the
+     - clears the pixel pipeline, band, line store, search, parallax (0), frame counters and both frame sets. The
        pending set becomes the reset set with ``FUSE`` clear
-     - the register port keeps working; ``PARALLAX``, ``BEST_SCORE`` and ``FRAME_COUNT`` read 0; a ``COMMIT`` is
+     - the register port keeps working. ``PARALLAX``, ``BEST_SCORE`` and ``FRAME_COUNT`` read 0. A ``COMMIT`` is
        recorded and acknowledged at once and is delivered when the pixel side leaves reset
    * - ``cfg_rst_n``
      - clears the holding registers, the committed set, ``STATUS`` and the readback registers
-     - the pixel side keeps running on the sets it has; a commit in flight is discarded by the pixel side
+     - the pixel side keeps running on the sets it has. A commit in flight is discarded by the pixel side
    * - ``fab_rst_n``
      - empties both pass-through slices
      - nothing
@@ -398,19 +398,19 @@ Where requests meet
    * - case
      - outcome
    * - holding-register write while a commit is carried
-     - taken and acknowledged; it belongs to the next commit
+     - taken and acknowledged. It belongs to the next commit
    * - ``COMMIT`` while a commit is carried
-     - acknowledged when the first ends; the second then runs with the holding registers as they were at its write
+     - acknowledged when the first ends. The second then runs with the holding registers as they were at its write
    * - ``COMMIT`` while ``pix_clk`` is in reset
-     - recorded and acknowledged; a later ``COMMIT`` in the same reset replaces it; delivered after the reset
+     - recorded and acknowledged. A later ``COMMIT`` in the same reset replaces it. Delivered after the reset
    * - reset of either side while a commit is carried
-     - the pixel side discards what it captured; the commit stays pending unless ``cfg_rst_n`` cleared it, and runs
+     - the pixel side discards what it captured. The commit stays pending unless ``cfg_rst_n`` cleared it, and runs
        again when both sides are out of reset
    * - ``COMMIT`` between the visible and the thermal start of a frame
-     - the frame keeps the set that its first unit took; the new set starts with the next frame
+     - the frame keeps the set that its first unit took. The new set starts with the next frame
    * - ``bist_en`` mid-frame
-     - the frame is abandoned after the issued pixels leave; no hang, because buffered words are discarded
+     - the frame is abandoned after the issued pixels leave. No hang, because buffered words are discarded
    * - visible word and cache read on one macro
-     - the read goes first; the word waits in the write buffer
+     - the read goes first. The word waits in the write buffer
    * - ``STATUS`` write 1 in the cycle a frame report sets the same bit
      - the bit stays set

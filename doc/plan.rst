@@ -11,7 +11,7 @@ Throughput is one fused pixel per ``pix_clk`` cycle.
 
 The block is one flat hardened macro, ``simancas_tvf``, on IHP SG13G2, with ten ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 SRAMs and about 46,600 standard cells (section Size). The RTL is SystemVerilog, and the flow is Yosys and OpenROAD Tcl driven by make.
-Ports and registers are in the interface document (doc/interface.rst); this plan gives how the block works and how its
+Ports and registers are in the interface document (doc/interface.rst). This plan gives how the block works and how its
 sizes and margins follow.
 
 Clocks and modes
@@ -147,7 +147,7 @@ rounding matters: the truncating steps give ``recip(1.0) = 65535``, and without 
 read every pixel 1/16 of a pixel toward the origin. The parallax is
 added in whole pixels, and *u* is clamped to [0, *W* - 1] and *v* to the admitted rows [lo, hi] with
 ``lo = clamp(t + BAND_LO, 0, H - 1)`` and ``hi = clamp(t + BAND_HI + 1, 0, H - 1)``. The integer parts and the 4-bit
-fractions make the warp address register; the neighbour column is ``min(x0 + 1, W - 1)`` and the neighbour row
+fractions make the warp address register. The neighbour column is ``min(x0 + 1, W - 1)`` and the neighbour row
 ``min(y0 + 1, hi)``, so a fetch never reaches a word that was not written.
 
 Interpolation
@@ -222,7 +222,7 @@ different logical banks, so a fetch never conflicts with itself. The macro addre
      - bank mux (2:1 by ``word[1]``) and the byte select of the pixels that this bank gives to the fetch
    * - 4
      - interpolator input register
-     - a 4:1 byte mux per pixel by row and word parity; this stage also absorbs the distance to the interpolator
+     - a 4:1 byte mux per pixel by row and word parity. This stage also absorbs the distance to the interpolator
 
 Each logical bank's read registers, bank mux and pixel register form one unit (``tvf_cache_bank``), which the
 placer keeps in that bank's half of a pin channel. Only the two bytes that the bank gives to a fetch and one 64-bit
@@ -269,10 +269,10 @@ height / width = 1.2. The macros alone are 1.50 mm2.
    * - region
      - contents
    * - north half, two columns flush with the west and east core edges
-     - the eight cache macros in four rows; rows 1 and 2 face each other across one 130 um pin channel, rows 3 and 4
+     - the eight cache macros in four rows. Rows 1 and 2 face each other across one 130 um pin channel, rows 3 and 4
        across another, so each channel holds the read registers and bank mux of one logical bank per column
    * - centre corridor between the columns, full height
-     - the DMA bus and both slices, free of macros; cache address and read-data routes
+     - the DMA bus and both slices, free of macros. Cache address and read-data routes
    * - middle band, full width
      - input, band control and warp toward the west edge, pixel select and interpolator below the corridor, line-store
        logic, gradients, detail, search and output toward the east edge
