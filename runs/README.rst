@@ -74,6 +74,16 @@ what followed.
      - not run
      - 833,884 before scan
 
+   * - 7
+     - 9adae2e and the clock-tree script of this commit
+     - clock tree with useful skew, setup and hold repair
+     - -0.186 / -0.000
+     - -0.626 / 0
+     - +0.021 at slow
+     - not routed
+     - not run
+     - 1,226,021 with tree, repair and ties
+
 Records
 -------
 
@@ -81,3 +91,4 @@ Records
 - ``03_placement.rst``: run 3, placed timing and the pin-channel congestion
 - ``04_read_path.rst``: runs 4 and 5, the per-bank read path, the thermal port's counters and the remaining overflow
 - ``06_channels.rst``: run 6, pin channels of 130 um with wider mouths
+- ``07_clock_tree.rst``: run 7, the clock trees, the SRAM useful skew and repair
