@@ -31,17 +31,37 @@ proc macro_masters {} {
 }
 
 # Read arrivals at every clock pin of a clock
-# Late arrivals come from the slow corner and early ones from the fast corner, both with derates.
+# Late arrivals come from the slow corner and early ones from the fast corner, both with derates. A macro's other
+# clock pins (A_BIST_CLK) are no register clocks to the timer, so they are collected from the macro itself.
 proc clock_sink_arrivals {clock} {
-    set macros [macro_masters]
-    set sinks {}
-    foreach pin [all_registers -clock $clock -clock_pins] {
-        set kind register
-        if {[get_property [get_cells -of_objects $pin] ref_name] in $macros} {
-            set kind macro
+    set macros {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            dict set macros [get_full_name [get_cells [$inst getName]]] 1
         }
-        lappend sinks [list [get_full_name $pin] $kind [get_property $pin arrival_max_rise] \
-            [get_property $pin arrival_min_rise]]
+    }
+    set sinks {}
+    set seen {}
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        set name [get_full_name $pin]
+        set pins [list $pin]
+        set kind register
+        if {[dict exists $macros [string range $name 0 [string last / $name]-1]]} {
+            set kind macro
+            foreach other [get_pins -of_objects [get_cells -of_objects $pin] -filter "direction == input"] {
+                if {$other ne $pin && [llength [get_property $other clocks]]} {
+                    lappend pins $other
+                }
+            }
+        }
+        foreach pin $pins {
+            if {[dict exists $seen [get_full_name $pin]]} {
+                continue
+            }
+            dict set seen [get_full_name $pin] 1
+            lappend sinks [list [get_full_name $pin] $kind [get_property $pin arrival_max_rise] \
+                [get_property $pin arrival_min_rise]]
+        }
     }
     return $sinks
 }
@@ -64,7 +84,8 @@ proc report_clock_trees {} {
         set early {}
         set register_late {}
         set macro_late {}
-        foreach sink [clock_sink_arrivals $clock] {
+        set sinks [clock_sink_arrivals $clock]
+        foreach sink $sinks {
             lassign $sink name kind max min
             lappend late $max
             lappend early $min
@@ -81,7 +102,7 @@ proc report_clock_trees {} {
             [llength $macro_late] [lindex $late 0] [mean $late] [lindex $late end] \
             [tcl::mathfunc::min {*}$early] [expr {[lindex $late end] - [lindex $late 0]}] \
             [expr {[lindex $register_late end] - [lindex $register_late 0]}] $offset]
-        foreach sink [lsort -real -index 2 [clock_sink_arrivals $clock]] {
+        foreach sink [lsort -real -index 2 $sinks] {
             lassign $sink name kind max min
             if {$kind eq "macro"} {
                 puts [format "  macro %-58s late %.3f early %.3f" $name $max $min]
@@ -115,14 +136,24 @@ proc report_utilization {} {
 }
 
 # Print worst and total slack of each clock
+# The bounded crossings and asynchronous inputs fall in path groups of their own, which follow the clocks.
 proc report_clock_slack {stage} {
-    foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-        set line [format "%s: %-8s" $stage $clock]
+    set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
+    foreach group {{path delay} asynchronous} {
+        if {![catch {find_timing_paths -path_group [list $group] -path_delay max -group_path_count 1} paths] && [llength $paths]} {
+            lappend groups $group
+        }
+    }
+    foreach clock $groups {
+        set line [format "%s: %-12s" $stage $clock]
         foreach {check delay} {setup max hold min} {
             # Read each result before the next search, which frees its paths
-            set worst [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 1]
-            set slack [expr {[llength $worst] ? [format %.3f [get_property $worst slack]] : "none"}]
-            set failing [find_timing_paths -path_group $clock -path_delay $delay -group_path_count 100000 \
+            set worst [find_timing_paths -path_group [list $clock] -path_delay $delay -group_path_count 1]
+            set slack none
+            if {[llength $worst]} {
+                set slack [format %.3f [get_property $worst slack]]
+            }
+            set failing [find_timing_paths -path_group [list $clock] -path_delay $delay -group_path_count 100000 \
                 -endpoint_path_count 1 -slack_max 0.0]
             set total 0.0
             foreach path $failing {
@@ -138,6 +169,7 @@ proc report_clock_slack {stage} {
 if {[info exists env(CLOCK_REPORT_DB)]} {
     source [file join [file dirname [info script]] kit.tcl]
     set_thread_count $env(THREADS)
+    fconfigure stdout -buffering line
     define_corners slow fast
     foreach corner {slow fast} {
         foreach lib [kit_liberty $corner] {
@@ -156,9 +188,14 @@ if {[info exists env(CLOCK_REPORT_DB)]} {
             break
         }
     }
+    # The extraction goes through a SPEF file, which annotates both corners when read back.
     if {$routed} {
         set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
         extract_parasitics -ext_model_file $rules
+        close [file tempfile spef .spef]
+        write_spef $spef
+        read_spef $spef
+        file delete $spef
         puts "clock report: parasitics extracted from the routing"
     } else {
         set_estimate_rc

@@ -3,6 +3,7 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set_thread_count $env(THREADS)
+fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
@@ -21,9 +22,9 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Build the trees
-# Liberty's fanout limit of 8 binds the clock nets too, so no leaf cluster holds more than 8 sinks.
+# Liberty's fanout limit of 8 binds the clock nets too, so no leaf cluster holds more than 8 sinks. Macro leaves
+# hold two pins, so that each macro can be trimmed on its own below.
 set start [clock seconds]
-# Each macro gets a leaf buffer of its own for its two clock pins.
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
     -macro_clustering_size 2 -macro_clustering_max_diameter 20 -distance_between_buffers 200 -repair_clock_nets
@@ -35,10 +36,16 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $env(ROUTE_SDC)
 
-# Collect the macro masters and ask whether a clock net reaches one
-# The search follows buffers and delay cells only, so registers, clock gates and macros end it.
+# Walk a clock net down to its sinks
+# The walk passes buffers, delay cells and clock gates, and returns the clock pins of registers and macros. The
+# tree builder's dummy loads are left out.
 set macros [macro_masters]
-proc reaches_macro {net} {
+proc is_macro_pin {iterm} {
+    return [expr {[[[$iterm getInst] getMaster] getName] in $::macros}]
+}
+
+proc tree_sinks {net} {
+    set sinks {}
     set nets [list $net]
     while {[llength $nets]} {
         set next {}
@@ -47,90 +54,273 @@ proc reaches_macro {net} {
                 if {![$iterm isInputSignal]} {
                     continue
                 }
-                set master [[$iterm getInst] getMaster]
-                if {[$master getName] in $::macros} {
-                    return 1
-                }
-                set output [[$iterm getInst] findITerm X]
-                if {[regexp {^sg13g2_(buf|dlygate)} [$master getName]] && [$output getNet] ne "NULL"} {
-                    lappend next [$output getNet]
+                set inst [$iterm getInst]
+                set name [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                } elseif {[is_macro_pin $iterm] || [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
+                    lappend sinks $iterm
                 }
             }
         }
-        set nets $next
+        set nets [lsearch -all -inline -not $next NULL]
     }
-    return 0
+    return $sinks
 }
 
-# Mean late arrival of the registers and of the macros of a clock
-proc sink_means {clock} {
-    set register {}
-    set macro {}
-    foreach sink [clock_sink_arrivals $clock] {
-        lappend [lindex $sink 1] [lindex $sink 2]
+# Split a clock net into groups of loads that reach no macro
+# Returns {net loads sinks} for each net whose loads lead only to registers; a load that leads to both is split
+# further down. Dummy loads stay where they are.
+proc register_groups {net} {
+    set groups {}
+    set loads {}
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] || [is_macro_pin $iterm]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [$inst findITerm X]
+        if {$output eq "NULL"} {
+            set output [$inst findITerm GCLK]
+        }
+        if {$output eq "NULL"} {
+            set below [tree_sinks $net]
+            set below [expr {$iterm in $below ? [list $iterm] : {}}]
+        } elseif {[$output getNet] eq "NULL"} {
+            set below {}
+        } else {
+            set below [tree_sinks [$output getNet]]
+        }
+        if {![llength $below]} {
+            continue
+        }
+        if {[llength [lsearch -all -inline -not [lmap sink $below {is_macro_pin $sink}] 0]]} {
+            set groups [concat $groups [register_groups [$output getNet]]]
+        } else {
+            lappend loads $iterm
+            set sinks [concat $sinks $below]
+        }
     }
-    return [list [mean $register] [mean $macro]]
+    if {[llength $loads]} {
+        lappend groups [list $net $loads $sinks]
+    }
+    return $groups
+}
+
+proc mean_late_arrival {iterms} {
+    return [mean [lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
+}
+
+proc latest_arrival {iterms} {
+    return [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
+}
+
+# Pick a place next to a load pin in microns
+# A macro pin's cell goes 10 um out from the macro edge nearest the pin, into the channel in front of it.
+proc place_near {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    set inst [$iterm getInst]
+    if {[is_macro_pin $iterm]} {
+        set box [$inst getBBox]
+        set offset [expr {10 * $::dbu}]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
+    }
+    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
+}
+
+# Chain delay cells in front of groups of loads of a clock net
+# Each chain is a dict of feed net, loads, a gap command that gives the delay still wanted in ns, and a name.
+# All chains grow together, so one timing update serves every chain at each step. A chain takes a cell while its
+# gap exceeds 50 ps; each new cell then steps down the list until it no longer overshoots, and keeps whichever
+# size came nearest.
+proc grow_delays {chains} {
+    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
+    for {set round 0} {$round < 8} {incr round} {
+        set active {}
+        foreach chain $chains {
+            if {[{*}[dict get $chain gap]] > 0.05} {
+                lappend active $chain
+            }
+        }
+        if {![llength $active]} {
+            break
+        }
+
+        # Put the longest cell in front of each active chain's loads
+        set grown {}
+        foreach chain $active {
+            set anchor [lindex [dict get $chain loads] 0]
+            set load_pins [lmap iterm [dict get $chain loads] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+            set location [place_near $anchor]
+            set name [dict get $chain name]_$round
+            insert_buffer -buffer_cell [lindex $cells 0] -net [[dict get $chain feed] getName] \
+                -load_pins $load_pins -buffer_name $name -net_name ${name}_net -location $location
+
+            # Find the new cell from the load side, because a single load makes insert_buffer pick its own names
+            dict set chain cell [[[$anchor getNet] getFirstOutput] getInst]
+            dict set chain size 0
+            dict set chain tried {}
+            lappend grown $chain
+        }
+        estimate_parasitics -placement
+
+        # Step overshooting cells down in size
+        for {set step 1} {$step <= [llength $cells]} {incr step} {
+            set changed 0
+            set next {}
+            foreach chain $grown {
+                set gap [{*}[dict get $chain gap]]
+                dict lappend chain tried [list [expr {abs($gap)}] [dict get $chain size]]
+                if {$gap < -0.05 && [dict get $chain size] + 1 < [llength $cells]} {
+                    dict incr chain size
+                    [dict get $chain cell] swapMaster [[ord::get_db] findMaster [lindex $cells [dict get $chain size]]]
+                    set changed 1
+                }
+                lappend next $chain
+            }
+            set grown $next
+            if {!$changed} {
+                break
+            }
+            estimate_parasitics -placement
+        }
+
+        # Keep the nearest size and move each chain's feed to its new cell
+        set changed 0
+        set next {}
+        foreach chain $grown {
+            set best [lindex [lsort -real -index 0 [dict get $chain tried]] 0 1]
+            if {$best != [dict get $chain size]} {
+                [dict get $chain cell] swapMaster [[ord::get_db] findMaster [lindex $cells $best]]
+                set changed 1
+            }
+            dict set chain feed [[[dict get $chain cell] findITerm X] getNet]
+            dict incr chain count
+            lappend next $chain
+        }
+        if {$changed} {
+            estimate_parasitics -placement
+        }
+        foreach chain $next {
+            set index [lsearch -exact [lmap entry $chains {dict get $entry name}] [dict get $chain name]]
+            lset chains $index $chain
+        }
+    }
+    return $chains
+}
+
+proc group_gap {sinks macro_pins} {
+    return [expr {$::macro_lead - ([mean_late_arrival $sinks] - [latest_arrival $macro_pins])}]
+}
+
+proc macro_gap {registers macro} {
+    return [expr {[mean_late_arrival $registers] - [mean_late_arrival $macro] - $::macro_lead}]
 }
 
 # Clock the macros ahead of the registers
 # The plan clocks A_CLK and A_BIST_CLK about 0.7 ns (slow) ahead of the registers around each macro. This covers
-# most of the SRAM input hold and widens the A_DOUT window. The tree builder balances the macro branch against the
-# register branch, so delay cells go in at the root of the register branch, between the clock port and every root
-# load that reaches no macro. A cell that overshoots is swapped for the next shorter one.
+# most of the SRAM input hold and widens the A_DOUT window. The tree builder balances macros against registers, so
+# each branch that leads only to registers is first delayed where it leaves the macros' path, until its mean is
+# 0.7 ns behind the latest macro. Each earlier macro then gets delay cells of its own at its clock pins.
 set macro_lead 0.7
-set delay_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    lassign [sink_means $clock] register macro
-    if {$macro == 0.0} {
-        continue
-    }
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     set root [[$block findBTerm $port] getNet]
-    set loads {}
-    foreach iterm [$root getITerms] {
-        set output [[$iterm getInst] findITerm X]
-        if {[$iterm isInputSignal] && ($output eq "NULL" || ![reaches_macro [$output getNet]])} {
-            lappend loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set anchor [$iterm getInst]
+    set macro_pins {}
+    set registers {}
+    foreach sink [tree_sinks $root] {
+        if {[is_macro_pin $sink]} {
+            lappend macro_pins $sink
+        } else {
+            lappend registers $sink
         }
     }
-    if {![llength $loads]} {
-        error "cts: every root load of $clock reaches a macro, so the register branch can't be delayed"
+    if {![llength $macro_pins]} {
+        continue
     }
-    puts [format "cts: %s registers at %.3f ns, macros at %.3f ns (slow, late) before the delay" $clock $register $macro]
 
-    set feed $root
-    set index 0
-    while {$index < 8 && $macro_lead - ($register - $macro) > 0.05} {
-        set name ${clock}_lead_$index
-        set location [lmap value [$anchor getLocation] {expr {$value / double($dbu)}}]
-        insert_buffer -buffer_cell [lindex $delay_cells 0] -net [$feed getName] -load_pins $loads \
-            -buffer_name $name -net_name ${name}_net -location $location
-        set inst [$block findInst $name]
-        foreach cell $delay_cells {
-            $inst swapMaster [[ord::get_db] findMaster $cell]
-            estimate_parasitics -placement
-            lassign [sink_means $clock] after macro
-            if {$after - $macro <= $macro_lead + 0.05} {
-                break
-            }
-        }
-        set register $after
-        set feed [$block findNet ${name}_net]
-        incr index
+    # Delay the register branches behind the latest macro
+    set chains {}
+    foreach group [register_groups $root] {
+        lassign $group feed loads sinks
+        lappend chains [dict create feed $feed loads $loads name ${clock}_lead_[llength $chains] count 0 \
+            gap [list group_gap $sinks $macro_pins]]
     }
-    puts [format "cts: %s registers at %.3f ns, macros at %.3f ns, lead %.3f ns after %d delay cells" $clock \
-        $register $macro [expr {$register - $macro}] $index]
+    foreach chain [grow_delays $chains] {
+        set sinks [lindex [dict get $chain gap] 1]
+        puts [format "cts: %s branch at %s, %d sinks, %d delay cells, %.3f ns behind the latest macro" $clock \
+            [[[lindex [dict get $chain loads] 0] getInst] getName] [llength $sinks] [dict get $chain count] \
+            [expr {[mean_late_arrival $sinks] - [latest_arrival $macro_pins]}]]
+    }
+
+    # Delay each earlier macro at its own clock pins
+    # The tree builder may put a macro's two clock pins on different leaves, so pins are grouped by macro and net.
+    set chains {}
+    set groups {}
+    foreach iterm $macro_pins {
+        dict lappend groups [list [$iterm getInst] [$iterm getNet]] $iterm
+    }
+    dict for {key pins} $groups {
+        lappend chains [dict create feed [lindex $key 1] loads $pins name ${clock}_trim_[llength $chains] \
+            count 0 gap [list macro_gap $registers $pins]]
+    }
+    foreach chain [grow_delays $chains] {
+        set pins [dict get $chain loads]
+        puts [format "cts: %s macro %s %s, %d delay cells, lead %.3f ns" $clock [[[lindex $pins 0] getInst] getName] \
+            [join [lmap pin $pins {[$pin getMTerm] getName}] ,] [dict get $chain count] \
+            [expr {[mean_late_arrival $registers] - [mean_late_arrival $pins]}]]
+    }
 }
 
 # Report the trees
 report_clock_trees
 report_clock_slack "cts before repair"
 
+# List the buffers in chains of four or more that setup repair strung in series
+proc buffer_chains {} {
+    set chained {}
+    foreach inst [$::block getInsts] {
+        if {![string match rebuffer* [$inst getName]]} {
+            continue
+        }
+        set driver [[[$inst findITerm A] getNet] getFirstOutput]
+        if {$driver ne "NULL" && [string match rebuffer* [[$driver getInst] getName]]} {
+            continue
+        }
+        set chain {}
+        while {[string match rebuffer* [$inst getName]]} {
+            lappend chain [$inst getName]
+            set loads [lsearch -all -inline -not [lmap iterm [[[$inst findITerm X] getNet] getITerms] {
+                expr {[$iterm isInputSignal] ? [$iterm getInst] : ""}}] ""]
+            if {[llength $loads] != 1} {
+                break
+            }
+            set inst [lindex $loads 0]
+        }
+        if {[llength $chain] >= 4} {
+            set chained [concat $chained $chain]
+        }
+    }
+    return $chained
+}
+
 # Repair slew and capacitance, then setup, then hold with a small margin
 set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 0.1
+
+# Strip buffer chains from setup repair
+# Repair can string dozens of buffers on one path and then fail on it. remove_buffers with no names strips every
+# buffer, the clock tree too, so it runs only on a list that is not empty.
+set chained [buffer_chains]
+puts "cts: [llength $chained] buffers in chains"
+if {[llength $chained]} {
+    remove_buffers {*}$chained
+    estimate_parasitics -placement
+}
 repair_timing -hold -hold_margin 0.05
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 

@@ -12,17 +12,20 @@ LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
 # Parasitics that sign-off extracted, read by the ECO stage
 ECO_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
 
-ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR)
+ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) QT_QPA_PLATFORM=offscreen
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
-KLAYOUT_RUN = klayout -b -zz -r
+
+# Global route draws its congestion map from the GUI's heat map, which is filled only with the GUI running,
+# offscreen here
+OPENROAD_GUI_RUN = openroad -no_init -no_splash -gui -exit -threads $(THREADS)
 
 # Run one stage script, logging to its folder and timing it
-# $(1) script, $(2) input database, $(3) stage folder, $(4) log name
+# $(1) script, $(2) input database, $(3) stage folder, $(4) log name, $(5) runner if not the plain one
 define route_stage
 	@mkdir -p $(3)
 	@echo "$(4): $(2) -> $(3) with $(THREADS) threads"
 	$(ROUTE_ENV) ROUTE_INPUT=$(2) ROUTE_DIR=$(3) /usr/bin/time -f "$(4): %e s, %M kB peak" -o $(3)/$(4).time \
-		$(OPENROAD_RUN) -log $(3)/$(4).log $(1) >/dev/null
+		$(or $(5),$(OPENROAD_RUN)) $(1) >$(3)/$(4).log 2>&1 || { tail -n 20 $(3)/$(4).log; false; }
 	@cat $(3)/$(4).time
 endef
 
@@ -31,7 +34,7 @@ endef
 # Rerun a stage when its script or the constraints change
 ROUTE_COMMON := flow/kit.tcl flow/clock_report.tcl $(SDC)
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/cts.sha256,flow/cts.tcl $(ROUTE_COMMON)))
-$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl flow/gds.py $(ROUTE_COMMON)))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/drt.sha256,flow/drt.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/finish.sha256,flow/finish.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/gds.sha256,flow/gds.py))
@@ -47,8 +50,7 @@ cts: $(CTS_ODB)
 # Global route, congestion map, repair and antennas
 # The stage leaves no database when global route overflows, so detailed routing can't start from it.
 $(GRT_ODB): $(CTS_ODB) $(ROUTE_BUILD)/stamps/grt.sha256 | $(KIT_MANIFEST)
-	$(call route_stage,flow/grt.tcl,$<,$(@D),grt)
-	python3 flow/gds.py congestion $(@D)/congestion.csv $(@D)/congestion.png
+	$(call route_stage,flow/grt.tcl,$<,$(@D),grt,$(OPENROAD_GUI_RUN))
 
 grt: $(GRT_ODB)
 
@@ -84,7 +86,7 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT
 	$(call route_stage,flow/views.tcl,$<,$(@D),views)
 	for corner in slow typ fast; do \
 		VIEW_CORNER=$$corner $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) \
-			$(OPENROAD_RUN) -log $(@D)/views_$$corner.log flow/views.tcl >/dev/null || exit 1; \
+			$(OPENROAD_RUN) flow/views.tcl >$(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 		echo "views: $(@D)/$(TOP)_$$corner.lib"; \
 	done
 

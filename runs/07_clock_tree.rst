@@ -21,7 +21,8 @@ the SRAM clock pins hung on earlier taps for the planned useful skew, the SDC so
    pix_clk    8833     10   3.251   4.017   4.556   1.468   1.305   0.773   -0.694
    clock report: 61270 cells of 1226021 um2, macros 1501024 um2, core 4489588 um2, utilization 60.7%
 
-The macros' clock pins arrive 0.694 ns before the mean register arrival at the slow corner, as the timing plan asks,
+The clock report above came from an earlier ``flow/clock_report.tcl`` that counted each macro's ``A_CLK`` alone. The
+committed one also counts ``A_BIST_CLK``, which shares the net. The macros' clock pins arrive 0.694 ns before the mean register arrival at the slow corner, as the timing plan asks,
 and hold is met at the slow corner after repair. Two things are still wrong. The ``pix_clk`` tree has 4.0 ns of mean
 insertion and 0.77 ns of skew among its registers. Sign-off holds the registers on port paths within 300 ps of the
 mean arrival (with macros 500 ps), which was not measured here and is at risk. The path-delay group holds 1,119 endpoints of the ``scan_en`` tree against its 8.5 ns bound in the

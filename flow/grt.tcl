@@ -1,0 +1,193 @@
+# Global route of simancas_tvf
+
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set_thread_count $env(THREADS)
+fconfigure stdout -buffering line
+set out $env(ROUTE_DIR)
+file mkdir $out
+if {![gui::enabled]} {
+    error "grt: run under openroad -gui (QT_QPA_PLATFORM=offscreen), which the congestion map needs"
+}
+
+# Read the design with its clock tree at the slow and fast corners
+define_corners slow fast
+foreach corner {slow fast} {
+    foreach lib [kit_liberty $corner] {
+        read_liberty -corner $corner $lib
+    }
+}
+read_db $env(ROUTE_INPUT)
+set ::clock_tree_built 1
+read_sdc $env(ROUTE_SDC)
+set_estimate_rc
+set_dont_use $kit_dont_use
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Route on Metal2 to TopMetal1
+# TopMetal2 belongs to the chip's grid. Metal1 carries the rails and is left to pin access.
+set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
+
+# Hold back part of each layer's capacity
+# Keeping Metal2 and Metal3 sparse leaves room for pin access and via stacks, which more than halves detailed
+# routing time on this kit at this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15
+set_global_routing_layer_adjustment TopMetal1 0.15
+
+# Count the overflow of a global route from its congestion report
+# The router lists each overflowing global cell there and writes nothing when no cell overflows.
+proc overflow_count {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set channel [open $report]
+    set count [regexp -all -line {^violation type: } [read $channel]]
+    close $channel
+    return $count
+}
+
+# Route globally
+set start [clock seconds]
+pin_access
+set report [file join $out congestion.rpt]
+file delete $report
+global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose
+puts "grt: global route took [expr {[clock seconds] - $start}] s"
+
+# Draw the congestion map
+# Each global cell's use of its capacity goes to a table, drawn with the macro outlines before any overflow stops
+# the stage.
+set table [file join $out congestion.csv]
+gui::dump_heatmap Routing $table
+set channel [open $table a]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        puts $channel [format "macro,%.3f,%.3f,%.3f,%.3f" [expr {[$box xMin] / double($dbu)}] \
+            [expr {[$box yMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]]
+    }
+}
+close $channel
+puts [exec python3 [file join [file dirname [info script]] gds.py] congestion $table [file join $out congestion.png] 2>@1]
+set overflow [overflow_count $report]
+puts "grt: $overflow congested global cells"
+
+# Check the pin channels between facing macro rows
+# A channel lies between two macros whose pin edges face each other across less than 150 um. Its global cells
+# are reported with their mean and worst use of capacity and the number that overflow.
+proc channel_boxes {} {
+    set macros {}
+    foreach inst [$::block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend macros $inst
+        }
+    }
+    set boxes {}
+    foreach upper $macros {
+        foreach lower $macros {
+            set top [$upper getBBox]
+            set bottom [$lower getBBox]
+            if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX" || [$top xMin] != [$bottom xMin]} {
+                continue
+            }
+            set gap [expr {([$top yMin] - [$bottom yMax]) / double($::dbu)}]
+            if {$gap > 0 && $gap < 150} {
+                lappend boxes [list [$upper getName] [$lower getName] [$bottom xMin] [$bottom yMax] [$top xMax] [$top yMin]]
+            }
+        }
+    }
+    return $boxes
+}
+set channel [open $table]
+set cells [lrange [split [read $channel] \n] 1 end]
+close $channel
+set overflowing {}
+if {[file exists $report]} {
+    set channel [open $report]
+    set overflowing [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $channel]]
+    close $channel
+}
+foreach box [channel_boxes] {
+    lassign $box upper lower x1 y1 x2 y2
+    set worst 0.0
+    set total 0.0
+    set count 0
+    foreach line $cells {
+        lassign [split $line ,] cx1 cy1 cx2 cy2 value
+        if {![string is double -strict $value] || [string is alpha $cx1]} {
+            continue
+        }
+        set cx [expr {($cx1 + $cx2) / 2.0 * $dbu}]
+        set cy [expr {($cy1 + $cy2) / 2.0 * $dbu}]
+        if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+            set worst [expr {max($worst, $value)}]
+            set total [expr {$total + $value}]
+            incr count
+        }
+    }
+    set over 0
+    foreach {match ox1 oy1 ox2 oy2} $overflowing {
+        set cx [expr {($ox1 + $ox2) / 2.0 * $dbu}]
+        set cy [expr {($oy1 + $oy2) / 2.0 * $dbu}]
+        if {$cx > $x1 && $cx < $x2 && $cy > $y1 && $cy < $y2} {
+            incr over
+        }
+    }
+    puts [format "grt: channel %s / %s: %d cells, mean use %.0f%%, worst %.0f%%, %d overflowing" $upper $lower \
+        $count [expr {$count ? $total / $count : 0.0}] $worst $over]
+}
+
+# Time on the global route
+estimate_parasitics -global_routing
+report_clock_trees
+report_clock_slack "grt before repair"
+
+# Stop on overflow
+# The database goes aside under another name, so that detailed routing can't start from a congested route.
+if {$overflow} {
+    write_db [file join $out congested.odb]
+    error "grt: global route overflows in $overflow cells; see $report and [file join $out congestion.png]"
+}
+
+# Repair slew, capacitance and timing on the routed estimate
+# Each repair moves cells, so their nets are routed again incrementally.
+set start [clock seconds]
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 0.05
+repair_timing -hold -hold_margin 0.05
+global_connect
+detailed_placement
+global_route -end_incremental -congestion_report_file [file join $out congestion_repair.rpt]
+puts "grt: repair took [expr {[clock seconds] - $start}] s"
+
+# Repair antennas
+# Diodes go next to the gates of long nets, and their nets are routed again.
+set start [clock seconds]
+unset_dont_use sg13g2_antennanp
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+global_connect
+check_placement -verbose
+check_antennas -report_file [file join $out antenna.rpt]
+puts "grt: antenna repair took [expr {[clock seconds] - $start}] s"
+
+# Report timing on the final global route
+set overflow [overflow_count [file join $out congestion_repair.rpt]]
+puts "grt: $overflow congested global cells after repair"
+estimate_parasitics -global_routing
+report_clock_trees
+report_clock_slack grt
+report_utilization
+report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
+report_wire_length -global_route -summary
+
+if {$overflow} {
+    write_db [file join $out congested.odb]
+    error "grt: repair left $overflow congested global cells"
+}
+write_db [file join $out simancas_tvf.odb]
+puts "grt: wrote [file join $out simancas_tvf.odb]"

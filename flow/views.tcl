@@ -1,0 +1,107 @@
+# Hand-off views of simancas_tvf
+
+source [file join [file dirname [info script]] kit.tcl]
+set_thread_count $env(THREADS)
+fconfigure stdout -buffering line
+set out $env(ROUTE_DIR)
+file mkdir $out
+
+# Capacitance scale of each corner
+# The kit's extraction rules are nominal. The slow and fast parasitics take the spread of its other rule sets,
+# as sign-off does.
+array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
+
+# Timing model of one corner
+# Each corner is written in a session of its own: with several corners loaded, the fast model would take the slow
+# clock-to-output times. The constraints are read without their driving cell, which write_timing_model would
+# otherwise count into every arc.
+if {[info exists env(VIEW_CORNER)]} {
+    set corner $env(VIEW_CORNER)
+    foreach lib [kit_liberty $corner] {
+        read_liberty $lib
+    }
+    read_db $env(ROUTE_INPUT)
+
+    set channel [open $env(ROUTE_SDC)]
+    set constraints [regsub -all -line {^\s*set_driving_cell\M.*$} [read $channel] ""]
+    close $channel
+    set model_sdc [file join $out simancas_tvf_model.sdc]
+    set channel [open $model_sdc w]
+    puts -nonewline $channel $constraints
+    close $channel
+    set ::clock_tree_built 1
+    read_sdc $model_sdc
+
+    set spef [file join $out simancas_tvf_$corner.spef]
+    read_spef $spef
+    write_timing_model -library_name simancas_tvf_$corner -cell_name simancas_tvf [file join $out simancas_tvf_$corner.lib]
+    puts "views: wrote [file join $out simancas_tvf_$corner.lib] from $spef"
+    exit
+}
+
+foreach lib [kit_liberty typ] {
+    read_liberty $lib
+}
+read_db $env(ROUTE_INPUT)
+set ::clock_tree_built 1
+read_sdc $env(ROUTE_SDC)
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# Extract parasitics and write them for each corner
+set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+extract_parasitics -ext_model_file $rules
+set nominal [file join $out simancas_tvf_typ.spef]
+write_spef $nominal
+set channel [open $nominal]
+set parasitics [read $channel]
+close $channel
+foreach corner {slow fast} {
+    set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $capacitance_scale($corner) PF"]
+    if {$scaled eq $parasitics} {
+        error "views: $nominal has no '*C_UNIT 1 PF' line to scale"
+    }
+    set channel [open [file join $out simancas_tvf_$corner.spef] w]
+    puts -nonewline $channel $scaled
+    close $channel
+}
+puts "views: wrote simancas_tvf_slow.spef, _typ.spef and _fast.spef in $out"
+
+# Write the abstract
+write_abstract_lef -bloat_occupied_layers [file join $out simancas_tvf.lef]
+puts "views: wrote [file join $out simancas_tvf.lef]"
+
+# Write the constraints as timed here, with propagated clocks
+write_sdc [file join $out simancas_tvf.sdc]
+
+# Write the pin order
+# Pins are listed edge by edge, west and east from south to north, north and south from west to east.
+set die [$block getDieArea]
+set pins {}
+foreach bterm [$block getBTerms] {
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set distances [list \
+        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
+        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
+    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
+    set position [expr {$edge in {west east} ? $y : $x}]
+    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
+    lappend pins [list [lsearch {west north east south} $edge] $position $edge [$bterm getName] \
+        [string tolower [$bterm getIoType]] $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+}
+set channel [open [file join $out simancas_tvf_pins.csv] w]
+puts $channel "edge,order,pin,direction,layer,x_um,y_um"
+set order 0
+set previous ""
+foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
+    lassign $pin rank position edge name direction layer x y
+    if {$edge ne $previous} {
+        set order 0
+        set previous $edge
+    }
+    puts $channel [format "%s,%d,%s,%s,%s,%.3f,%.3f" $edge [incr order] $name $direction $layer $x $y]
+}
+close $channel
+puts "views: wrote [file join $out simancas_tvf_pins.csv] with [llength $pins] pins"
