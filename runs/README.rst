@@ -75,7 +75,7 @@ what followed.
      - 833,884 before scan
 
    * - 7
-     - 9adae2e and the clock-tree script of this commit
+     - 9fbf626
      - clock tree with useful skew, setup and hold repair
      - -0.186 / -0.000
      - -0.626 / 0
