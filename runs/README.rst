@@ -84,6 +84,16 @@ what followed.
      - not run
      - 1,226,021 with tree, repair and ties
 
+   * - 8
+     - 9fbf626
+     - global route of run 7, stopped on overflow
+     - -7.839 / -0.134 before repair
+     - -345.1 / -0.605
+     - -1.367 at slow, before repair
+     - 931
+     - not run
+     - 1,226,021
+
 Records
 -------
 
@@ -92,3 +102,4 @@ Records
 - ``04_read_path.rst``: runs 4 and 5, the per-bank read path, the thermal port's counters and the remaining overflow
 - ``06_channels.rst``: run 6, pin channels of 130 um with wider mouths
 - ``07_clock_tree.rst``: run 7, the clock trees, the SRAM useful skew and repair
+- ``08_global_route.rst``: run 8, the first global route, which overflows in the lower pin channel
