@@ -70,6 +70,73 @@ proc tree_sinks {net} {
     return $sinks
 }
 
+# List the nets of a clock tree below a net
+proc tree_nets {net} {
+    set found {}
+    set nets [list $net]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            lappend found $net
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} {
+                    continue
+                }
+                set inst [$iterm getInst]
+                set name [[$inst getMaster] getName]
+                if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
+                    lappend next [[$inst findITerm X] getNet]
+                } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
+                    lappend next [[$inst findITerm GCLK] getNet]
+                }
+            }
+        }
+        set nets [lsearch -all -inline -not $next NULL]
+    }
+    return $found
+}
+
+# Split clock nets that drive more than eight loads
+# Liberty's fanout limit of 8 holds on clock nets too, but the tree builder lets the root of a small gated tree
+# drive all its leaves. The loads are cut into strips of eight by position, each behind a buffer of its own.
+proc split_clock_fanout {net} {
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
+    if {[llength $loads] <= 8} {
+        return 0
+    }
+    set points {}
+    foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend points [list $iterm $x $y]
+    }
+    set points [lsort -integer -index 1 $points]
+    set groups [expr {int(ceil([llength $points] / 8.0))}]
+    set size [expr {int(ceil([llength $points] / double($groups)))}]
+    for {set first 0} {$first < [llength $points]} {incr first $size} {
+        set group [lrange $points $first [expr {$first + $size - 1}]]
+        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $::dbu}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]) / $::dbu}]
+        set pins [lmap point $group {
+            set iterm [lindex $point 0]
+            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }]
+        set name clock_split_[incr ::split_index]
+        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location [list $x $y] \
+            -buffer_name $name -net_name ${name}_net
+    }
+    return 1
+}
+
+set split 0
+set split_index 0
+foreach clock [all_clocks] {
+    set port [get_full_name [lindex [get_property $clock sources] 0]]
+    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
+        incr split [split_clock_fanout $net]
+    }
+}
+puts "cts: $split clock nets split to a fanout of 8"
+
 # Split a clock net into groups of loads that reach no macro
 # Returns {net loads sinks} for each net whose loads lead only to registers; a load that leads to both is split
 # further down. Dummy loads stay where they are.
@@ -322,6 +389,9 @@ if {[llength $chained]} {
     estimate_parasitics -placement
 }
 repair_timing -hold -hold_margin 0.05
+
+# Repair slew, capacitance and fanout again after the hold buffers
+repair_design
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalise

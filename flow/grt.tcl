@@ -29,14 +29,15 @@ set dbu [$block getDbUnitsPerMicron]
 # TopMetal2 belongs to the chip's grid. Metal1 carries the rails and is left to pin access.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Hold back part of each layer's capacity
-# Keeping Metal2 and Metal3 sparse leaves room for pin access and via stacks, which more than halves detailed
-# routing time on this kit at this size.
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4 0.15
-set_global_routing_layer_adjustment Metal5 0.15
-set_global_routing_layer_adjustment TopMetal1 0.15
+# Hold back part of Metal2 and Metal3 for pin access
+# The read-data buses leave the lower pin channel through its mouths on Metal3 and Metal5 and cross the macros
+# above Metal4. With 0.65 and 0.5 held back on Metal2 and Metal3 and 0.15 above, 1030 global cells overflowed
+# there, and 109 with 0.4, 0.2 and none above; 0.3, 0.1 and none above routed without overflow.
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.1
+set_global_routing_layer_adjustment Metal4 0.0
+set_global_routing_layer_adjustment Metal5 0.0
+set_global_routing_layer_adjustment TopMetal1 0.0
 
 # Count the overflow of a global route from its congestion report
 # The router lists each overflowing global cell there and writes nothing when no cell overflows.
@@ -54,7 +55,7 @@ proc overflow_count {report} {
 set start [clock seconds]
 pin_access
 set report [file join $out congestion.rpt]
-file delete $report
+file delete $report [file join $out congested.odb]
 global_route -congestion_iterations 30 -congestion_report_file $report -allow_congestion -verbose
 puts "grt: global route took [expr {[clock seconds] - $start}] s"
 
@@ -160,6 +161,7 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
+repair_design
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $out congestion_repair.rpt]

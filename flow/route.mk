@@ -29,7 +29,7 @@ define route_stage
 	@cat $(3)/$(4).time
 endef
 
-.PHONY: cts grt drt finish gds views eco eco-gds clock-report layout-picture
+.PHONY: cts grt drt finish gds views eco clock-report layout-picture
 
 # Rerun a stage when its script or the constraints change
 ROUTE_COMMON := flow/kit.tcl flow/clock_report.tcl $(SDC)
@@ -70,7 +70,8 @@ finish: $(FINAL_ODB)
 $(FINAL_GDS): $(FINAL_ODB) $(ROUTE_BUILD)/stamps/gds.sha256
 	@echo "gds: $(FINAL_DIR)/$(TOP).def -> $@"
 	/usr/bin/time -f "gds: %e s, %M kB peak" -o $(FINAL_DIR)/gds.time \
-		python3 flow/gds.py stream $(FINAL_DIR)/$(TOP).def $@ >$(FINAL_DIR)/gds.log 2>&1
+		python3 flow/gds.py stream $(FINAL_DIR)/$(TOP).def $@ >$(FINAL_DIR)/gds.log 2>&1 \
+		|| { tail -n 20 $(FINAL_DIR)/gds.log; false; }
 	@cat $(FINAL_DIR)/gds.time
 
 gds: $(FINAL_GDS)
@@ -97,7 +98,7 @@ $(ECO_DIR)/$(TOP).odb: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MAN
 	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
 
 $(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb flow/gds.py
-	python3 flow/gds.py stream $(ECO_DIR)/$(TOP).def $@ >$(ECO_DIR)/gds.log 2>&1
+	python3 flow/gds.py stream $(ECO_DIR)/$(TOP).def $@ >$(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; false; }
 
 eco: $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).gds
 

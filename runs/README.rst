@@ -103,3 +103,4 @@ Records
 - ``06_channels.rst``: run 6, pin channels of 130 um with wider mouths
 - ``07_clock_tree.rst``: run 7, the clock trees, the SRAM useful skew and repair
 - ``08_global_route.rst``: run 8, the first global route, which overflows in the lower pin channel
+- ``09_route_settings.rst``: run 9, the clock-tree fanout fix and the layer settings that route without overflow
