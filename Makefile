@@ -16,13 +16,15 @@ SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 PLACED_ODB ?= build/place/$(TOP).odb
 FINAL_ODB ?= build/final/$(TOP).odb
 FINAL_GDS ?= build/final/$(TOP).gds
+FINAL_NETLIST ?= build/final/$(TOP).v
+VIEWS_LEF ?= build/views/$(TOP).lef
 
 # Checks that make ci and make signoff run; the fragments add their own
 CI_CHECKS := ci-function ci-withdrawn ci-early check-floorplan
-SIGNOFF_CHECKS := signoff-full check-withdrawn
+SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all kit synth early-synth check-withdrawn ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images
+.PHONY: FORCE all kit synth early-synth check-withdrawn check-withdrawn-views ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images
 
 all: synth
 
@@ -94,6 +96,11 @@ PROJECT_FILES = $(filter-out flow/check_withdrawn.tcl,$(wildcard $(shell git ls-
 check-withdrawn: $(SYNTH_NETLIST)
 	@tclsh flow/check_withdrawn.tcl $(PROJECT_FILES) $(SYNTH_NETLIST) $(wildcard $(PLACED_ODB) $(FINAL_ODB) $(FINAL_GDS))
 
+# Withdrawn SRAM in every built view: netlist, database, DEF, GDS, abstract, timing models, parasitics and SDC
+check-withdrawn-views: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_LEF)
+	@tclsh flow/check_withdrawn.tcl $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_ODB:.odb=.def) $(FINAL_GDS) \
+		$(wildcard $(dir $(VIEWS_LEF))*)
+
 # Continuous integration
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
@@ -107,7 +114,7 @@ ci:
 	@$(call run_checks,ci,$(CI_CHECKS))
 
 # Sign-off from sources to GDS
-signoff-full: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST)
+signoff-full: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST) $(VIEWS_LEF)
 	$(SIGNOFF)
 
 signoff:

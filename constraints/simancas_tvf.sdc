@@ -104,8 +104,8 @@ set_false_path -hold -from [get_ports {pix_rst_n fab_rst_n cfg_rst_n}]
 
 # Static test controls while the block is built
 if {$timing_mode eq "flow"} {
-    port_budget input $pix 0.0 [get_ports {scan_en scan_mode}]
     # Bound scan_en and scan_mode like the resets, because they reach flops of all three clocks and stay still while those run
+    # They get no input delay, which would start each path at the clock's insertion delay and add it to the bound.
     set_max_delay 8.5 -ignore_clock_latency -from [get_ports {scan_en scan_mode}]
     # Leave out hold on scan_en and scan_mode, which the tester changes only while the clocks are stopped
     set_false_path -hold -from [get_ports {scan_en scan_mode}]

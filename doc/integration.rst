@@ -30,15 +30,20 @@ Views
    * - pin order
      - ``build/views/simancas_tvf_pins.csv`` (edge, layer, position of every pin)
 
-No view names the withdrawn 1024 x 64 macro. ``make check-withdrawn`` searches every view for it.
+No view may name the withdrawn 1024 x 64 macro. ``make check-withdrawn-views`` searches every built view for it.
 
 Supplies
 --------
 
 The block's supply pins are its TopMetal1 stripes, ``VDD`` and ``VSS``. TopMetal2 is left empty for the chip's grid,
 whose straps must cross the TopMetal1 stripes and connect to them with vias. The block's static IR drop of at most 3%
-per rail is measured from feed points at the crossings of straps at the pitch given in the sign-off configuration
-(``[power]``), so the chip's own strap drop comes on top and belongs to the chip budget.
+per rail is measured from feed points where horizontal TopMetal2 straps cross the stripes. The straps are assumed to
+alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap every 200 um, the first ``VDD`` strap 100 um
+and the first ``VSS`` strap 200 um above the core's bottom edge. A chip grid with a wider pitch gives a larger drop
+inside the block. The chip's own strap drop comes on top and belongs to the chip budget.
+
+The TopMetal1 stripes are 3.0 um wide on a 75.6 um pitch, ``VSS`` first at 18.9 um from the core's west edge and
+``VDD`` 37.8 um to its east.
 
 Clocks and resets
 -----------------

@@ -24,26 +24,32 @@ export THREADS PNR_BUILD PNR_NETLIST PNR_SDC
 # The placement picture needs the GUI's renderer without a display
 pnr_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: floorplan scan pdn place check-floorplan
+.PHONY: floorplan scan pdn place check-floorplan power-sources
 
-$(FLOORPLAN_ODB): flow/floorplan.tcl flow/kit.tcl $(PNR_NETLIST) $(KIT_MANIFEST)
+# Rerun a stage when the content of its script, netlist or constraints changes
+$(eval $(call content_stamp,$(PNR_BUILD)/stamps/floorplan.sha256,flow/floorplan.tcl flow/kit.tcl $(PNR_NETLIST) $(KIT_MANIFEST)))
+$(eval $(call content_stamp,$(PNR_BUILD)/stamps/scan.sha256,flow/scan.tcl))
+$(eval $(call content_stamp,$(PNR_BUILD)/stamps/pdn.sha256,flow/pdn.tcl))
+$(eval $(call content_stamp,$(PNR_BUILD)/stamps/place.sha256,flow/place.tcl $(PNR_SDC)))
+
+$(FLOORPLAN_ODB): $(PNR_BUILD)/stamps/floorplan.sha256
 	@mkdir -p $(@D)
 	$(pnr_openroad) -log $(@D)/floorplan.log flow/floorplan.tcl
 
-$(SCAN_ODB): flow/scan.tcl $(FLOORPLAN_ODB)
+$(SCAN_ODB): $(FLOORPLAN_ODB) $(PNR_BUILD)/stamps/scan.sha256
 	SCAN_STEP=replace $(pnr_openroad) -log $(@D)/scan.log flow/scan.tcl
 
-$(PDN_ODB): flow/pdn.tcl $(SCAN_ODB)
+$(PDN_ODB): $(SCAN_ODB) $(PNR_BUILD)/stamps/pdn.sha256
 	$(pnr_openroad) -log $(@D)/pdn.log flow/pdn.tcl
 
-$(GLOBAL_ODB): flow/place.tcl $(PDN_ODB) $(PNR_SDC)
+$(GLOBAL_ODB): $(PDN_ODB) $(PNR_BUILD)/stamps/place.sha256
 	@mkdir -p $(@D)
 	PLACE_STEP=global $(pnr_openroad) -log $(@D)/global.log flow/place.tcl
 
-$(STITCHED_ODB): flow/scan.tcl $(GLOBAL_ODB)
+$(STITCHED_ODB): $(GLOBAL_ODB) $(PNR_BUILD)/stamps/scan.sha256
 	SCAN_STEP=stitch $(pnr_openroad) -log $(@D)/stitch.log flow/scan.tcl
 
-$(PLACED_ODB): flow/place.tcl $(STITCHED_ODB) $(PNR_SDC)
+$(PLACED_ODB): $(STITCHED_ODB) $(PNR_BUILD)/stamps/place.sha256
 	PLACE_STEP=detail $(pnr_openroad) -log $(@D)/place.log flow/place.tcl
 
 floorplan: $(FLOORPLAN_ODB)
@@ -55,3 +61,7 @@ place: $(PLACED_ODB)
 CHECK_ODB ?= $(PLACED_ODB)
 check-floorplan: $(CHECK_ODB) flow/check_floorplan.tcl
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
+
+# Feed points for sign-off's IR-drop check where the chip's straps cross the grid
+power-sources: $(PDN_ODB)
+	POWER_SOURCES_DB=$(PDN_ODB) $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/power_sources.tcl

@@ -6,8 +6,9 @@
 fourstate:
 	tests/fourstate/run.sh $(FOURSTATE_VERILOG)
 
-# Shift every scan chain of the final netlist, or of the placed database until there is one
-SCAN_NETLIST ?= $(firstword $(wildcard build/final/$(TOP).v) $(PLACED_ODB))
+# Shift every scan chain of the final netlist, which the finishing stage writes beside its database
+# A debug run may point SCAN_NETLIST at an earlier database, such as the placed one.
+SCAN_NETLIST ?= $(FINAL_NETLIST)
 
 scan-shift: $(SCAN_NETLIST)
 	tests/scan/run.sh $(SCAN_NETLIST)
