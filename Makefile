@@ -123,7 +123,8 @@ signoff:
 clean:
 	rm -rf build/kit build/synth build/stamps
 
-# Pictures in doc/images, drawn by the placement stage and scaled down for the documents
-doc-images: $(PLACED_ODB)
+# Pictures in doc/images, drawn by the placement, global-route and GDS stages and scaled down for the documents
+doc-images: $(PLACED_ODB) $(GRT_ODB) $(LAYOUT_PICTURE)
 	convert build/place/placement.png -resize 480x -colors 64 doc/images/placement.png
-	convert build/place/congestion.png -resize 480x -colors 64 doc/images/congestion.png
+	convert $(dir $(GRT_ODB))congestion.png -resize 480x -colors 64 doc/images/congestion.png
+	convert $(LAYOUT_PICTURE) -resize 480x -colors 64 doc/images/layout.png

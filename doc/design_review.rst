@@ -64,8 +64,8 @@ First review
      - serious
      - Pin channels of at least 110 um, now 130 um with 60 um mouths; BIST data and mask share the functional nets;
        each logical bank's read path stays in its channel.
-     - global route with the congestion map (runs 3 to 8). Still open: 931 overflows after the clock tree, all
-       channel overflow in the lower channel
+     - global route with the congestion map (runs 3 to 10). Run 10 routes the clock-tree database of the current
+       netlist with no overflow, the worst channel cell at 100% of its capacity (``doc/images/congestion.png``)
    * - A fetch at the last column read a word that is never written, which gives X in four-state simulation.
      - minor
      - Neighbour indices clamped into the image and the admitted rows.

@@ -11,7 +11,7 @@ Throughput is one fused pixel per ``pix_clk`` cycle.
 
 The block is one flat hardened macro, ``simancas_tvf``, on IHP SG13G2, with ten ``RM_IHPSG13_1P_512x64_c2_bm_bist``
 SRAMs and about 46,600 standard cells (section Size). The RTL is SystemVerilog, and the flow is Yosys and OpenROAD Tcl driven by make.
-Ports and registers are in the interface document (doc/interface.rst). This plan gives how the block works and how its
+Ports and registers are in the interface document. This plan gives how the block works and how its
 sizes and margins follow.
 
 Clocks and modes
@@ -341,3 +341,10 @@ The excess over the plan lies mostly in flip-flops: four copies of the 410-bit f
 (staging, pending and the two active sets), the row-delay assembly registers of the line store, and the pipelined
 warp. Each copy is needed by a rule of the interface (a frame never mixes two sets, a torn capture is never
 applied), so the size was accepted rather than cut by dropping function. The locked size limit is 62,000 cells.
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ada2961, the last change to ``rtl/``, ``tb/`` and ``design.json``. The bench passes its
+12 runs there, with 100% of lines and branches covered (one excluded default) and 26 of 30 mutants killed. From
+here on an RTL change needs a reason from a report, a review finding or a failing test, and the change names it.

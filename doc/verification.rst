@@ -25,7 +25,7 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``passthru``
      - the DMA stream with backpressure on both sides
    * - ``band``, ``search``, ``sets``, ``warp``, ``fuse_off``
-     - the design-review cases of their names (doc/design_review.rst)
+     - the design-review cases of their names (Design review)
 
 Results at commit 9adae2e (``signoff run --only bench,mutants,coverage``): every run passes, mutants catch 26 of 30
 over all modules and 17 of 20 in control logic, and the runs cover 100% of the RTL's lines and branches. One branch

@@ -1,4 +1,4 @@
-# Timing ECO on the routed simancas_tvf
+# Closure ECO on the routed simancas_tvf
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -7,7 +7,7 @@ fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
-# Read the final design at the slow and fast corners
+# Read the routed design at the slow and fast corners
 define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [kit_liberty $corner] {
@@ -20,27 +20,43 @@ read_sdc $env(ROUTE_SDC)
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
-# Read sign-off's parasitics, or extract nominal ones
-# Sign-off's own extraction is what the ECO must close against. Without it the kit's nominal rules stand in for
-# both corners, which reads slow paths a little optimistic.
-array set corner_name {slow slow_1p08V_125C fast fast_1p32V_m40C}
-set found 0
-foreach corner {slow fast} {
-    set spef [file join $env(ECO_SPEF_DIR) $corner_name($corner).spef]
-    if {[file exists $spef]} {
-        sta::set_path_divider [lindex [exec grep -m1 {^\*DIVIDER} $spef] 1]
-        read_spef -corner $corner $spef
-        puts "eco: read $spef"
-        incr found
+# Extract parasitics for both corners
+# The kit's extraction rules are nominal. The slow and fast corners scale the capacitance by the spread of its
+# other rule sets, as the views stage does. Extraction drops the router's patches from the database in memory, so
+# the routed database is extracted in a session of its own (ECO_STEP=extract), and the repair session reads the
+# result.
+array set capacitance_scale {slow 1.12 fast 0.88}
+set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
+proc write_extracted {label} {
+    global rules out capacitance_scale
+    extract_parasitics -ext_model_file $rules
+    set nominal [file join $out $label.spef]
+    write_spef $nominal
+    set channel [open $nominal]
+    set parasitics [read $channel]
+    close $channel
+    foreach corner {slow fast} {
+        set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $capacitance_scale($corner) PF"]
+        if {$scaled eq $parasitics} {
+            error "eco: $nominal has no '*C_UNIT 1 PF' line to scale"
+        }
+        set channel [open [file join $out ${label}_$corner.spef] w]
+        puts -nonewline $channel $scaled
+        close $channel
     }
 }
-set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
-if {$found < 2} {
-    extract_parasitics -ext_model_file $rules
-    write_spef [file join $out nominal.spef]
-    read_spef [file join $out nominal.spef]
-    puts "eco: no parasitics from sign-off in $env(ECO_SPEF_DIR), extracted nominal ones"
+proc read_extracted {label} {
+    global out
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $out ${label}_$corner.spef]
+    }
 }
+if {[info exists env(ECO_STEP)] && $env(ECO_STEP) eq "extract"} {
+    write_extracted before
+    puts "eco: extracted [file tail $env(ROUTE_INPUT)]"
+    exit
+}
+read_extracted before
 report_clock_slack "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 
@@ -66,7 +82,6 @@ set before [net_records]
 
 # Lock the placed cells
 # Only new and resized cells may move in legalisation; the locked ones go back to placed afterwards.
-remove_fillers
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -91,20 +106,49 @@ foreach inst $locked {
 }
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 
-# Drop the wires of every changed net and route them again
+# Drop the wires of every changed net
 set after [net_records]
-set changed 0
+set changed {}
 dict for {name pins} $after {
     if {![dict exists $before $name] || [dict get $before $name] ne $pins} {
-        set wire [[$block findNet $name] getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-        }
-        incr changed
+        lappend changed $name
     }
 }
-puts "eco: $changed nets changed"
+puts "eco: [llength $changed] nets changed by repair"
+
+# Drop the wires of the signal nets that detailed routing left in a violation
+# The router's last report names both nets of each marker. Routed again with every other wire in place, such a
+# net usually finds another path; supply nets keep their wires.
+set report $env(ECO_DRC_REPORT)
+if {![file exists $report]} {
+    error "eco: the detailed route's report $report is missing"
+}
+set channel [open $report]
+set marked {}
+foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
+    foreach source $names {
+        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
+            lappend marked $name
+        }
+    }
+}
+close $channel
+set marked [lsort -unique $marked]
+puts "eco: [llength $marked] signal nets in the detailed route's violations"
+
+foreach name [lsort -unique [concat $changed $marked]] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco: net $name of the report is not in the design"
+    }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
 global_route -end_incremental -congestion_report_file [file join $out congestion.rpt]
+
+# Route the dropped nets again
 set start [clock seconds]
 detailed_route -output_drc [file join $out drc.rpt] -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
@@ -118,24 +162,10 @@ while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 3}
     global_connect
     detailed_route -output_drc [file join $out drc.rpt] -verbose 1
 }
-
-# Fill the rows again and check
-filler_placement $kit_fill_cells
-global_connect
-check_placement -verbose
-set antennas [check_antennas]
 set violations [drt::detailed_route_num_drvs]
+set antennas [check_antennas]
+check_placement -verbose
 
-# Write the result before extraction, which drops the router's patches
 write_db [file join $out simancas_tvf.odb]
-write_def [file join $out simancas_tvf.def]
-write_verilog -remove_cells $kit_fill_cells [file join $out simancas_tvf.v]
-puts "eco: wrote simancas_tvf.odb, .def and .v in $out"
-
-# Report timing on the ECO's own extraction, nominal at both corners
-extract_parasitics -ext_model_file $rules
-write_spef [file join $out nominal.spef]
-read_spef [file join $out nominal.spef]
-report_clock_slack "eco after"
-report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 puts "eco: $violations routing violations, $antennas antenna violations"
+puts "eco: wrote [file join $out simancas_tvf.odb]"

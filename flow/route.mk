@@ -4,15 +4,12 @@ ROUTE_BUILD ?= build
 CTS_ODB := $(ROUTE_BUILD)/cts/$(TOP).odb
 GRT_ODB := $(ROUTE_BUILD)/grt/$(TOP).odb
 DRT_ODB := $(ROUTE_BUILD)/drt/$(TOP).odb
+ECO_ODB := $(ROUTE_BUILD)/eco/$(TOP).odb
 FINAL_DIR := $(patsubst %/,%,$(dir $(FINAL_ODB)))
-ECO_DIR := $(ROUTE_BUILD)/eco
 VIEWS_DIR := $(ROUTE_BUILD)/views
 LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
 
-# Parasitics that sign-off extracted, read by the ECO stage
-ECO_SPEF_DIR ?= build/signoff/$(TOP)/parasitics
-
-ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_SPEF_DIR=$(ECO_SPEF_DIR) QT_QPA_PLATFORM=offscreen
+ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_DRC_REPORT=$(dir $(DRT_ODB))drc.rpt QT_QPA_PLATFORM=offscreen
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
 # Global route draws its congestion map from the GUI's heat map, which is filled only with the GUI running,
@@ -60,8 +57,18 @@ $(DRT_ODB): $(GRT_ODB) $(ROUTE_BUILD)/stamps/drt.sha256 | $(KIT_MANIFEST)
 
 drt: $(DRT_ODB)
 
+# Closure ECO: timing repair on extracted parasitics, and the nets that detailed routing left in a violation routed again
+# The routed database is extracted in a session of its own, because extraction drops the router's patches.
+$(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
+	@mkdir -p $(@D)
+	ECO_STEP=extract $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) $(OPENROAD_RUN) flow/eco.tcl >$(@D)/extract.log 2>&1 \
+		|| { tail -n 20 $(@D)/extract.log; false; }
+	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
+
+eco: $(ECO_ODB)
+
 # Fill, final checks, database, DEF and netlist
-$(FINAL_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
+$(FINAL_ODB): $(ECO_ODB) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/finish.tcl,$<,$(@D),finish)
 
 finish: $(FINAL_ODB)
@@ -92,15 +99,6 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT
 	done
 
 views: $(VIEWS_DIR)/$(TOP).lef
-
-# Timing ECO on the final database, against sign-off's parasitics
-$(ECO_DIR)/$(TOP).odb: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
-	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
-
-$(ECO_DIR)/$(TOP).gds: $(ECO_DIR)/$(TOP).odb flow/gds.py
-	python3 flow/gds.py stream $(ECO_DIR)/$(TOP).def $@ >$(ECO_DIR)/gds.log 2>&1 || { tail -n 20 $(ECO_DIR)/gds.log; false; }
-
-eco: $(ECO_DIR)/$(TOP).odb $(ECO_DIR)/$(TOP).gds
 
 # Clock skew, insertion delay and utilization of a stage's database
 CLOCK_REPORT_DB ?= $(FINAL_ODB)

@@ -94,6 +94,16 @@ what followed.
      - not run
      - 1,226,021
 
+   * - 9
+     - 18fcbfe
+     - global route of run 3's placement with the fanout-8 clock nets; detailed route of an earlier tree, cut off
+     - +0.040 / +0.224 after repair at global route
+     - 0 / 0
+     - +0.038 at slow
+     - 0
+     - 30 at iteration 14, not finished
+     - not recorded
+
 Records
 -------
 
