@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
@@ -21,38 +22,15 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
 # Extract parasitics for both corners
-# The kit's extraction rules are nominal. The slow and fast corners scale the capacitance by the spread of its
-# other rule sets, as the views stage does. Extraction drops the router's patches from the database in memory, so
-# the routed database is extracted in a session of its own (ECO_STEP=extract), and the repair session reads the
-# result.
-array set capacitance_scale {slow 1.12 fast 0.88}
-set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
-proc write_extracted {label} {
-    global rules out capacitance_scale
-    extract_parasitics -ext_model_file $rules
-    set nominal [file join $out $label.spef]
-    write_spef $nominal
-    set channel [open $nominal]
-    set parasitics [read $channel]
-    close $channel
-    foreach corner {slow fast} {
-        set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $capacitance_scale($corner) PF"]
-        if {$scaled eq $parasitics} {
-            error "eco: $nominal has no '*C_UNIT 1 PF' line to scale"
-        }
-        set channel [open [file join $out ${label}_$corner.spef] w]
-        puts -nonewline $channel $scaled
-        close $channel
-    }
-}
+# Extraction drops the router's patches from the database in memory, so the routed database is extracted in a
+# session of its own (ECO_STEP=extract), and the repair session reads the result.
 proc read_extracted {label} {
-    global out
     foreach corner {slow fast} {
-        read_spef -corner $corner [file join $out ${label}_$corner.spef]
+        read_spef -corner $corner [file join $::out ${label}_$corner.spef]
     }
 }
 if {[info exists env(ECO_STEP)] && $env(ECO_STEP) eq "extract"} {
-    write_extracted before
+    write_corner_spefs [file join $out before]
     puts "eco: extracted [file tail $env(ROUTE_INPUT)]"
     exit
 }

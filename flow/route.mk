@@ -35,8 +35,8 @@ $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl flow/g
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/drt.sha256,flow/drt.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/finish.sha256,flow/finish.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/gds.sha256,flow/gds.py))
-$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl $(ROUTE_COMMON)))
-$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/eco.sha256,flow/eco.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl flow/parasitics.tcl $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/eco.sha256,flow/eco.tcl flow/parasitics.tcl $(ROUTE_COMMON)))
 
 # Clock trees, macro taps and repair after the tree
 $(CTS_ODB): $(PLACED_ODB) $(ROUTE_BUILD)/stamps/cts.sha256 | $(KIT_MANIFEST)

@@ -1,15 +1,11 @@
 # Hand-off views of simancas_tvf
 
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
-
-# Capacitance scale of each corner
-# The kit's extraction rules are nominal. The slow and fast parasitics take the spread of its other rule sets,
-# as sign-off does.
-array set capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 
 # Timing model of one corner
 # Each corner is written in a session of its own: with several corners loaded, the fast model would take the slow
@@ -49,22 +45,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Extract parasitics and write them for each corner
-set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
-extract_parasitics -ext_model_file $rules
-set nominal [file join $out simancas_tvf_typ.spef]
-write_spef $nominal
-set channel [open $nominal]
-set parasitics [read $channel]
-close $channel
-foreach corner {slow fast} {
-    set scaled [regsub -line {^\*C_UNIT 1 PF$} $parasitics "*C_UNIT $capacitance_scale($corner) PF"]
-    if {$scaled eq $parasitics} {
-        error "views: $nominal has no '*C_UNIT 1 PF' line to scale"
-    }
-    set channel [open [file join $out simancas_tvf_$corner.spef] w]
-    puts -nonewline $channel $scaled
-    close $channel
-}
+write_corner_spefs [file join $out simancas_tvf]
 puts "views: wrote simancas_tvf_slow.spef, _typ.spef and _fast.spef in $out"
 
 # Write the abstract
