@@ -114,8 +114,9 @@ ci:
 	@$(call run_checks,ci,$(CI_CHECKS))
 
 # Sign-off from sources to GDS
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which later runs are held to
 signoff-full: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST) $(VIEWS_LEF)
-	$(SIGNOFF)
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
 signoff:
 	@$(call run_checks,signoff,$(SIGNOFF_CHECKS))

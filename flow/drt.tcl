@@ -16,10 +16,14 @@ if {![grt::have_routes]} {
 }
 
 # Route on Metal2 to TopMetal1 along the global route
+# The router stops after 24 iterations. On this design it reached 3 violations at iteration 21, and the later ones
+# took up to 20 minutes each on a single stubborn tile near a macro without clearing it (run 10). The closure ECO
+# routes the nets that are left in a violation again.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set report [file join $out drc.rpt]
+set last_iteration 24
 set start [clock seconds]
-detailed_route -output_drc $report \
+detailed_route -output_drc $report -droute_end_iter $last_iteration \
     -drc_report_iter_step 10 -verbose 1
 puts "drt: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 
@@ -31,7 +35,7 @@ while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 3}
     set start [clock seconds]
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     global_connect
-    detailed_route -output_drc $report -verbose 1
+    detailed_route -output_drc $report -droute_end_iter $last_iteration -verbose 1
     puts "drt: antenna round $round took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 }
 

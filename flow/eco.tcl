@@ -127,8 +127,10 @@ foreach name [lsort -unique [concat $changed $marked]] {
 global_route -end_incremental -congestion_report_file [file join $out congestion.rpt]
 
 # Route the dropped nets again
+# The iterations are bounded as in the detailed-route stage.
+set last_iteration 24
 set start [clock seconds]
-detailed_route -output_drc [file join $out drc.rpt] -verbose 1
+detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_iteration -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 
 # Repair antennas on the new wires
@@ -138,7 +140,7 @@ while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 3}
     incr round
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
     global_connect
-    detailed_route -output_drc [file join $out drc.rpt] -verbose 1
+    detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_iteration -verbose 1
 }
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas]
