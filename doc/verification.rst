@@ -27,8 +27,9 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``band``, ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
-Results at commit 9adae2e (``signoff run --only bench,mutants,coverage``): every run passes, mutants catch 26 of 30
-over all modules and 17 of 20 in control logic, and the runs cover 100% of the RTL's lines and branches. One branch
+Results on the frozen RTL (``signoff run --only lock,design,bench,coverage,mutants`` at commit 91c2adb): every run
+passes, mutants catch 26 of 30 over all modules and 17 of 20 in control logic, and
+the runs cover 100% of the RTL's lines (1,823) and branches (706). One branch
 is excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only
 ever holds its enumerated codes.
 

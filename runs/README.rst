@@ -104,6 +104,16 @@ what followed.
      - 30 at iteration 14, not finished
      - not recorded
 
+   * - 10
+     - e325381, 058de63
+     - placement, clock tree and global route (e325381), detailed route bounded at 24 iterations (058de63)
+     - +0.003 / +0.109 after repair at global route
+     - 0 / 0
+     - +0.050
+     - 0
+     - 3 after the route, 6 after the first antenna round
+     - 1,232,631 with tree, repair and diodes
+
 Records
 -------
 
@@ -114,3 +124,4 @@ Records
 - ``07_clock_tree.rst``: run 7, the clock trees, the SRAM useful skew and repair
 - ``08_global_route.rst``: run 8, the first global route, which overflows in the lower pin channel
 - ``09_route_settings.rst``: run 9, the clock-tree fanout fix and the layer settings that route without overflow
+- ``10_first_full_pass.rst``: run 10, the first pass of the current netlist through detailed routing

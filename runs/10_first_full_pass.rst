@@ -1,0 +1,69 @@
+Run 10: first full pass to GDS
+==============================
+
+``make signoff`` stages from the current netlist (46,175 logic cells): placement and clock tree at 8 threads, global
+route at 8, detailed route at 12. The scripts of placement to detailed route are those of commit e325381.
+
+Placement and clock tree
+------------------------
+
+The flow-mode SDC no longer gives ``scan_en`` and ``scan_mode`` an input delay. With one, each path from them started
+at the clock's insertion delay, and after the tree about 1,100 endpoints of the ``scan_en`` tree missed their 8.5 ns
+bound (run 7). Without it the path-delay group has +0.192 ns after the tree, and repair no longer spends itself on
+that group. The placement itself is unchanged from run 6.
+
+.. code-block:: text
+
+   place: pix_clk      WNS  -0.366 ns  TNS    -0.801 ns  3 failing endpoints
+   place: path delay   WNS   0.011 ns  TNS     0.000 ns  0 failing endpoints
+   cts: fab_clk       setup WNS   0.152 TNS     0.000 (0)  hold WNS   0.087 TNS     0.000 (0)
+   cts: pix_clk       setup WNS   0.084 TNS     0.000 (0)  hold WNS   0.021 TNS     0.000 (0)
+   cts: path delay    setup WNS   0.192 TNS     0.000 (0)  hold WNS    none TNS     0.000 (0)
+   pix_clk    8843     20   3.258   4.017   4.556   1.468   1.298   0.773   -0.682
+
+The registers on port paths lie within 0.19 ns of their clock's mean arrival (a probe on the clock-tree database,
+slow corner, clock gates left out). The clock gates that take a port's data, such as the output FIFO's, are clocked
+0.4 to 1.2 ns early, because they stand above their registers in the tree.
+
+Global route
+------------
+
+With the layer adjustments of run 9, the global route has no overflow, and no channel cell overflows:
+
+.. code-block:: text
+
+   Metal2          534579        214412           40.11%             0 /  0 /  0
+   Metal3          861176        244595           28.40%             0 /  0 /  0
+   Metal4          807012         89252           11.06%             0 /  0 /  0
+   Metal5         1197457         51251            4.28%             0 /  0 /  0
+   TopMetal1        166152         26159           15.74%             0 /  0 /  0
+   grt: channel u_cache.g_macro\[4\].u_sram.u_macro / u_cache.g_macro\[6\].u_sram.u_macro: 1944 cells, mean use 44%, worst 97%, 0 overflowing
+   grt: channel u_cache.g_macro\[5\].u_sram.u_macro / u_cache.g_macro\[7\].u_sram.u_macro: 1962 cells, mean use 46%, worst 100%, 0 overflowing
+   grt before repair: pix_clk       setup WNS  -1.769 TNS   -37.521 (119)  hold WNS  -0.362 TNS    -7.262 (77)
+   grt: pix_clk       setup WNS   0.003 TNS     0.000 (0)  hold WNS   0.050 TNS     0.000 (0)
+   grt: fab_clk       setup WNS   0.109 TNS     0.000 (0)  hold WNS   0.093 TNS     0.000 (0)
+
+Repair at global route took 190 s and closed setup and hold on the routed estimate. Two ``A_DIN`` pins of line-store
+macro 1 stay 10 ps over their 0.6 ns slew limit, and two placement buffers drive 20 and 13 loads, antenna diodes
+included.
+
+Detailed route
+--------------
+
+The first detailed route had no bound on its iterations. It reached 3 violations at iteration 21 (57 minutes at 12
+threads), then rose and fell between 2 and 12 while single iterations took up to 20 minutes on one stubborn tile next
+to cache macro 6 (iteration 42: 19 min 7 s for 11 violations). It was stopped at iteration 43, and the stage now ends
+after iteration 24. The router is deterministic at a fixed thread count, so the bounded rerun repeated the first 24
+iterations exactly:
+
+.. code-block:: text
+
+   iteration      0      1      2     3     4 ...   11    12 ...   20    21    22    23    24
+   violations 22710  11984  10397   702   335 ...   49    44 ...   20     3     3     3     3
+   drt: detailed route took 3857 s, 3 violations
+
+Antenna repair then found 103 nets over the ratio. The first round of diodes and rerouting took 2,038 s and left 16
+nets and 6 violations, all shorts on TopMetal1 between three signal nets that run over cache macro 6 (``_10494_``
+against ``net25229`` and ``u_warp.numerator_row[18]``, at x = 237 to 245 um). The same net ``_10494_`` was in the
+unbounded route's last violations, against the supply and the macro's obstruction.
+
