@@ -67,3 +67,24 @@ nets and 6 violations, all shorts on TopMetal1 between three signal nets that ru
 against ``net25229`` and ``u_warp.numerator_row[18]``, at x = 237 to 245 um). The same net ``_10494_`` was in the
 unbounded route's last violations, against the supply and the macro's obstruction.
 
+Two more rounds followed, as the stage allows three:
+
+.. code-block:: text
+
+   drt: detailed route took 3857 s, 3 violations
+   drt: antenna round 1 took 2038 s, 6 violations
+   drt: antenna round 2 took 1631 s, 9 violations
+   drt: antenna round 3 took 2049 s, 12 violations
+   drt: 12 routing violations, 0 antenna violations, 0 unrouted nets
+   drt: 9625.92 s, 5319788 kB peak
+
+Every antenna violation is repaired, but each round added shorts on TopMetal1 among the same few nets over cache macro
+6, and the stage took 2 h 40 min. The shorts are left to the closure ECO (``make eco``, written but not yet run on this
+database), which routes the marked nets again with every other wire in place.
+
+Finishing then placed 135,194 fill cells beside the 62,002 cells and macros, found no unconnected supply pin and
+no antenna violation, and the GDS was streamed from the finished database (``make finish gds layout-picture``, the
+picture is ``doc/images/layout.png``).
+
+Not run in this pass: the ECO, the views, the whole sign-off run (timing on extracted parasitics, DRC, LVS, power
+and IR drop) and the scan shift on the final netlist.

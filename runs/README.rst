@@ -111,7 +111,7 @@ what followed.
      - 0 / 0
      - +0.050
      - 0
-     - 3 after the route, 6 after the first antenna round
+     - 3 after the route, 12 after three antenna rounds (0 antenna violations)
      - 1,232,631 with tree, repair and diodes
 
 Records
