@@ -86,5 +86,8 @@ Finishing then placed 135,194 fill cells beside the 62,002 cells and macros, fou
 no antenna violation, and the GDS was streamed from the finished database (``make finish gds layout-picture``, the
 picture is ``doc/images/layout.png``).
 
-Not run in this pass: the ECO, the views, the whole sign-off run (timing on extracted parasitics, DRC, LVS, power
+``signoff run --only antenna,routing,placement,macros,grid,structure`` on the finished database passed antenna,
+placement, macros, grid and structure. Its routing check had not ended when the run was stopped after 10 minutes.
+
+Not run in this pass: the ECO, the views, the rest of the whole sign-off run (timing on extracted parasitics, DRC, LVS, power
 and IR drop) and the scan shift on the final netlist.
