@@ -74,7 +74,8 @@ First review
      - minor
      - None to the limit. The block keeps 3% from its TopMetal1 pins at modelled strap crossings and the integration
        notes state the strap pitch.
-     - sign-off ``ir`` with feed points at the modelled crossings
+     - sign-off ``ir`` with feed points at the modelled crossings. On run 10's finished layout the drop is 0.114% on
+       VDD and 0.087% on VSS
 
 Second review
 -------------

@@ -96,18 +96,17 @@ puts "eco: [llength $changed] nets changed by repair"
 
 # Drop the wires of the signal nets that detailed routing left in a violation
 # The router's last report names both nets of each marker. Routed again with every other wire in place, such a
-# net usually finds another path; supply nets keep their wires.
+# net usually finds another path; supply nets keep their wires. The names are taken as written, since the
+# database keeps the escaped brackets of bus bits.
 set report $env(ECO_DRC_REPORT)
 if {![file exists $report]} {
     error "eco: the detailed route's report $report is missing"
 }
 set channel [open $report]
 set marked {}
-foreach {match names} [regexp -all -inline -line {^\s*srcs:(.*)$} [read $channel]] {
-    foreach source $names {
-        if {[regexp {^net:(.+)$} $source -> name] && $name ni {VDD VSS}} {
-            lappend marked $name
-        }
+foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
+    if {$name ni {VDD VSS}} {
+        lappend marked $name
     }
 }
 close $channel

@@ -86,8 +86,91 @@ Finishing then placed 135,194 fill cells beside the 62,002 cells and macros, fou
 no antenna violation, and the GDS was streamed from the finished database (``make finish gds layout-picture``, the
 picture is ``doc/images/layout.png``).
 
-``signoff run --only antenna,routing,placement,macros,grid,structure`` on the finished database passed antenna,
-placement, macros, grid and structure. Its routing check had not ended when the run was stopped after 10 minutes.
+Whole sign-off run
+------------------
 
-Not run in this pass: the ECO, the views, the rest of the whole sign-off run (timing on extracted parasitics, DRC, LVS, power
-and IR drop) and the scan shift on the final netlist.
+``signoff run signoff/simancas_tvf.toml -j 7`` on a copy of the finished database and GDS took 80 minutes, most
+of it in DRC (4,760 s). Every check ran in both modes and at every corner. Apart from the pending rows that no longer
+had a miss, it failed on five checks:
+
+.. code-block:: text
+
+   OPEN  routing      4 of 6 items passed, 1319 s
+           fail shorts: 1 shorts: _10494_ to net25229 on TopMetal1 at 244.820 1219.680 um
+   OPEN  lvs          9 of 10 items passed, 1559 s
+           fail shorts: 1 shorts: _10494_ [_42129_/Y (253.20, 1147.23)] with net25229 [_42137_/C (249.84, 1442.07)]
+   OPEN  slack        32 of 39 items passed, 392 s
+           fail setup/func/slow_1p08V_125C: -0.92656 ns (at least 0), u_cache.g_bank[0].u_bank.upper_reg/Q to bist_dout[16]_reg/D; 33 of 23721 endpoints miss, by 11.4 ns in all
+           fail hold/func/slow_1p08V_125C: -0.19531 ns (at least 0), u_warp.frame_h[56]_reg/Q to u_warp.numerator_row[22]_reg/SCD; 22 of 23304 endpoints miss, by 1.072 ns in all
+   OPEN  electrical   11 of 19 items passed, 374 s
+           fail slew/func/slow_1p08V_125C: 65 pins over; worst place14553/A 3.023 ns (at most 2.507), place14550/A 3.022 ns (at most 2.507)
+           fail capacitance/func/slow_1p08V_125C: 7 pins over; worst place17029/X 325.1 fF (at most 300), u_line_store.g_macro[0].u_sram.u_macro/A_DOUT[32] 87.21 fF (at most 64)
+   OPEN  record       0 of 1 items passed, 0 s
+
+Slack by mode and corner, with parasitics extracted by the sign-off run (WNS, and TNS over the failing endpoints):
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - corner
+     - setup WNS (ns)
+     - setup TNS (ns)
+     - hold WNS (ns)
+     - hold TNS (ns)
+   * - func
+     - slow
+     - -0.927
+     - -11.4 (33 endpoints)
+     - -0.195
+     - -1.072 (22)
+   * - func
+     - typical
+     - +1.277
+     - 0
+     - -0.027
+     - -0.046 (2)
+   * - func
+     - fast
+     - +1.816
+     - 0
+     - -0.064
+     - -0.233 (19)
+   * - shift
+     - slow
+     - +3.498 (recovery; setup +7.069)
+     - 0
+     - -0.195
+     - -1.070 (22)
+   * - shift
+     - typical
+     - +5.457 (recovery; setup +7.674)
+     - 0
+     - -0.027
+     - -0.046 (2)
+   * - shift
+     - fast
+     - +6.600 (recovery; setup +7.991)
+     - 0
+     - -0.064
+     - -0.233 (19)
+
+The setup misses are the BIST read-back paths from the cache banks to ``bist_dout``. Their long wires are driven by
+single-strength gates (an ``a22oi_1`` into 126 fF, a ``buf_1`` into 220 fF), which the estimate at global route
+did not see. The hold misses are scan-data inputs (``SCD``) whose capturing clock arrives late. On the worst, the
+useful-skew delay cell ``pix_clk_lead_11_0`` (a ``dlygate4sd1_1``) drives 251 fF of extracted wire at a 1.58 ns slew,
+so ``u_warp.numerator_row[22]_reg`` is clocked 0.83 ns after ``u_warp.frame_h[56]_reg``, which feeds it directly. The slew and capacitance misses are nets of the same kind: placement buffers on nets that
+the detailed route lengthened, and line-store macro 0's ``A_DOUT[32]`` and ``A_DOUT[36]`` with their long read
+wires. Each of these is a repair on extracted parasitics, which the closure ECO does.
+
+The rest passed: DRC (862 rules, no marker), antenna, the grid, IR drop (VDD 0.114%, VSS 0.087% from the modelled
+TopMetal2 crossings), power (90.1 mW on the sustained workload at the typical corner, 37.4 mW of it in the clock
+network), clocks (port-register skew at most 0.42 ns of 0.5 on ``pix_clk``, clock slew 135 ps of 150), crossings,
+equivalence with the synthesized netlist and with the RTL, the bench on the final netlist (12 runs), and placement,
+macros and structure.
+
+Own scripts on the same layout: the scan shift on the final netlist passes on all ten chains (1,102 and seven times
+1,103 flops on ``pix_clk``, 584 on ``fab_clk``, 997 on ``cfg_clk``, 0 mismatches), the four-state run passes, and
+``flow/check_withdrawn.tcl`` finds no withdrawn macro in the synthesized and final netlists, the database, DEF, GDS,
+or in the abstract, the three timing models, the three parasitic files and the SDC written by ``flow/views.tcl`` from
+the same database.

@@ -114,6 +114,16 @@ what followed.
      - 3 after the route, 12 after three antenna rounds (0 antenna violations)
      - 1,232,631 with tree, repair and diodes
 
+   * - 10, sign-off
+     - e325381, 058de63 (the layout of run 10)
+     - whole sign-off run on the finished layout, parasitics extracted by sign-off, func mode (shift in the record)
+     - -0.927 at slow; +1.277 typical, +1.816 fast
+     - -11.4 at slow (33 endpoints)
+     - -0.195 slow, -0.027 typical, -0.064 fast
+     - 0
+     - 0 DRC markers; 3 routing shorts, 1 LVS short
+     - 1,233,888 finished
+
 Records
 -------
 
@@ -124,4 +134,4 @@ Records
 - ``07_clock_tree.rst``: run 7, the clock trees, the SRAM useful skew and repair
 - ``08_global_route.rst``: run 8, the first global route, which overflows in the lower pin channel
 - ``09_route_settings.rst``: run 9, the clock-tree fanout fix and the layer settings that route without overflow
-- ``10_first_full_pass.rst``: run 10, the first pass of the current netlist through detailed routing
+- ``10_first_full_pass.rst``: run 10, the first pass of the current netlist to GDS, and its whole sign-off run
