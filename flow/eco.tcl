@@ -126,20 +126,27 @@ foreach name [lsort -unique [concat $changed $marked]] {
 global_route -end_incremental -congestion_report_file [file join $out congestion.rpt]
 
 # Route the dropped nets again
-# The iterations are bounded as in the detailed-route stage.
-set last_iteration 24
+# The router stops after iteration 21. On run 10 it reached 12 violations there in 33 minutes at 8 threads, and
+# iterations 22 to 24 then ran single-threaded for 12 minutes each on the same tile over cache macro 6 without
+# removing one.
+set last_iteration 21
 set start [clock seconds]
 detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_iteration -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
+write_db [file join $out routed.odb]
 
 # Repair antennas on the new wires
+# A round on a detailed route takes one diode iteration. Two rounds are allowed, since each reroute costs about as
+# much as the first.
 unset_dont_use sg13g2_antennanp
 set round 0
-while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 3} {
+while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 2} {
     incr round
-    repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10
+    set start [clock seconds]
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     global_connect
     detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_iteration -verbose 1
+    puts "eco: antenna round $round took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 }
 set violations [drt::detailed_route_num_drvs]
 set antennas [check_antennas]
