@@ -64,7 +64,7 @@ set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
         $inst setPlacementStatus LOCKED
-        lappend locked $inst
+        lappend locked [list $inst [[$inst getMaster] getName]]
     }
 }
 
@@ -78,9 +78,21 @@ repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.03
 global_connect
+
+# Free the resized cells before legalisation
+# A locked cell that repair sized up keeps its place and overlapped its neighbours on run 10 (DPL-0033).
+set resized 0
+foreach entry $locked {
+    lassign $entry inst master
+    if {[[$inst getMaster] getName] ne $master} {
+        $inst setPlacementStatus PLACED
+        incr resized
+    }
+}
+puts "eco: $resized resized cells freed for legalisation"
 detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
+foreach entry $locked {
+    [lindex $entry 0] setPlacementStatus PLACED
 }
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 

@@ -124,6 +124,16 @@ what followed.
      - 0 DRC markers; 3 routing shorts, 1 LVS short
      - 1,233,888 finished
 
+   * - 11
+     - 5567150
+     - closure ECO on run 10's routed database, stopped at its placement check (sign-off timing on the rerouted database)
+     - -0.063 at slow
+     - -0.160 (4 endpoints)
+     - +0.065
+     - 0
+     - 12 after the reroute, 18 after one antenna round
+     - 1,237,500 with the ECO's buffers
+
 Records
 -------
 
@@ -135,3 +145,4 @@ Records
 - ``08_global_route.rst``: run 8, the first global route, which overflows in the lower pin channel
 - ``09_route_settings.rst``: run 9, the clock-tree fanout fix and the layer settings that route without overflow
 - ``10_first_full_pass.rst``: run 10, the first pass of the current netlist to GDS, and its whole sign-off run
+- ``11_closure_eco.rst``: run 11, the closure ECO, its reroute and why it stopped
