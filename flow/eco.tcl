@@ -68,12 +68,188 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Repair slew, capacitance, setup and hold on Metal2 to TopMetal1
-# Wires of new buffers are estimated with the placement RC; every other net keeps its extracted parasitics.
+# Read the detailed route's violations
+# The router's last report names both nets of each marker and its box. Supply nets keep their wires.
+set report $env(ECO_DRC_REPORT)
+if {![file exists $report]} {
+    error "eco: the detailed route's report $report is missing"
+}
+set channel [open $report]
+set drc_text [read $channel]
+close $channel
+set marked {}
+foreach {match name} [regexp -all -inline -line {net:(\S+)} $drc_text] {
+    if {$name ni {VDD VSS}} {
+        lappend marked $name
+    }
+}
+set marked [lsort -unique $marked]
+set markers [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $drc_text]
+puts "eco: [llength $marked] signal nets and [expr {[llength $markers] / 5}] markers in the detailed route's violations"
+
+# Keep TopMetal1 out of the global route over the macros where detailed routing failed
+# On run 10 the route left its shorts over cache macro 6, where the global route had put more nets on
+# TopMetal1 than the tracks between the 3 um supply stripes can take: the global router counts the tracks next
+# to a stripe that its 1.64 um spacing blocks (run 12). The nets that cross that macro near a marker are routed
+# again, with a TopMetal1 obstruction over the marked span that only the global route sees; it is removed
+# before detailed routing.
+set dbu [$block getDbUnitsPerMicron]
+set spans {}
+foreach {match x1 y1 x2 y2} $markers {
+    set cx [expr {($x1 + $x2) / 2.0 * $dbu}]
+    set cy [expr {($y1 + $y2) / 2.0 * $dbu}]
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        if {$cx > [$box xMin] && $cx < [$box xMax] && $cy > [$box yMin] && $cy < [$box yMax]} {
+            set name [$inst getName]
+            if {[dict exists $spans $name]} {
+                lassign [dict get $spans $name] low high
+                dict set spans $name [list [expr {min($low, $x1)}] [expr {max($high, $x2)}]]
+            } else {
+                dict set spans $name [list $x1 $x2]
+            }
+        }
+    }
+}
+set crossing {}
+set obstructions {}
+set top_metal [[ord::get_db_tech] findLayer TopMetal1]
+dict for {name span} $spans {
+    lassign $span low high
+    set box [[$block findInst $name] getBBox]
+    set margin 12.0
+    lappend obstructions [odb::dbObstruction_create $block $top_metal \
+        [expr {round(($low - $margin) * $dbu)}] [$box yMin] [expr {round(($high + $margin) * $dbu)}] [$box yMax]]
+    set window_low [expr {($low - 2 * $margin) * $dbu}]
+    set window_high [expr {($high + 2 * $margin) * $dbu}]
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} {
+            continue
+        }
+        set below 0
+        set above 0
+        foreach iterm [$net getITerms] {
+            set x [lindex [[$iterm getInst] getLocation] 0]
+            set y [lindex [[$iterm getInst] getLocation] 1]
+            if {$x >= $window_low && $x <= $window_high} {
+                if {$y < [$box yMin]} {
+                    set below 1
+                } elseif {$y > [$box yMax]} {
+                    set above 1
+                }
+            }
+        }
+        if {$below && $above} {
+            lappend crossing [$net getName]
+        }
+    }
+    puts [format "eco: TopMetal1 held from %.1f to %.1f um over %s for the global route" \
+        [expr {$low - $margin}] [expr {$high + $margin}] $name]
+}
+set crossing [lsort -unique $crossing]
+puts "eco: [llength $crossing] nets cross the marked spans"
+
+# Route globally in increments from here on
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_estimate_rc
-set start [clock seconds]
 global_route -start_incremental
+
+# Hand the crossing nets to the incremental global route
+# It routes again only the nets whose pins changed, so one pin of each is connected anew.
+foreach name $crossing {
+    set net [$block findNet $name]
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+}
+
+# Buffer the macro pins over their slew or capacitance limit
+# Repair below works on the placement estimate for the nets that it touches and left every macro pin of run 10
+# over its limit as it was: line-store A_DOUT pins drove up to 87 fF against 64, and the cache's shared A_BM and
+# A_DIN nets reached 0.67 ns against 0.595 at the far macro of a channel. On the extracted parasitics each such
+# output gets a buffer beside its pin, and each such input net a buffer beside the pins of each macro it feeds.
+proc limit_violators {} {
+    set report [file join $::out electrical_before.rpt]
+    report_check_types -max_slew -max_capacitance -violators -format end > $report
+    set channel [open $report]
+    set section ""
+    set found {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^max (slew|capacitance)$} $line -> kind]} {
+            set section $kind
+        } elseif {[regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)$} $line -> pin]} {
+            if {$section eq ""} {
+                error "eco: violator line before any section in $report: $line"
+            }
+            lappend found [list $section $pin]
+        }
+    }
+    close $channel
+    return [lsort -unique $found]
+}
+proc macro_side_location {iterm} {
+    set box [$iterm getBBox]
+    set inst [$iterm getInst]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
+    # Pins face the channel: up for MX, down for R0; the buffer stands three rows off the pin edge
+    set step [expr {[$inst getOrient] eq "MX" ? 11.34 : -11.34}]
+    return [list $x [expr {$y + $step}]]
+}
+set macro_buffers 0
+set buffered {}
+foreach entry [limit_violators] {
+    lassign $entry kind pin
+    if {[dict exists $buffered $pin]} {
+        continue
+    }
+    if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
+        error "eco: can't split pin $pin"
+    }
+    # The database keeps the escaped brackets of array instances
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        error "eco: instance $inst_name of the electrical report is not in the design"
+    }
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    set iterm [$inst findITerm $mterm]
+    set net_name [[$iterm getNet] getName]
+    if {[$iterm isOutputSignal]} {
+        set name eco_macro_buffer_[incr macro_buffers]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [macro_side_location $iterm] \
+            -buffer_name $name -net_name ${name}_net
+        dict set buffered $pin 1
+        puts "eco: $name after $pin ($kind)"
+        continue
+    }
+    # One buffer for each macro on the net, beside its pins; every macro pin of the net is then done
+    set groups {}
+    foreach load [[$iterm getNet] getITerms] {
+        if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
+            dict lappend groups [[$load getInst] getName] $load
+        }
+    }
+    dict for {macro loads} $groups {
+        set name eco_macro_buffer_[incr macro_buffers]
+        set pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
+        insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins \
+            -location [macro_side_location [lindex $loads 0]] -buffer_name $name -net_name ${name}_net
+        foreach load_pin $pins {
+            dict set buffered [get_full_name $load_pin] 1
+        }
+        puts "eco: $name before [llength $loads] pins of $macro ($kind at $pin)"
+    }
+}
+puts "eco: $macro_buffers buffers at macro pins"
+
+# Repair slew, capacitance, setup and hold
+# Wires of new buffers are estimated with the placement RC; every other net keeps its extracted parasitics.
+set start [clock seconds]
 repair_design
 repair_timing -setup -setup_margin 0.0
 repair_timing -hold -hold_margin 0.03
@@ -106,26 +282,8 @@ dict for {name pins} $after {
 }
 puts "eco: [llength $changed] nets changed by repair"
 
-# Drop the wires of the signal nets that detailed routing left in a violation
-# The router's last report names both nets of each marker. Routed again with every other wire in place, such a
-# net usually finds another path; supply nets keep their wires. The names are taken as written, since the
-# database keeps the escaped brackets of bus bits.
-set report $env(ECO_DRC_REPORT)
-if {![file exists $report]} {
-    error "eco: the detailed route's report $report is missing"
-}
-set channel [open $report]
-set marked {}
-foreach {match name} [regexp -all -inline -line {net:(\S+)} [read $channel]] {
-    if {$name ni {VDD VSS}} {
-        lappend marked $name
-    }
-}
-close $channel
-set marked [lsort -unique $marked]
-puts "eco: [llength $marked] signal nets in the detailed route's violations"
-
-foreach name [lsort -unique [concat $changed $marked]] {
+# Drop the wires of the nets in the detailed route's violations and of those that cross the marked spans
+foreach name [lsort -unique [concat $changed $marked $crossing]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco: net $name of the report is not in the design"
@@ -136,6 +294,21 @@ foreach name [lsort -unique [concat $changed $marked]] {
     }
 }
 global_route -end_incremental -congestion_report_file [file join $out congestion.rpt]
+set inside 0
+foreach obstruction $obstructions {
+    set held [$obstruction getBBox]
+    foreach name $crossing {
+        foreach guide [[$block findNet $name] getGuides] {
+            set box [$guide getBox]
+            if {[$guide getLayer] eq $top_metal && [$box xMax] > [$held xMin] && [$box xMin] < [$held xMax] \
+                    && [$box yMax] > [$held yMin] && [$box yMin] < [$held yMax]} {
+                incr inside
+            }
+        }
+    }
+    odb::dbObstruction_destroy $obstruction
+}
+puts "eco: $inside TopMetal1 guides of the crossing nets lie in the held spans"
 
 # Route the dropped nets again
 # The router stops after iteration 21. On run 10 it reached 12 violations there in 33 minutes at 8 threads, and

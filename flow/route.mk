@@ -26,7 +26,7 @@ define route_stage
 	@cat $(3)/$(4).time
 endef
 
-.PHONY: cts grt drt finish gds views eco clock-report layout-picture
+.PHONY: cts grt drt finish gds views eco clock-report layout-picture tm1-report
 
 # Rerun a stage when its script or the constraints change
 ROUTE_COMMON := flow/kit.tcl flow/clock_report.tcl $(SDC)
@@ -108,3 +108,9 @@ CLOCK_REPORT_DB ?= $(FINAL_ODB)
 clock-report: | $(KIT_MANIFEST)
 	@test -f $(CLOCK_REPORT_DB) || { echo "clock-report: $(CLOCK_REPORT_DB) is missing"; false; }
 	$(ROUTE_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) $(OPENROAD_RUN) flow/clock_report.tcl
+
+# TopMetal1 guides over the macros against the tracks that the supply stripes leave free
+TM1_REPORT_DB ?= $(GRT_ODB)
+tm1-report: | $(KIT_MANIFEST)
+	@test -f $(TM1_REPORT_DB) || { echo "tm1-report: $(TM1_REPORT_DB) is missing"; false; }
+	TM1_REPORT_DB=$(TM1_REPORT_DB) $(OPENROAD_RUN) flow/tm1_report.tcl
