@@ -68,8 +68,8 @@ $(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
 eco: $(ECO_ODB)
 
 # Fill, final checks, database, DEF and netlist
-# ECO=1 puts the closure ECO between detailed routing and finishing.
-ECO ?= 0
+# The closure ECO stands between detailed routing and finishing (run 12); ECO=0 finishes the detailed route as it is.
+ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(DRT_ODB))
 $(FINAL_ODB): $(FINISH_INPUT) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/finish.tcl,$<,$(@D),finish)

@@ -133,6 +133,16 @@ what followed.
      - 0
      - 12 after the reroute, 18 after one antenna round
      - 1,237,500 with the ECO's buffers
+   * - 12
+     - 74c9d2a
+     - closure ECO with macro-pin buffers on run 10's routed database, antenna round, fill and GDS; sign-off
+       routing, LVS, antenna, slack, electrical, placement and clocks on the finished layout
+     - -0.080 at slow (-0.065 before antenna repair)
+     - -0.102 (3 endpoints)
+     - +0.065
+     - 0
+     - 13 router markers, 1 short in sign-off's routing check and LVS
+     - 1,237,976 with the ECO's buffers
 
 Records
 -------
@@ -146,3 +156,5 @@ Records
 - ``09_route_settings.rst``: run 9, the clock-tree fanout fix and the layer settings that route without overflow
 - ``10_first_full_pass.rst``: run 10, the first pass of the current netlist to GDS, and its whole sign-off run
 - ``11_closure_eco.rst``: run 11, the closure ECO, its reroute and why it stopped
+- ``12_macro_crossings.rst``: run 12, why the shorts stay over cache macro 6, the global-route settings tried, and the
+  closure ECO with macro-pin buffers
