@@ -71,3 +71,16 @@ top_supply_layer = "TopMetal1"
 [[goal]]
 figure = "bench_pixels_per_kcycle"
 min = 1000
+
+# outline fixed at RTL freeze: 52% starting utilization of the frozen netlist (cells and macros over the core),
+# core 1934.40 x 2320.92 um, die 1942.08 x 2328.48 um = 4,522,055 um2
+[[goal]]
+figure = "die_area_um2"
+max = 4530000
+
+# rectangle of 1.2:1, height to width
+[[goal]]
+figure = "die_aspect"
+value = "die_height_um / die_width_um"
+min = 1.19
+max = 1.21
