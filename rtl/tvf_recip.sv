@@ -1,18 +1,19 @@
 // Warp denominator reciprocal
-module tvf_recip (
+module tvf_recip
+  import tvf_pkg::*;
+(
   input  logic        clk,
   input  logic        rst_n,
   input  logic [15:0] m,
   output logic [15:0] r
 );
 
-  localparam int WORD = 32;
-  localparam int MAX_ROWS = 11;
   localparam int DIGITS = 9;
 
-  typedef logic [WORD-1:0] word_t;
-  typedef word_t [MAX_ROWS-1:0] rows_t;
-  typedef word_t [1:0] pair_t;
+  // The products need 32 bits. The shared adder trees are wider, and their upper bits are left unread.
+  typedef sum_word_t word_t;
+  typedef sum_rows_t rows_t;
+  typedef sum_pair_t pair_t;
 
   // Booth digit flags, {one, two, negative}, each DIGITS wide
   typedef logic [3*DIGITS-1:0] booth_t;
@@ -27,60 +28,6 @@ module tvf_recip (
       end
     end
     return value;
-  endfunction
-
-  // 3:2 carry-save step
-  function automatic pair_t carry_save(input word_t a, input word_t b, input word_t c);
-    pair_t result;
-    result[0] = a ^ b ^ c;
-    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
-  endfunction
-
-  // reduce rows to a sum and a carry word
-  function automatic pair_t compress(input rows_t rows, input int count);
-    rows_t level;
-    pair_t step;
-    int live;
-    int groups;
-    level = rows;
-    live = count;
-    while (live > 2) begin
-      groups = live / 3;
-      for (int g = 0; g < MAX_ROWS / 3; g++) begin
-        if (g < groups) begin
-          step = carry_save(level[3 * g], level[3 * g + 1], level[3 * g + 2]);
-          level[2 * g] = step[0];
-          level[2 * g + 1] = step[1];
-        end
-      end
-      for (int k = 0; k < MAX_ROWS; k++) begin
-        if (k >= 3 * groups && k < live) begin
-          level[k - groups] = level[k];
-        end
-      end
-      live = live - groups;
-    end
-    return level[1:0];
-  endfunction
-
-  // Kogge-Stone carry-propagate add
-  function automatic word_t prefix_add(input word_t a, input word_t b);
-    word_t generate_bits;
-    word_t propagate_bits;
-    word_t generate_last;
-    word_t propagate_last;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    for (int span = 1; span < WORD; span = span * 2) begin
-      generate_last = generate_bits;
-      propagate_last = propagate_bits;
-      for (int i = span; i < WORD; i++) begin
-        generate_bits[i] = generate_last[i] | (propagate_last[i] & generate_last[i - span]);
-        propagate_bits[i] = propagate_last[i] & propagate_last[i - span];
-      end
-    end
-    return (a ^ b) ^ {generate_bits[WORD-2:0], 1'b0};
   endfunction
 
   // radix-4 Booth digits of a signed 18-bit value, the lowest count digits

@@ -29,8 +29,6 @@ module tvf_warp
   output logic              recip_event
 );
 
-  localparam int WORD = 40;
-  localparam int MAX_ROWS = 12;
   localparam int DIGITS = 9;
 
   // stage counts around the reciprocal
@@ -40,69 +38,15 @@ module tvf_warp
   localparam int EXPONENT_DELAY = RECIP_STAGES + 2;
   localparam int RANGE_DELAY = RECIP_STAGES + 3;
 
-  typedef logic [WORD-1:0] word_t;
-  typedef word_t [MAX_ROWS-1:0] rows_t;
-  typedef word_t [1:0] pair_t;
+  typedef sum_word_t word_t;
+  typedef sum_rows_t rows_t;
+  typedef sum_pair_t pair_t;
 
   // Booth digit flags, {one, two, negative}, each DIGITS wide
   typedef logic [3*DIGITS-1:0] booth_t;
 
   // Sign correction of the nine inverted-sign Booth rows, -(2^20) * (4^0 + 4^1 + ... + 4^8)
   localparam word_t SIGN_CORRECTION = word_t'(-(64'sd1 << 20) * 64'sd87381);
-
-  // 3:2 carry-save step
-  function automatic pair_t carry_save(input word_t a, input word_t b, input word_t c);
-    pair_t result;
-    result[0] = a ^ b ^ c;
-    result[1] = ((a & b) | (a & c) | (b & c)) << 1;
-    return result;
-  endfunction
-
-  // reduce rows to a sum and a carry word
-  function automatic pair_t compress(input rows_t rows, input int count);
-    rows_t level;
-    pair_t step;
-    int live;
-    int groups;
-    level = rows;
-    live = count;
-    while (live > 2) begin
-      groups = live / 3;
-      for (int g = 0; g < MAX_ROWS / 3; g++) begin
-        if (g < groups) begin
-          step = carry_save(level[3 * g], level[3 * g + 1], level[3 * g + 2]);
-          level[2 * g] = step[0];
-          level[2 * g + 1] = step[1];
-        end
-      end
-      for (int k = 0; k < MAX_ROWS; k++) begin
-        if (k >= 3 * groups && k < live) begin
-          level[k - groups] = level[k];
-        end
-      end
-      live = live - groups;
-    end
-    return level[1:0];
-  endfunction
-
-  // Kogge-Stone carry-propagate add
-  function automatic word_t prefix_add(input word_t a, input word_t b);
-    word_t generate_bits;
-    word_t propagate_bits;
-    word_t generate_last;
-    word_t propagate_last;
-    generate_bits = a & b;
-    propagate_bits = a ^ b;
-    for (int span = 1; span < WORD; span = span * 2) begin
-      generate_last = generate_bits;
-      propagate_last = propagate_bits;
-      for (int i = span; i < WORD; i++) begin
-        generate_bits[i] = generate_last[i] | (propagate_last[i] & generate_last[i - span]);
-        propagate_bits[i] = propagate_last[i] & propagate_last[i - span];
-      end
-    end
-    return (a ^ b) ^ {generate_bits[WORD-2:0], 1'b0};
-  endfunction
 
   // next running sum: restart at the frame, step down at a row start, else step along the row
   function automatic logic [31:0] running_sum(input logic [31:0] pixel_sum, input logic [31:0] row_sum,
@@ -162,7 +106,7 @@ module tvf_warp
     rows[DIGITS] = negatives;
     rows[DIGITS + 1] = SIGN_CORRECTION;
     // round to the nearest 1/16 pixel, so the identity reciprocal (1 - 2^-16) maps x to 16x exactly
-    rows[DIGITS + 2] = (word_t'(WORD'(parallax)) << (exponent ? 23 : 24)) | (word_t'(1) << (exponent ? 18 : 19));
+    rows[DIGITS + 2] = (word_t'(SUM_WIDTH'(parallax)) << (exponent ? 23 : 24)) | (word_t'(1) << (exponent ? 18 : 19));
     return rows;
   endfunction
 
@@ -474,8 +418,8 @@ module tvf_warp
   assign digits = booth_digits(recip);
 
   always_comb begin
-    tree_u = compress(product_rows(numerator[0][31:12], digits, frame_parallax_x, exponent_s8), MAX_ROWS);
-    tree_v = compress(product_rows(numerator[1][31:12], digits, frame_parallax_y, exponent_s8), MAX_ROWS);
+    tree_u = compress(product_rows(numerator[0][31:12], digits, frame_parallax_x, exponent_s8), SUM_ROWS);
+    tree_v = compress(product_rows(numerator[1][31:12], digits, frame_parallax_y, exponent_s8), SUM_ROWS);
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

@@ -1,6 +1,6 @@
 # Four-state and scan shift simulations
 
-.PHONY: fourstate scan-shift
+.PHONY: fourstate scan-shift rtl-equivalence
 
 # Check the control outputs for x after reset, on the RTL converted by Yosys
 fourstate:
@@ -15,3 +15,7 @@ scan-shift: $(SCAN_NETLIST)
 
 CI_CHECKS += fourstate
 SIGNOFF_CHECKS += fourstate scan-shift
+
+# Prove the warp and reciprocal equal to their RTL at freeze
+rtl-equivalence:
+	tests/equivalence/run.sh

@@ -1,0 +1,59 @@
+#!/bin/sh
+# Warp and reciprocal against the RTL at freeze
+set -eu
+freeze=${FREEZE_COMMIT:-ada2961}
+out=${EQUIVALENCE_DIR:-build/equivalence}
+gate_rtl=${GATE_RTL_DIR:-rtl}
+files="tvf_pkg.sv tvf_clock_gate.sv tvf_recip.sv tvf_warp.sv"
+here=$(pwd)
+
+# Take the frozen sources from git
+rm -rf "$out"
+mkdir -p "$out/gold" "$out/gate"
+for file in $files; do
+    git show "$freeze:rtl/$file" >"$out/gold/$file"
+    cp "$gate_rtl/$file" "$out/gate/$file"
+done
+echo "equivalence: gold is rtl/ at $freeze, gate is $gate_rtl"
+
+# Elaborate one side of tvf_warp, which holds the reciprocal, with the clock-gate cell as a black box
+side() {
+    echo "read_verilog -sv $here/tests/equivalence/cells.v"
+    printf "read_slang --ignore-assertions --top tvf_warp"
+    for file in $files; do
+        printf " %s" "$here/$out/$1/$file"
+    done
+    echo
+    echo "hierarchy -top tvf_warp"
+    echo "proc"
+    echo "flatten"
+    echo "memory -nomap"
+    echo "memory_map"
+    echo "opt_clean"
+    echo "rename tvf_warp $1"
+}
+
+# Match registers by name and prove every matched signal, by induction over two cycles
+{
+    side gold
+    echo "design -stash gold"
+    side gate
+    echo "design -copy-from gold -as gold gold"
+    echo "equiv_make gold gate equiv"
+    echo "hierarchy -top equiv"
+    echo "async2sync"
+    echo "equiv_simple -seq 2"
+    echo "equiv_induct -seq 2"
+    echo "equiv_status -assert"
+} >"$out/equiv.ys"
+
+echo "equivalence: proving tvf_warp"
+if yosys -q -l "$out/equiv.log" "$out/equiv.ys" >/dev/null 2>&1; then
+    grep -A3 "Executing EQUIV_STATUS" "$out/equiv.log" | tail -n 3
+    echo "equivalence: PASS, tvf_warp and tvf_recip are equivalent to $freeze"
+else
+    grep -A3 "Executing EQUIV_STATUS" "$out/equiv.log" | tail -n 3 || true
+    tail -n 5 "$out/equiv.log"
+    echo "equivalence: FAIL"
+    exit 1
+fi
