@@ -286,11 +286,22 @@ overflowed at the mouths of the lower channel at 110 um, where every net turns f
 so the channels are 130 um (2 x 309 tracks) and logic is kept 60 um clear of each mouth (runs 5 and 6). Macros keep
 a 40 um halo elsewhere.
 
+A pin channel holds only the logic of its own two macros: every cell on a signal net that reaches no other macro,
+the rest of the logical bank whose read registers these are, and the logic driven only from those cells, such as
+the bank mux. Any other cell placed there joins logic on both sides of a macro, and its nets can then cross the
+macro only on TopMetal1. Global placement holds each channel to the area of its own logic with a quarter to spare,
+by a partial blockage, so the pins draw that logic in and leave no room for the rest. Buffers and inverters that
+repair puts on a channel's own nets count as its own, and any other cell may make up at most a tenth of the cells in
+a channel. ``make check-floorplan`` holds this rule on the placed design.
+
 Power
 -----
 
 The grid has Metal1 rails, Metal5 stripes across every macro's Metal4 supply pins (``VDD!`` and ``VDDARRAY!`` on
-``VDD``), and TopMetal1 stripes over the whole core, which are the block's supply pins. Nothing is drawn on TopMetal2,
+``VDD``), and TopMetal1 stripes over the whole core, which are the block's supply pins. The TopMetal1 stripes are
+3.6 um wide at a pitch of 23 routing tracks (75.44 um), with each stripe centred between two tracks. It then covers
+both of them and leaves the next track on either side legal, so the global router counts exactly the tracks that the
+detailed router can use. Over the macros TopMetal1 is the only upright routing layer. Nothing is drawn on TopMetal2,
 which belongs to the chip's grid. Static IR drop is at most 3% on ``VDD`` and on ``VSS``, measured from feed points
 where the chip's TopMetal2 straps will cross the TopMetal1 pins.
 
@@ -348,3 +359,17 @@ RTL freeze
 The RTL is frozen at commit ada2961, the last change to ``rtl/``, ``tb/`` and ``design.json``. The bench passes its
 12 runs there, with 100% of lines and branches covered (one excluded default) and 26 of 30 mutants killed. From
 here on an RTL change needs a reason from a report, a review finding or a failing test, and the change names it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - reason
+     - shown by
+   * - The carry-save step, the row compressor and the prefix adder move from ``tvf_warp`` and ``tvf_recip`` into
+       the package, sized for the warp's 40-bit words and 12 rows. The reciprocal's 32-bit products leave the upper
+       bits unread.
+     - review finding: the two modules repeated about 50 lines of adder functions
+     - ``tests/equivalence/run.sh`` proves ``tvf_warp``, with the reciprocal inside it, equivalent to its RTL at
+       ada2961 (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``, 1,954 matched signals). It fails on a
+       prefix adder with one wrong propagate term (150 signals unproven).

@@ -126,6 +126,64 @@ foreach column {west east} {
     }
 }
 
+# Pin channels hold their own macros' logic
+# Buffers and inverters that repair put on the channel's own nets count as its own. Other cells, such as buffers on
+# nets that pass a mouth, may make up at most a tenth of a channel's cells.
+source [file join [file dirname [info script]] channels.tcl]
+proc add_repair_buffers {own} {
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set added 0
+        foreach inst [$::block getInsts] {
+            if {[dict exists $own [$inst getName]] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} {
+                continue
+            }
+            foreach iterm [$inst getITerms] {
+                set net [$iterm getNet]
+                if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                    continue
+                }
+                foreach other [$net getITerms] {
+                    if {[dict exists $own [[$other getInst] getName]]} {
+                        dict set own [$inst getName] $inst
+                        incr added
+                        break
+                    }
+                }
+                if {[dict exists $own [$inst getName]]} {
+                    break
+                }
+            }
+        }
+        if {!$added} {
+            break
+        }
+    }
+    return $own
+}
+foreach pair [channel_pairs $block] {
+    lassign $pair upper lower x1 y1 x2 y2
+    set own [add_repair_buffers [channel_logic $block $upper $lower]]
+    set inside 0
+    set others {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            incr inside
+            if {![dict exists $own [$inst getName]]} {
+                lappend others [$inst getName]
+            }
+        }
+    }
+    verdict [expr {$inside && [llength $others] <= 0.1 * $inside}] [format \
+        "channel of %s and %s: %d cells, %d not its own logic (%s), at most a tenth" [$upper getName] [$lower getName] $inside \
+        [llength $others] [lrange $others 0 3]]
+}
+
 # Line store: south edge, pins up
 foreach name [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] u_line_store.*] {
     set box [[$block findInst $name] getBBox]

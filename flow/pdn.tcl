@@ -13,11 +13,32 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# Centre the TopMetal1 stripes between two routing tracks
+# Over the macros TopMetal1 is the only upright layer. A 3.6 um stripe centred between two tracks covers both of
+# them and leaves the next ones legal, so the global router's capacity counts exactly the tracks that detailed
+# routing can use. A 3 um stripe anywhere else also blocked two tracks beside it by spacing, which the global route
+# still filled (run 12).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]] getGridX]
+set track_pitch [expr {[lindex $tracks 1] - [lindex $tracks 0]}]
+set first_gap [expr {[lindex $tracks 0] + $track_pitch / 2}]
+set stripe_width 3.6
+set stripe_pitch [expr {23 * $track_pitch}]
+set pair_distance [expr {11 * $track_pitch}]
+set core_x [[$block getCoreArea] xMin]
+set first_centre [expr {$first_gap + $track_pitch * int(ceil((18.0 * $dbu + $core_x - $first_gap) / double($track_pitch)))}]
+set stripe_offset [expr {($first_centre - $core_x) / double($dbu)}]
+set stripe_spacing [expr {$pair_distance / double($dbu) - $stripe_width}]
+puts [format "pdn: TopMetal1 stripes %.2f um wide, pitch %.2f um, first centre at x = %.2f um" \
+    $stripe_width [expr {$stripe_pitch / double($dbu)}] [expr {$first_centre / double($dbu)}]]
+
 # Build the core grid
 # The TopMetal1 stripes are the block's supply pins, and the chip's TopMetal2 straps will cross them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 3.0 -pitch 75.6 -spacing 34.8 -offset 18.9
+add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch [expr {$stripe_pitch / double($dbu)}] \
+    -spacing $stripe_spacing -offset $stripe_offset
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Strap every macro on Metal5
@@ -38,6 +59,22 @@ foreach inst [[ord::get_db_block] getInsts] {
     foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND} && [$iterm getNet] eq "NULL"} {
             error "pdn: [$inst getName]/[[$iterm getMTerm] getName] is not connected"
+        }
+    }
+}
+
+# Check that every upright TopMetal1 stripe is centred between two tracks
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [[$box getTechLayer] getName] ne "TopMetal1" || [$box getDX] > [$box getDY]} {
+                continue
+            }
+            set centre [expr {([$box xMin] + [$box xMax]) / 2}]
+            if {($centre - $first_gap) % $track_pitch != 0} {
+                error [format "pdn: TopMetal1 stripe of %s at x = %.3f um is not centred between two tracks" \
+                    $net [expr {$centre / double($dbu)}]]
+            }
         }
     }
 }

@@ -21,12 +21,56 @@ set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Place globally
-# The soft blockages at the channel mouths hold only in this step; repair and legalisation may use them.
+# Fill each pin channel only to the area of its own two macros' logic
+# Other logic placed in a channel joins cells on both sides of a macro, whose nets can then cross it only on
+# TopMetal1 (run 12). A partial blockage holds the channel's density to its own logic's area with a quarter to spare,
+# so that the pins draw that logic in and leave no room for the rest. These blockages and the soft ones at the
+# channel mouths hold only in this step; repair and legalisation may use the area.
+source [file join [file dirname [info script]] channels.tcl]
 if {$step eq "global"} {
+    set block [ord::get_db_block]
+    set channels {}
+    foreach pair [channel_pairs $block] {
+        lassign $pair upper lower x1 y1 x2 y2
+        set own [channel_logic $block $upper $lower]
+        set area 0
+        dict for {name inst} $own {
+            set master [$inst getMaster]
+            set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
+        }
+        set density [expr {min(100.0, 125.0 * $area / (double($x2 - $x1) * ($y2 - $y1)))}]
+        set blockage [odb::dbBlockage_create $block $x1 $y1 $x2 $y2]
+        $blockage setMaxDensity $density
+        lappend channels [list $own $blockage $x1 $y1 $x2 $y2]
+        puts [format "place: channel of %s and %s held to %.1f%% for %d cells of its own" [$upper getName] \
+            [$lower getName] $density [dict size $own]]
+    }
+
+    # Place globally
     set start [clock seconds]
     global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
     puts "place: global placement took [expr {[clock seconds] - $start}] s"
+
+    # Count the cells in each channel that are not its own, then lift the partial blockages
+    # Timing-driven placement buffers nets as it goes, so each channel's own logic is found again.
+    foreach channel $channels pair [channel_pairs $block] {
+        lassign $channel own blockage x1 y1 x2 y2
+        set own [channel_logic $block [lindex $pair 0] [lindex $pair 1]]
+        set foreign 0
+        foreach inst [$block getInsts] {
+            if {[dict exists $own [$inst getName]] || [[$inst getMaster] isBlock]} {
+                continue
+            }
+            set box [$inst getBBox]
+            set x [expr {([$box xMin] + [$box xMax]) / 2}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+                incr foreign
+            }
+        }
+        puts "place: [dict size $own] own and $foreign other cells in the channel at y = [expr {$y1 / 1000.0}] um"
+        odb::dbBlockage_destroy $blockage
+    }
     write_db [file join $out global.odb]
     puts "place: wrote [file join $out global.odb]"
     exit
@@ -39,7 +83,7 @@ lassign $kit_tie_low cell port
 repair_tie_fanout $cell/$port
 buffer_ports -inputs -outputs
 estimate_parasitics -placement
-repair_design -slew_margin 10 -cap_margin 10
+repair_design -slew_margin 15 -cap_margin 15
 global_connect
 
 # Legalise

@@ -30,7 +30,7 @@ pnr_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -
 $(eval $(call content_stamp,$(PNR_BUILD)/stamps/floorplan.sha256,flow/floorplan.tcl flow/kit.tcl $(PNR_NETLIST) $(KIT_MANIFEST)))
 $(eval $(call content_stamp,$(PNR_BUILD)/stamps/scan.sha256,flow/scan.tcl))
 $(eval $(call content_stamp,$(PNR_BUILD)/stamps/pdn.sha256,flow/pdn.tcl))
-$(eval $(call content_stamp,$(PNR_BUILD)/stamps/place.sha256,flow/place.tcl $(PNR_SDC)))
+$(eval $(call content_stamp,$(PNR_BUILD)/stamps/place.sha256,flow/place.tcl flow/channels.tcl $(PNR_SDC)))
 
 $(FLOORPLAN_ODB): $(PNR_BUILD)/stamps/floorplan.sha256
 	@mkdir -p $(@D)
@@ -59,7 +59,7 @@ place: $(PLACED_ODB)
 
 # Hold the placed design to the floorplan and scan targets
 CHECK_ODB ?= $(PLACED_ODB)
-check-floorplan: $(CHECK_ODB) flow/check_floorplan.tcl
+check-floorplan: $(CHECK_ODB) flow/check_floorplan.tcl flow/channels.tcl
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
 
 # Feed points for sign-off's IR-drop check where the chip's straps cross the grid
