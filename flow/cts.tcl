@@ -376,7 +376,7 @@ proc buffer_chains {} {
 
 # Repair slew and capacitance, then setup, then hold with a small margin
 set start [clock seconds]
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1
 
 # Strip buffer chains from setup repair
@@ -391,7 +391,7 @@ if {[llength $chained]} {
 repair_timing -hold -hold_margin 0.05
 
 # Repair slew, capacitance and fanout again after the hold buffers
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 
 # Legalise

@@ -28,9 +28,10 @@ detailed_route -output_drc $report -droute_end_iter $last_iteration \
 puts "drt: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 
 # Repair antennas that the detailed wires still break
-# Each round puts diodes next to the failing gates and routes their nets again.
+# One round puts diodes next to the failing gates and routes their nets again. Each round costs most of a detailed
+# route and added shorts over the macros (run 10), so the global route's diodes carry the rest.
 set round 0
-while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 3} {
+while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 1} {
     incr round
     set start [clock seconds]
     repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 10

@@ -249,9 +249,10 @@ puts "eco: $macro_buffers buffers at macro pins"
 
 # Repair slew, capacitance, setup and hold
 # Wires of new buffers are estimated with the placement RC; every other net keeps its extracted parasitics.
+# Sign-off's own extraction read setup 15 ps worse than this stage on run 12, so repair keeps margins in hand.
 set start [clock seconds]
-repair_design
-repair_timing -setup -setup_margin 0.0
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.03
 global_connect
 

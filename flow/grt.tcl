@@ -78,31 +78,8 @@ set overflow [overflow_count $report]
 puts "grt: $overflow congested global cells"
 
 # Check the pin channels between facing macro rows
-# A channel lies between two macros whose pin edges face each other across less than 150 um. Its global cells
-# are reported with their mean and worst use of capacity and the number that overflow.
-proc channel_boxes {} {
-    set macros {}
-    foreach inst [$::block getInsts] {
-        if {[[$inst getMaster] isBlock]} {
-            lappend macros $inst
-        }
-    }
-    set boxes {}
-    foreach upper $macros {
-        foreach lower $macros {
-            set top [$upper getBBox]
-            set bottom [$lower getBBox]
-            if {[$upper getOrient] ne "R0" || [$lower getOrient] ne "MX" || [$top xMin] != [$bottom xMin]} {
-                continue
-            }
-            set gap [expr {([$top yMin] - [$bottom yMax]) / double($::dbu)}]
-            if {$gap > 0 && $gap < 150} {
-                lappend boxes [list [$upper getName] [$lower getName] [$bottom xMin] [$bottom yMax] [$top xMax] [$top yMin]]
-            }
-        }
-    }
-    return $boxes
-}
+# Each channel's global cells are reported with their mean and worst use of capacity and the number that overflow.
+source [file join [file dirname [info script]] channels.tcl]
 set channel [open $table]
 set cells [lrange [split [read $channel] \n] 1 end]
 close $channel
@@ -112,7 +89,7 @@ if {[file exists $report]} {
     set overflowing [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} [read $channel]]
     close $channel
 }
-foreach box [channel_boxes] {
+foreach box [channel_pairs $block] {
     lassign $box upper lower x1 y1 x2 y2
     set worst 0.0
     set total 0.0
@@ -138,8 +115,8 @@ foreach box [channel_boxes] {
             incr over
         }
     }
-    puts [format "grt: channel %s / %s: %d cells, mean use %.0f%%, worst %.0f%%, %d overflowing" $upper $lower \
-        $count [expr {$count ? $total / $count : 0.0}] $worst $over]
+    puts [format "grt: channel %s / %s: %d cells, mean use %.0f%%, worst %.0f%%, %d overflowing" \
+        [$upper getName] [$lower getName] $count [expr {$count ? $total / $count : 0.0}] $worst $over]
 }
 
 # Time on the global route
@@ -155,23 +132,26 @@ if {$overflow} {
 }
 
 # Repair slew, capacitance and timing on the routed estimate
-# Each repair moves cells, so their nets are routed again incrementally.
+# Each repair moves cells, so their nets are routed again incrementally. Sign-off's extraction of run 12 landed a
+# few picoseconds past the limits that repair had met here with no margin, so slew and capacitance keep 15% and
+# setup 0.1 ns in hand.
 set start [clock seconds]
 global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 0.05
+repair_design -slew_margin 15 -cap_margin 15
+repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05
-repair_design
+repair_design -slew_margin 15 -cap_margin 15
 global_connect
 detailed_placement
 global_route -end_incremental -congestion_report_file [file join $out congestion_repair.rpt]
 puts "grt: repair took [expr {[clock seconds] - $start}] s"
 
 # Repair antennas
-# Diodes go next to the gates of long nets, and their nets are routed again.
+# Diodes go next to the gates of long nets, and their nets are routed again. With a margin of 20% on the global
+# route, 103 nets still broke the ratio after detailed routing (run 10), so the margin is 50%.
 set start [clock seconds]
 unset_dont_use sg13g2_antennanp
-repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 20
+repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
 global_connect
 check_placement -verbose
 check_antennas -report_file [file join $out antenna.rpt]
