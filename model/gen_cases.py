@@ -5,6 +5,7 @@ import os
 import shutil
 import sys
 from dataclasses import dataclass, field
+from fractions import Fraction
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
@@ -249,10 +250,18 @@ def case_divide():
     other = Texture(1112)
     rising = Homography([["0.75", "0.01", "0.3"], ["0.002", "0.9", "0.5"], ["0.0234375", "0.004", "0.5"]])
     falling = Homography([["0.75", "0.02", "0.7"], ["-0.003", "0.95", "0.25"], ["-0.025", "0.002", "1.94"]])
+
+    # rows 0 to 2 on mantissas 0x8081, 0x8102 and 0x8183
+    # Their first error term 2^32 - m r0 falls 4 to 12 short of a multiple of 2^16, so its truncation drops almost a
+    # whole unit. Columns run to 1280 because one LSB of the reciprocal moves u by about x / 2^12 of a 1/16 step.
+    held = Homography([[1, 0, "0.5"], [0, 1, 0], [0, Fraction(0x81 << 13, 1 << 28), Fraction(0x10103000, 1 << 28)]])
+    sharp = Texture(1113, octaves=((3, 60), (1, 30)))
+
     frames = [
         Frame(still(texture, NO_WARP, seed=17, visible_texture=other),
               setup(64, 24, fuse=1, gain=48, band_rows=(-10, 11), margin=0x1FFFFFFF, homography=rising)),
         Frame(still(texture, NO_WARP, seed=18, visible_texture=other), setup(homography=falling)),
+        Frame(still(sharp, held, seed=20), setup(1280, 4, homography=held)),
     ]
 
     def check(records):
@@ -268,9 +277,20 @@ def case_divide():
                         seeds.add((exponent, (mantissa >> 9) & 0x3F))
         assert len(seeds) == 128, len(seeds)
         assert records[1][3].status & tvf.STATUS_RECIP_RANGE
+
+        # held rows
+        held_set = records[2][3].frame_set
+        assert held_set.h[6] == 0 and records[2][3].status == 0
+        for y in range(3):
+            mantissa = tvf.warp_sums(held_set.h, 0, y)[2] >> 13
+            shortfall = (mantissa * tvf.reciprocal_seed((mantissa >> 9) & 0x3F)) % (1 << 16)
+            assert 0x8000 <= mantissa and 0 < shortfall <= 12, (hex(mantissa), shortfall)
     return Case("divide", "A denominator that rises from 0.5 past 2 along each row, so the reciprocal meets every "
-                "seed entry with both exponents, then one that falls from 1.94 below the range. SEARCH_MARGIN is at "
-                "its maximum.", frames, check)
+                "seed entry with both exponents, then one that falls from 1.94 below the range, then one held on "
+                "a mantissa per row across 1280 columns. In the last frame rows 0 to 2 divide by 0x8081, 0x8102 "
+                "and 0x8183, where the first Newton-Raphson step truncates almost a whole unit, so an error in the "
+                "reciprocal's last bit can move samples near the right edge by 1/16 pixel. SEARCH_MARGIN is at its "
+                "maximum.", frames, check)
 
 
 def case_odd_rows():
