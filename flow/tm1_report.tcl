@@ -44,9 +44,12 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
+    # Count the tracks of every column that the macro reaches, since a guide covers its whole column
     set usable {}
+    set first_column [expr {[$box xMin] / $column * $column}]
+    set last_column [expr {([$box xMax] / $column + 1) * $column}]
     foreach x $tracks {
-        if {$x < [$box xMin] || $x > [$box xMax]} {
+        if {$x < $first_column || $x >= $last_column} {
             continue
         }
         set free 1
