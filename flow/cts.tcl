@@ -23,10 +23,12 @@ set dbu [$block getDbUnitsPerMicron]
 
 # Build the trees
 # Liberty's fanout limit of 8 binds the clock nets too, so no leaf cluster holds more than 8 sinks. Macro leaves
-# hold two pins, so that each macro can be trimmed on its own below.
+# hold two pins, so that each macro can be trimmed on its own below. Leaves get sg13g2_buf_8: the builder gave every
+# leaf a sg13g2_buf_16 otherwise, 26,000 um2 more for the same skew (run 13).
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+    -sink_clustering_buffer sg13g2_buf_8 \
     -macro_clustering_size 2 -macro_clustering_max_diameter 20 -distance_between_buffers 200 -repair_clock_nets
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
