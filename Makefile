@@ -98,7 +98,8 @@ check-withdrawn: $(SYNTH_NETLIST)
 
 # Withdrawn SRAM in every built view: netlist, database, DEF, GDS, abstract, timing models, parasitics and SDC
 check-withdrawn-views: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_LEF)
-	@tclsh flow/check_withdrawn.tcl $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_ODB) $(FINAL_ODB:.odb=.def) $(FINAL_GDS) \
+	@tclsh flow/check_withdrawn.tcl $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_NETLIST:.v=_physical.v) $(FINAL_ODB) \
+		$(FINAL_ODB:.odb=.def) $(FINAL_GDS) \
 		$(wildcard $(dir $(VIEWS_LEF))*)
 
 # Continuous integration

@@ -15,8 +15,6 @@ set origins {
     {^hold[0-9]} "hold buffers"
     {^rebuffer|^split[0-9]|^wire[0-9]|^max_cap|^max_length|^buffer[0-9]|^gate_cloning|^clone} "setup, slew and load repair"
     {^eco_} "closure ECO"
-    {^ANTENNA|^antenna} "antenna diodes"
-    {^TIE|^tie} "ties"
     {^FILLER|^fill|^DECAP} "fill"
 }
 
@@ -35,6 +33,13 @@ foreach inst [$block getInsts] {
             set origin $label
             break
         }
+    }
+
+    # Count ties and diodes by their cells, because repair names them after their loads
+    if {[regexp {^sg13g2_tie(hi|lo)$} [$master getName]]} {
+        set origin "ties"
+    } elseif {[$master getName] eq "sg13g2_antennanp"} {
+        set origin "antenna diodes"
     }
     dict incr count $origin
     set cell [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]

@@ -46,12 +46,14 @@ foreach inst [$block getInsts] {
 puts "finish: $cells cells and macros, $fill fill cells"
 report_design_area
 
-# Write the database, DEF and netlist
-# The netlist leaves out the fill cells, which have no function.
+# Write the database, DEF and netlists
+# The netlist leaves out the fill cells, which have no function. The physical netlist keeps them, with every cell's
+# supply pins connected.
 write_db [file join $out simancas_tvf.odb]
 write_def [file join $out simancas_tvf.def]
 write_verilog -remove_cells $kit_fill_cells [file join $out simancas_tvf.v]
-puts "finish: wrote simancas_tvf.odb, .def and .v in $out"
+write_verilog -include_pwr_gnd [file join $out simancas_tvf_physical.v]
+puts "finish: wrote simancas_tvf.odb, .def, .v and _physical.v in $out"
 
 # Stop on an unconnected supply
 # Antenna violations are left to sign-off's antenna check, which judges the GDS; this stage only counts them.

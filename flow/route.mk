@@ -6,7 +6,6 @@ GRT_ODB := $(ROUTE_BUILD)/grt/$(TOP).odb
 DRT_ODB := $(ROUTE_BUILD)/drt/$(TOP).odb
 ECO_ODB := $(ROUTE_BUILD)/eco/$(TOP).odb
 FINAL_DIR := $(patsubst %/,%,$(dir $(FINAL_ODB)))
-VIEWS_DIR := $(ROUTE_BUILD)/views
 LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
 
 ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_DRC_REPORT=$(dir $(DRT_ODB))drc.rpt QT_QPA_PLATFORM=offscreen
@@ -35,7 +34,6 @@ $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl flow/c
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/drt.sha256,flow/drt.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/finish.sha256,flow/finish.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/gds.sha256,flow/gds.py))
-$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl flow/parasitics.tcl $(ROUTE_COMMON)))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/eco.sha256,flow/eco.tcl flow/parasitics.tcl $(ROUTE_COMMON)))
 
 # Clock trees, macro taps and repair after the tree
@@ -90,18 +88,6 @@ $(LAYOUT_PICTURE): $(FINAL_GDS)
 	python3 flow/gds.py picture $< $@
 
 layout-picture: $(LAYOUT_PICTURE)
-
-# Hand-off views: abstract, parasitics, pin order and constraints, then one timing model per corner
-# Each corner's model is written in a session of its own, so that no other corner's delays leak into it.
-$(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT_MANIFEST)
-	$(call route_stage,flow/views.tcl,$<,$(@D),views)
-	for corner in slow typ fast; do \
-		VIEW_CORNER=$$corner $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) \
-			$(OPENROAD_RUN) flow/views.tcl >$(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
-		echo "views: $(@D)/$(TOP)_$$corner.lib"; \
-	done
-
-views: $(VIEWS_DIR)/$(TOP).lef
 
 # Clock skew, insertion delay and utilization of a stage's database
 CLOCK_REPORT_DB ?= $(FINAL_ODB)

@@ -41,8 +41,6 @@ foreach lib [kit_liberty typ] {
 read_db $env(ROUTE_INPUT)
 set ::clock_tree_built 1
 read_sdc $env(ROUTE_SDC)
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Extract parasitics and write them for each corner
 write_corner_spefs [file join $out simancas_tvf]
@@ -54,35 +52,4 @@ puts "views: wrote [file join $out simancas_tvf.lef]"
 
 # Write the constraints as timed here, with propagated clocks
 write_sdc [file join $out simancas_tvf.sdc]
-
-# Write the pin order
-# Pins are listed edge by edge, west and east from south to north, north and south from west to east.
-set die [$block getDieArea]
-set pins {}
-foreach bterm [$block getBTerms] {
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set x [expr {([$box xMin] + [$box xMax]) / 2}]
-    set y [expr {([$box yMin] + [$box yMax]) / 2}]
-    set distances [list \
-        west [expr {$x - [$die xMin]}] east [expr {[$die xMax] - $x}] \
-        south [expr {$y - [$die yMin]}] north [expr {[$die yMax] - $y}]]
-    set edge [lindex [lsort -integer -stride 2 -index 1 $distances] 0]
-    set position [expr {$edge in {west east} ? $y : $x}]
-    set layer [[[lindex [[lindex [$bterm getBPins] 0] getBoxes] 0] getTechLayer] getName]
-    lappend pins [list [lsearch {west north east south} $edge] $position $edge [$bterm getName] \
-        [string tolower [$bterm getIoType]] $layer [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
-}
-set channel [open [file join $out simancas_tvf_pins.csv] w]
-puts $channel "edge,order,pin,direction,layer,x_um,y_um"
-set order 0
-set previous ""
-foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
-    lassign $pin rank position edge name direction layer x y
-    if {$edge ne $previous} {
-        set order 0
-        set previous $edge
-    }
-    puts $channel [format "%s,%d,%s,%s,%s,%.3f,%.3f" $edge [incr order] $name $direction $layer $x $y]
-}
-close $channel
-puts "views: wrote [file join $out simancas_tvf_pins.csv] with [llength $pins] pins"
+puts "views: wrote [file join $out simancas_tvf.sdc]"

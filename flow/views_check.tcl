@@ -1,0 +1,149 @@
+# Read-back of the hand-off views
+
+source [file join [file dirname [info script]] kit.tcl]
+fconfigure stdout -buffering line
+set views $env(ROUTE_DIR)
+
+# Compare the ports that a view names with the design's, and count the differences
+proc compare_ports {view expected found} {
+    set missing {}
+    foreach port $expected {
+        if {$port ni $found} {
+            lappend missing $port
+        }
+    }
+    set extra {}
+    foreach port $found {
+        if {$port ni $expected} {
+            lappend extra $port
+        }
+    }
+    if {[llength $missing]} {
+        puts "views_check: FAIL $view lacks design ports ([llength $missing]): [lrange [lsort -dictionary $missing] 0 19]"
+    }
+    if {[llength $extra]} {
+        puts "views_check: FAIL $view has ports the design lacks ([llength $extra]): [lrange [lsort -dictionary $extra] 0 19]"
+    }
+    if {![llength $missing] && ![llength $extra]} {
+        puts "views_check: $view has the design's [llength $expected] ports"
+    }
+    return [expr {[llength $missing] + [llength $extra]}]
+}
+
+# Abstract and timing models in a session of their own, read as the chip's flow reads them
+if {$env(VIEWS_CHECK) eq "abstract"} {
+    foreach lef [kit_lef] {
+        read_lef $lef
+    }
+    set abstract [file join $views simancas_tvf.lef]
+    read_lef $abstract
+    foreach corner $kit_corners {
+        read_liberty [file join $views simancas_tvf_$corner.lib]
+    }
+
+    # Read the design's ports and die into a database apart from the kit's
+    set design [odb::dbDatabase_create]
+    odb::read_db $design $env(ROUTE_INPUT)
+    set block [[$design getChip] getBlock]
+    set die [$block getDieArea]
+    set dbu [$block getDbUnitsPerMicron]
+    set ports {}
+    foreach bterm [$block getBTerms] {
+        lappend ports [$bterm getName]
+    }
+    puts "views_check: $env(ROUTE_INPUT) has [llength $ports] ports"
+
+    # Check the abstract's class, size and pins
+    set failures 0
+    set macro [[ord::get_db] findMaster simancas_tvf]
+    if {$macro eq "NULL"} {
+        error "views_check: $abstract has no macro simancas_tvf"
+    }
+    if {[$macro getType] ne "BLOCK"} {
+        puts "views_check: FAIL $abstract gives simancas_tvf class [$macro getType], not BLOCK"
+        incr failures
+    }
+    set lef_dbu [[[ord::get_db] getTech] getDbUnitsPerMicron]
+    set size [format "%.3f x %.3f um" [expr {double([$macro getWidth]) / $lef_dbu}] \
+        [expr {double([$macro getHeight]) / $lef_dbu}]]
+    set die_size [format "%.3f x %.3f um" [expr {double([$die dx]) / $dbu}] [expr {double([$die dy]) / $dbu}]]
+    if {[$macro getWidth] * $dbu != [$die dx] * $lef_dbu || [$macro getHeight] * $dbu != [$die dy] * $lef_dbu} {
+        puts "views_check: FAIL $abstract gives SIZE $size, the die is $die_size"
+        incr failures
+    } else {
+        puts "views_check: $abstract SIZE $size equals the die"
+    }
+    set pins {}
+    foreach mterm [$macro getMTerms] {
+        lappend pins [$mterm getName]
+    }
+    incr failures [compare_ports $abstract $ports $pins]
+
+    # Check each timing model's cell and pins
+    # Bus pins are counted bit by bit.
+    foreach corner $kit_corners {
+        set model [file join $views simancas_tvf_$corner.lib]
+        set library [sta::find_liberty simancas_tvf_$corner]
+        if {$library eq "NULL"} {
+            error "views_check: $model defines no library simancas_tvf_$corner"
+        }
+        set cell [$library find_liberty_cell simancas_tvf]
+        if {$cell eq "NULL"} {
+            error "views_check: $model has no cell simancas_tvf"
+        }
+        set pins {}
+        set iterator [$cell liberty_port_iterator]
+        while {[$iterator has_next]} {
+            set port [$iterator next]
+            if {[$port is_bus]} {
+                set bits [$port member_iterator]
+                while {[$bits has_next]} {
+                    lappend pins [[$bits next] bus_name]
+                }
+                $bits finish
+            } else {
+                lappend pins [$port bus_name]
+            }
+        }
+        $iterator finish
+        incr failures [compare_ports $model $ports $pins]
+    }
+
+    if {$failures} {
+        error "views_check: $failures differences between the abstract or timing models and the design"
+    }
+    puts "views_check: abstract and timing models read back"
+    exit
+}
+
+# Timing of the final netlist on the slow parasitics
+# A cell that no library defines fails the link instead of becoming a black box.
+foreach lib [kit_liberty slow] {
+    read_liberty $lib
+}
+read_verilog $env(VIEWS_NETLIST)
+if {![link_design -no_black_boxes simancas_tvf]} {
+    error "views_check: $env(VIEWS_NETLIST) does not link against the kit's slow libraries"
+}
+read_sdc [file join $views simancas_tvf.sdc]
+set spef [file join $views simancas_tvf_slow.spef]
+read_spef $spef
+puts "views_check: read $env(VIEWS_NETLIST), [file join $views simancas_tvf.sdc] and $spef"
+
+# Check that the parasitics annotate every driver
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+puts $annotation
+if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp -line {^Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+    error "views_check: can't read the annotation report"
+}
+if {$unannotated || $partial} {
+    error "views_check: $spef leaves $unannotated drivers unannotated and $partial partially"
+}
+puts "views_check: $spef annotates every driver"
+
+# Report the worst setup slack
+report_worst_slack -max -digits 3
+report_tns -max -digits 3
