@@ -14,7 +14,7 @@ set origins {
     {^place[0-9]} "placement repair"
     {^hold[0-9]} "hold buffers"
     {^rebuffer|^split[0-9]|^wire[0-9]|^max_cap|^max_length|^buffer[0-9]|^gate_cloning|^clone} "setup, slew and load repair"
-    {^eco_} "closure ECO"
+    {^eco} "closure ECO"
     {^FILLER|^fill|^DECAP} "fill"
 }
 

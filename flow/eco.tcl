@@ -166,6 +166,29 @@ foreach name $crossing {
     $iterm connect $net
 }
 
+# Size up clock leaves whose registers see a slow clock edge
+# Sign-off holds clock pins to 150 ps at the typical corner. An sg13g2_buf_8 leaf at the end of a long branch gave
+# 194 ps there on run 13, so every leaf whose sinks exceed 0.18 ns at slow takes an sg13g2_buf_16.
+set leaves 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
+        continue
+    }
+    set worst 0.0
+    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    if {$worst > 0.18} {
+        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
+        incr leaves
+        puts [format "eco: clock leaf %s to sg13g2_buf_16, sink slew %.3f ns" [$inst getName] $worst]
+    }
+}
+puts "eco: $leaves clock leaves sized up"
+
 # Buffer the macro pins over their slew or capacitance limit
 # Repair below works on the placement estimate for the nets that it touches and left every macro pin of run 10
 # over its limit as it was: line-store A_DOUT pins drove up to 87 fF against 64, and the cache's shared A_BM and
@@ -201,6 +224,7 @@ proc macro_side_location {iterm} {
 }
 set macro_buffers 0
 set buffered {}
+set prefix [file tail $out]
 foreach entry [limit_violators] {
     lassign $entry kind pin
     if {[dict exists $buffered $pin]} {
@@ -220,7 +244,7 @@ foreach entry [limit_violators] {
     set iterm [$inst findITerm $mterm]
     set net_name [[$iterm getNet] getName]
     if {[$iterm isOutputSignal]} {
-        set name eco_macro_buffer_[incr macro_buffers]
+        set name ${prefix}_macro_buffer_[incr macro_buffers]
         insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -location [macro_side_location $iterm] \
             -buffer_name $name -net_name ${name}_net
         dict set buffered $pin 1
@@ -235,7 +259,7 @@ foreach entry [limit_violators] {
         }
     }
     dict for {macro loads} $groups {
-        set name eco_macro_buffer_[incr macro_buffers]
+        set name ${prefix}_macro_buffer_[incr macro_buffers]
         set pins [lmap load $loads {get_pins [[$load getInst] getName]/[[$load getMTerm] getName]}]
         insert_buffer -buffer_cell sg13g2_buf_4 -net $net_name -load_pins $pins \
             -location [macro_side_location [lindex $loads 0]] -buffer_name $name -net_name ${name}_net
@@ -321,16 +345,73 @@ detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_itera
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 write_db [file join $out routed.odb]
 
-# Repair antennas on the new wires
-# A round on a detailed route takes one diode iteration. Two rounds are allowed, since each reroute costs about as
-# much as the first.
-unset_dont_use sg13g2_antennanp
+# Put a diode beside each gate that breaks the antenna ratio on the new wires
+# repair_antennas put its diodes beside another gate of the net on run 13 and left three nets over the ratio, so
+# each failing pin named in the report gets its own sg13g2_antennanp, and the net is routed again.
+proc antenna_pins {report} {
+    set channel [open $report]
+    set net ""
+    set pin ""
+    set failing {}
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^Net: (\S+)} $line -> net]} {
+            set pin ""
+        } elseif {[regexp {^\s+Pin:\s+(\S+)/(\S+) } $line -> inst mterm]} {
+            set pin [list $net $inst $mterm]
+        } elseif {[string match *VIOLATED* $line]} {
+            if {$pin eq ""} {
+                error "eco: violation before any pin in $report: $line"
+            }
+            lappend failing $pin
+        }
+    }
+    close $channel
+    return [lsort -unique $failing]
+}
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set diodes 0
 set round 0
 while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 2} {
     incr round
     set start [clock seconds]
-    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    global_route -start_incremental
+    set nets {}
+    set new_diodes {}
+    foreach entry [antenna_pins [file join $out antenna.rpt]] {
+        lassign $entry net_name inst_name mterm
+        set inst [$block findInst $inst_name]
+        set net [$block findNet $net_name]
+        if {$inst eq "NULL" || $net eq "NULL"} {
+            error "eco: $inst_name or $net_name of the antenna report is not in the design"
+        }
+        set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_[incr diodes]]
+        $diode setLocation {*}[$inst getLocation]
+        $diode setPlacementStatus PLACED
+        [$diode findITerm A] connect $net
+        lappend nets $net
+        dict set new_diodes [$diode getName] 1
+        puts "eco: diode [$diode getName] beside $inst_name/$mterm on $net_name"
+    }
     global_connect
+
+    # Legalise the diodes alone, because every other cell already has its wires
+    set held {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_diodes [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend held $inst
+        }
+    }
+    detailed_placement
+    foreach inst $held {
+        $inst setPlacementStatus PLACED
+    }
+    foreach net [lsort -unique $nets] {
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    global_route -end_incremental
     detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_iteration -verbose 1
     puts "eco: antenna round $round took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 }

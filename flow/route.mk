@@ -5,6 +5,7 @@ CTS_ODB := $(ROUTE_BUILD)/cts/$(TOP).odb
 GRT_ODB := $(ROUTE_BUILD)/grt/$(TOP).odb
 DRT_ODB := $(ROUTE_BUILD)/drt/$(TOP).odb
 ECO_ODB := $(ROUTE_BUILD)/eco/$(TOP).odb
+ECO2_ODB := $(ROUTE_BUILD)/eco2/$(TOP).odb
 FINAL_DIR := $(patsubst %/,%,$(dir $(FINAL_ODB)))
 LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
 
@@ -63,12 +64,23 @@ $(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
 		|| { tail -n 20 $(@D)/extract.log; false; }
 	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
 
-eco: $(ECO_ODB)
+# Second round on fresh parasitics of the first round's routes
+# The first round judges the nets that it changes by the placement estimate, and on run 13 left slew, capacitance
+# and clock-slew misses at a few pins that only the next extraction showed.
+ECO2_RUNNER = env ECO_DRC_REPORT=$(dir $(ECO_ODB))drc.rpt $(OPENROAD_RUN)
+$(ECO2_ODB): $(ECO_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
+	@mkdir -p $(@D)
+	ECO_STEP=extract $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) $(ECO2_RUNNER) flow/eco.tcl >$(@D)/extract.log 2>&1 \
+		|| { tail -n 20 $(@D)/extract.log; false; }
+	$(call route_stage,flow/eco.tcl,$<,$(@D),eco,$(ECO2_RUNNER))
+
+eco: $(ECO2_ODB)
 
 # Fill, final checks, database, DEF and netlist
-# The closure ECO stands between detailed routing and finishing (run 12); ECO=0 finishes the detailed route as it is.
+# The closure ECO's two rounds stand between detailed routing and finishing (runs 12 and 13); ECO=0 finishes the
+# detailed route as it is.
 ECO ?= 1
-FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO_ODB),$(DRT_ODB))
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO2_ODB),$(DRT_ODB))
 $(FINAL_ODB): $(FINISH_INPUT) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/finish.tcl,$<,$(@D),finish)
 

@@ -139,8 +139,28 @@ if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> unannotated
     || ![regexp -line {^Found (\d+) partially unannotated drivers} $annotation -> partial]} {
     error "views_check: can't read the annotation report"
 }
-if {$unannotated || $partial} {
-    error "views_check: $spef leaves $unannotated drivers unannotated and $partial partially"
+
+# Leave out drivers with no load, such as the tree builder's dummy loads, which have no wire to annotate
+set loaded 0
+set loadless 0
+foreach line [split $annotation \n] {
+    if {![regexp {^ (\S+)$} $line -> name]} {
+        continue
+    }
+    set loads [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins $name]] -filter "direction == input"]
+    if {[llength $loads]} {
+        incr loaded
+        puts "views_check: $name drives a load and has no parasitics"
+    } else {
+        incr loadless
+    }
+}
+if {$loaded + $loadless != $unannotated} {
+    error "views_check: read [expr {$loaded + $loadless}] unannotated drivers of $unannotated"
+}
+puts "views_check: $loadless unannotated drivers have no load"
+if {$loaded || $partial} {
+    error "views_check: $spef leaves $loaded loaded drivers unannotated and $partial partially"
 }
 puts "views_check: $spef annotates every driver"
 
