@@ -19,16 +19,25 @@ Views
    * - abstract
      - ``simancas_tvf.lef``
    * - netlist
-     - ``simancas_tvf.v``
+     - ``build/final/simancas_tvf.v`` without fill cells, ``build/final/simancas_tvf_physical.v`` with fill cells
+       and supply pins
    * - parasitics
-     - ``simancas_tvf_slow.spef``, ``simancas_tvf_fast.spef``
+     - ``simancas_tvf_slow.spef``, ``simancas_tvf_typ.spef``, ``simancas_tvf_fast.spef``
    * - timing models
      - ``simancas_tvf_slow.lib``, ``simancas_tvf_typ.lib``, ``simancas_tvf_fast.lib``, each written in a session with
        that corner alone
    * - constraints
-     - ``constraints/simancas_tvf.sdc`` with ``SIGNOFF_MODE`` set to ``func`` or ``shift``
+     - ``simancas_tvf_func.sdc`` and ``simancas_tvf_shift.sdc``, the block's constraints in each mode with the port
+       budgets and propagated clocks
    * - pin order
-     - ``build/views/simancas_tvf_pins.csv`` (edge, layer, position of every pin)
+     - ``doc/pin_order.csv``: edge, order on the edge, port, direction, layer, position along the edge, clock domain
+       and interface of every port, generated from the database by ``make pin-order``
+
+The views stage fails when the committed pin order differs from the database, when a ``dma_out`` pin on the south
+edge is not at the x and order of its ``dma_in`` partner on the north edge, or when a pin lies off its edge. It then
+reads each view back: OpenROAD reads the abstract and the three timing models over the kit's LEFs and checks the
+abstract's size and ports, and OpenSTA links the netlist to the kit's cells, reads the slow parasitics and reports the
+worst setup slack, failing on any net left without parasitics.
 
 No view may name the withdrawn 1024 x 64 macro. ``make check-withdrawn-views`` searches every built view for it.
 
@@ -42,8 +51,8 @@ alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap ever
 and the first ``VSS`` strap 200 um above the core's bottom edge. A chip grid with a wider pitch gives a larger drop
 inside the block. The chip's own strap drop comes on top and belongs to the chip budget.
 
-The TopMetal1 stripes are 3.0 um wide on a 75.6 um pitch, ``VSS`` first at 18.9 um from the core's west edge and
-``VDD`` 37.8 um to its east.
+The TopMetal1 stripes are 3.6 um wide on a 75.44 um pitch, ``VSS`` first with its centre at x = 22.96 um and
+``VDD`` 36.08 um to its east. Each stripe is centred between two TopMetal1 routing tracks.
 
 Clocks and resets
 -----------------

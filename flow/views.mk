@@ -23,6 +23,11 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT
 			$(OPENROAD_RUN) flow/views.tcl >$(@D)/views_$$corner.log 2>&1 || { tail -n 20 $(@D)/views_$$corner.log; exit 1; }; \
 		echo "views: $(@D)/$(TOP)_$$corner.lib"; \
 	done
+	for mode in func shift; do \
+		VIEW_MODE=$$mode $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) \
+			$(OPENROAD_RUN) flow/views.tcl >$(@D)/views_$$mode.log 2>&1 || { tail -n 20 $(@D)/views_$$mode.log; exit 1; }; \
+		echo "views: $(@D)/$(TOP)_$$mode.sdc"; \
+	done
 	VIEWS_CHECK=abstract ROUTE_INPUT=$< ROUTE_DIR=$(@D) $(OPENROAD_RUN) flow/views_check.tcl \
 		>$(@D)/views_check_abstract.log 2>&1 || { tail -n 20 $(@D)/views_check_abstract.log; false; }
 	@grep '^views_check:' $(@D)/views_check_abstract.log

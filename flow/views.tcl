@@ -26,12 +26,28 @@ if {[info exists env(VIEW_CORNER)]} {
     puts -nonewline $channel $constraints
     close $channel
     set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) func
     read_sdc $model_sdc
 
     set spef [file join $out simancas_tvf_$corner.spef]
     read_spef $spef
     write_timing_model -library_name simancas_tvf_$corner -cell_name simancas_tvf [file join $out simancas_tvf_$corner.lib]
     puts "views: wrote [file join $out simancas_tvf_$corner.lib] from $spef"
+    exit
+}
+
+# Constraints of one mode for the top owner, with propagated clocks and the port budgets as timed here
+if {[info exists env(VIEW_MODE)]} {
+    set mode $env(VIEW_MODE)
+    foreach lib [kit_liberty slow] {
+        read_liberty $lib
+    }
+    read_db $env(ROUTE_INPUT)
+    set ::clock_tree_built 1
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $env(ROUTE_SDC)
+    write_sdc [file join $out simancas_tvf_$mode.sdc]
+    puts "views: wrote [file join $out simancas_tvf_$mode.sdc]"
     exit
 }
 
@@ -50,6 +66,3 @@ puts "views: wrote simancas_tvf_slow.spef, _typ.spef and _fast.spef in $out"
 write_abstract_lef -bloat_occupied_layers [file join $out simancas_tvf.lef]
 puts "views: wrote [file join $out simancas_tvf.lef]"
 
-# Write the constraints as timed here, with propagated clocks
-write_sdc [file join $out simancas_tvf.sdc]
-puts "views: wrote [file join $out simancas_tvf.sdc]"

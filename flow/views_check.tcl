@@ -125,10 +125,10 @@ read_verilog $env(VIEWS_NETLIST)
 if {![link_design -no_black_boxes simancas_tvf]} {
     error "views_check: $env(VIEWS_NETLIST) does not link against the kit's slow libraries"
 }
-read_sdc [file join $views simancas_tvf.sdc]
+read_sdc [file join $views simancas_tvf_func.sdc]
 set spef [file join $views simancas_tvf_slow.spef]
 read_spef $spef
-puts "views_check: read $env(VIEWS_NETLIST), [file join $views simancas_tvf.sdc] and $spef"
+puts "views_check: read $env(VIEWS_NETLIST), [file join $views simancas_tvf_func.sdc] and $spef"
 
 # Check that the parasitics annotate every driver
 sta::redirect_string_begin
