@@ -166,28 +166,33 @@ foreach name $crossing {
     $iterm connect $net
 }
 
-# Size up clock leaves whose registers see a slow clock edge
-# Sign-off holds clock pins to 150 ps at the typical corner. An sg13g2_buf_8 leaf at the end of a long branch gave
-# 194 ps there on run 13, so every leaf whose sinks exceed 0.18 ns at slow takes an sg13g2_buf_16.
-set leaves 0
-foreach inst [$block getInsts] {
-    if {![string match clkbuf_leaf_* [$inst getName]] || [[$inst getMaster] getName] ne "sg13g2_buf_8"} {
-        continue
-    }
-    set worst 0.0
-    foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        if {[$iterm isInputSignal]} {
-            set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-            set worst [expr {max($worst, [get_property $pin slew_max])}]
+# Buffer clock pins that see a slow clock edge
+# Sign-off holds clock pins to 150 ps at the typical corner. On run 13 the tree builder hung a pass-through register
+# straight on a fab_clk branch 1.5 mm long, whose far end reached 194 ps there. Every register whose clock pin
+# exceeds 0.18 ns at slow gets a buffer beside it, one for each branch, and timing repair below takes up the shift.
+set slow_sinks {}
+foreach clock [all_clocks] {
+    foreach pin [all_registers -clock $clock -clock_pins] {
+        if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.18} {
+            dict lappend slow_sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
         }
     }
-    if {$worst > 0.18} {
-        $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_16]
-        incr leaves
-        puts [format "eco: clock leaf %s to sg13g2_buf_16, sink slew %.3f ns" [$inst getName] $worst]
-    }
 }
-puts "eco: $leaves clock leaves sized up"
+set clock_buffers 0
+dict for {net_name pins} $slow_sinks {
+    set x 0.0
+    set y 0.0
+    foreach pin $pins {
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] ok pin_x pin_y
+        set x [expr {$x + $pin_x / double($dbu) / [llength $pins]}]
+        set y [expr {$y + $pin_y / double($dbu) / [llength $pins]}]
+    }
+    set name ${prefix}_clock_buffer_[incr clock_buffers]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net $net_name -load_pins $pins -location [list $x $y] \
+        -buffer_name $name -net_name ${name}_net
+    puts [format "eco: %s before %d clock pins on %s" $name [llength $pins] $net_name]
+}
+puts "eco: $clock_buffers clock buffers"
 
 # Buffer the macro pins over their slew or capacitance limit
 # Repair below works on the placement estimate for the nets that it touches and left every macro pin of run 10
