@@ -173,7 +173,7 @@ foreach name $crossing {
 set slow_sinks {}
 foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins] {
-        if {![[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.18} {
+        if {![[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock] && [get_property $pin slew_max] > 0.18} {
             dict lappend slow_sinks [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
         }
     }
