@@ -8,6 +8,9 @@ fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
+# Name new cells after the round's folder, eco or eco2
+set prefix [file tail $out]
+
 # Read the routed design at the slow and fast corners
 define_corners slow fast
 foreach corner {slow fast} {
@@ -229,7 +232,6 @@ proc macro_side_location {iterm} {
 }
 set macro_buffers 0
 set buffered {}
-set prefix [file tail $out]
 foreach entry [limit_violators] {
     lassign $entry kind pin
     if {[dict exists $buffered $pin]} {
