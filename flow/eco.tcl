@@ -37,6 +37,12 @@ if {[info exists env(ECO_STEP)] && $env(ECO_STEP) eq "extract"} {
     puts "eco: extracted [file tail $env(ROUTE_INPUT)]"
     exit
 }
+
+# Estimate every net from its placement, then read the extracted parasitics over the routed ones
+# Repair re-estimates only the nets that it changes. Without an estimate underneath, those nets had no wire at all
+# (EST-0027), and on run 13 the second round left an sg13g2_buf_1 driving 263 fF into a line-store A_BIST_DIN pin.
+set_estimate_rc
+estimate_parasitics -placement
 read_extracted before
 report_clock_slack "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
