@@ -144,6 +144,17 @@ what followed.
      - 13 router markers, 1 short in sign-off's routing check and LVS
      - 1,237,976 with the ECO's buffers
 
+   * - 13
+     - 8787e21 (tree), fb09ca2 (ECO)
+     - rebuild from an empty build folder with the pin channels held to their own logic and the stripes between
+       tracks; two ECO rounds, fill, GDS, views and the whole sign-off run
+     - -0.115 at slow on sign-off's extraction (+0.057 at the ECO)
+     - -0.115 (1 endpoint)
+     - +0.068
+     - 0 (2 in the placement estimate)
+     - 0 after the detailed route (iteration 11); 0 DRC markers, 0 LVS and routing errors, 2 antenna nets
+     - 1,223,474 finished
+
 Records
 -------
 
@@ -158,3 +169,5 @@ Records
 - ``11_closure_eco.rst``: run 11, the closure ECO, its reroute and why it stopped
 - ``12_macro_crossings.rst``: run 12, why the shorts stay over cache macro 6, the global-route settings tried, and the
   closure ECO with macro-pin buffers
+- ``13_channel_logic.rst``: run 13, the pin channels held to their own logic, the TopMetal1 stripes between tracks,
+  the clock-tree leaves, the two-round closure ECO and the whole sign-off run from an empty build folder
