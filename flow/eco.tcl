@@ -286,11 +286,17 @@ puts "eco: $macro_buffers buffers at macro pins"
 
 # Repair slew, capacitance, setup and hold
 # Wires of new buffers are estimated with the placement RC; every other net keeps its extracted parasitics.
-# Sign-off's own extraction read setup 15 ps worse than this stage on run 12, so repair keeps margins in hand.
+# Setup is repaired by sizing first. A resized cell keeps its nets' extracted parasitics, so the slack that
+# sizing claims is the slack that the extraction gives: on run 13's finished layout a sizing-only repair to a
+# 0.1 ns margin claimed +0.111 ns and read +0.111 ns again once the extracted parasitics were read anew. The
+# full repair that ran alone on run 13 buffered and swapped pins on estimated wires, claimed +0.057 ns, and the
+# same path read -0.253 ns on the finished layout (u_bist.select_pipe[4]_reg, an sdfrbpq_1 driving 177 fF).
+# Whatever sizing leaves is then repaired with every move, to a smaller margin.
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
+repair_timing -setup -setup_margin 0.1 -sequence sizeup
 repair_timing -setup -setup_margin 0.05
-repair_timing -hold -hold_margin 0.03
+repair_timing -hold -hold_margin 0.05
 global_connect
 
 # Free the resized cells before legalisation
@@ -358,9 +364,11 @@ detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_itera
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 write_db [file join $out routed.odb]
 
-# Put a diode beside each gate that breaks the antenna ratio on the new wires
-# repair_antennas put its diodes beside another gate of the net on run 13 and left three nets over the ratio, so
-# each failing pin named in the report gets its own sg13g2_antennanp, and the net is routed again.
+# Put a diode beside each gate of every net that breaks the antenna ratio on the new wires
+# repair_antennas put its diodes beside another gate of the net on run 13 and left three nets over the ratio.
+# A diode beside the failing pin alone was not enough either: on run 13 the rerouted net23770 then broke the
+# ratio at another of its gates (fanout23781/A after fanout23725/A), and two nets were left over after the last
+# round. Every gate input of a failing net gets its own sg13g2_antennanp, and the net is routed again.
 proc antenna_pins {report} {
     set channel [open $report]
     set net ""
@@ -384,7 +392,8 @@ proc antenna_pins {report} {
 set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
 set diodes 0
 set round 0
-while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 2} {
+set guarded {}
+while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 4} {
     incr round
     set start [clock seconds]
     global_route -start_incremental
@@ -392,18 +401,33 @@ while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 2}
     set new_diodes {}
     foreach entry [antenna_pins [file join $out antenna.rpt]] {
         lassign $entry net_name inst_name mterm
-        set inst [$block findInst $inst_name]
         set net [$block findNet $net_name]
-        if {$inst eq "NULL" || $net eq "NULL"} {
+        if {[$block findInst $inst_name] eq "NULL" || $net eq "NULL"} {
             error "eco: $inst_name or $net_name of the antenna report is not in the design"
         }
-        set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_[incr diodes]]
-        $diode setLocation {*}[$inst getLocation]
-        $diode setPlacementStatus PLACED
-        [$diode findITerm A] connect $net
+        if {$net in $nets} {
+            continue
+        }
         lappend nets $net
-        dict set new_diodes [$diode getName] 1
-        puts "eco: diode [$diode getName] beside $inst_name/$mterm on $net_name"
+        foreach iterm [$net getITerms] {
+            set inst [$iterm getInst]
+            set gate "[$inst getName]/[[$iterm getMTerm] getName]"
+            if {![$iterm isInputSignal] || [[$inst getMaster] isBlock] || [$inst getMaster] eq $diode_master
+                    || [dict exists $guarded $gate]} {
+                continue
+            }
+            set diode [odb::dbInst_create $block $diode_master ${prefix}_diode_[incr diodes]]
+            $diode setLocation {*}[$inst getLocation]
+            $diode setPlacementStatus PLACED
+            [$diode findITerm A] connect $net
+            dict set new_diodes [$diode getName] 1
+            dict set guarded $gate 1
+            puts "eco: diode [$diode getName] beside $gate on $net_name (failing at $inst_name/$mterm)"
+        }
+    }
+    if {![dict size $new_diodes]} {
+        puts "eco: every gate of the failing nets has a diode already; no further round"
+        break
     }
     global_connect
 
