@@ -1,4 +1,4 @@
-# Closure ECO on the routed simancas_tvf
+# Closure ECO
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -8,10 +8,10 @@ fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
-# Name new cells after the round's folder, eco or eco2
+# Name new cells after the round
 set prefix [file tail $out]
 
-# Read the routed design at the slow and fast corners
+# Read the routed design
 define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [kit_liberty $corner] {
@@ -24,9 +24,8 @@ read_sdc $env(ROUTE_SDC)
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 
-# Extract parasitics for both corners
-# Extraction drops the router's patches from the database in memory, so the routed database is extracted in a
-# session of its own (ECO_STEP=extract), and the repair session reads the result.
+# Extract parasitics
+# Extraction drops the router's patches from the database in memory, so it runs in a session of its own.
 proc read_extracted {label} {
     foreach corner {slow fast} {
         read_spef -corner $corner [file join $::out ${label}_$corner.spef]
@@ -38,17 +37,15 @@ if {[info exists env(ECO_STEP)] && $env(ECO_STEP) eq "extract"} {
     exit
 }
 
-# Estimate every net from its placement, then read the extracted parasitics over the routed ones
-# Repair re-estimates only the nets that it changes. Without an estimate underneath, those nets had no wire at all
-# (EST-0027), and on run 13 the second round left an sg13g2_buf_1 driving 263 fF into a line-store A_BIST_DIN pin.
+# Estimate every net, then annotate the routed ones
+# Repair re-estimates only the nets that it changes, and those need a placement estimate underneath (EST-0027).
 set_estimate_rc
 estimate_parasitics -placement
 read_extracted before
 report_clock_slack "eco before"
 report_check_types -max_slew -max_capacitance -max_fanout -violators -format end
 
-# Record each net's pins and their places
-# A net whose record changes through the repair loses its wires and is routed again.
+# Record each net's pins and places
 proc net_records {} {
     set records {}
     foreach net [$::block getNets] {
@@ -68,7 +65,6 @@ proc net_records {} {
 set before [net_records]
 
 # Lock the placed cells
-# Only new and resized cells may move in legalisation; the locked ones go back to placed afterwards.
 set locked {}
 foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -78,7 +74,6 @@ foreach inst [$block getInsts] {
 }
 
 # Read the detailed route's violations
-# The router's last report names both nets of each marker and its box. Supply nets keep their wires.
 set report $env(ECO_DRC_REPORT)
 if {![file exists $report]} {
     error "eco: the detailed route's report $report is missing"
@@ -96,12 +91,9 @@ set marked [lsort -unique $marked]
 set markers [regexp -all -inline {bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $drc_text]
 puts "eco: [llength $marked] signal nets and [expr {[llength $markers] / 5}] markers in the detailed route's violations"
 
-# Keep TopMetal1 out of the global route over the macros where detailed routing failed
-# On run 10 the route left its shorts over cache macro 6, where the global route had put more nets on
-# TopMetal1 than the tracks between the 3 um supply stripes can take: the global router counts the tracks next
-# to a stripe that its 1.64 um spacing blocks (run 12). The nets that cross that macro near a marker are routed
-# again, with a TopMetal1 obstruction over the marked span that only the global route sees; it is removed
-# before detailed routing.
+# Hold TopMetal1 over macros with route markers
+# The global route counts TopMetal1 tracks beside the supply stripes that the detailed route can't use. The
+# obstruction is seen by the global route only and is removed before detailed routing.
 set dbu [$block getDbUnitsPerMicron]
 set spans {}
 foreach {match x1 y1 x2 y2} $markers {
@@ -161,13 +153,13 @@ dict for {name span} $spans {
 set crossing [lsort -unique $crossing]
 puts "eco: [llength $crossing] nets cross the marked spans"
 
-# Route globally in increments from here on
+# Start the incremental global route
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set_estimate_rc
 global_route -start_incremental
 
-# Hand the crossing nets to the incremental global route
-# It routes again only the nets whose pins changed, so one pin of each is connected anew.
+# Route the crossing nets again
+# The incremental global route takes only nets whose pins changed, so one pin of each is connected anew.
 foreach name $crossing {
     set net [$block findNet $name]
     set iterm [lindex [$net getITerms] 0]
@@ -175,10 +167,8 @@ foreach name $crossing {
     $iterm connect $net
 }
 
-# Buffer clock pins that see a slow clock edge
-# Sign-off holds clock pins to 150 ps at the typical corner. On run 13 the tree builder hung a pass-through register
-# straight on a fab_clk branch 1.5 mm long, whose far end reached 194 ps there. Every register whose clock pin
-# exceeds 0.18 ns at slow gets a buffer beside it, one for each branch, and timing repair below takes up the shift.
+# Buffer slow register clock pins
+# Sign-off holds clock pins to 150 ps at typical, and 0.18 ns at slow keeps that in hand.
 set slow_sinks {}
 foreach clock [all_clocks] {
     foreach pin [all_registers -clock $clock -clock_pins] {
@@ -203,11 +193,8 @@ dict for {net_name pins} $slow_sinks {
 }
 puts "eco: $clock_buffers clock buffers"
 
-# Buffer the macro pins over their slew or capacitance limit
-# Repair below works on the placement estimate for the nets that it touches and left every macro pin of run 10
-# over its limit as it was: line-store A_DOUT pins drove up to 87 fF against 64, and the cache's shared A_BM and
-# A_DIN nets reached 0.67 ns against 0.595 at the far macro of a channel. On the extracted parasitics each such
-# output gets a buffer beside its pin, and each such input net a buffer beside the pins of each macro it feeds.
+# Buffer macro pins over their limits
+# Repair judges the nets it touches on the placement estimate and leaves these pins alone.
 proc limit_violators {} {
     set report [file join $::out electrical_before.rpt]
     report_check_types -max_slew -max_capacitance -violators -format end > $report
@@ -232,7 +219,7 @@ proc macro_side_location {iterm} {
     set inst [$iterm getInst]
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $::dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $::dbu}]
-    # Pins face the channel: up for MX, down for R0; the buffer stands three rows off the pin edge
+    # Pins face the channel, and the buffer stands three rows off the pin edge
     set step [expr {[$inst getOrient] eq "MX" ? 11.34 : -11.34}]
     return [list $x [expr {$y + $step}]]
 }
@@ -246,7 +233,7 @@ foreach entry [limit_violators] {
     if {![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
         error "eco: can't split pin $pin"
     }
-    # The database keeps the escaped brackets of array instances
+    # Escape array brackets for the database
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
     if {$inst eq "NULL"} {
         error "eco: instance $inst_name of the electrical report is not in the design"
@@ -264,7 +251,7 @@ foreach entry [limit_violators] {
         puts "eco: $name after $pin ($kind)"
         continue
     }
-    # One buffer for each macro on the net, beside its pins; every macro pin of the net is then done
+    # Buffer each macro on the net
     set groups {}
     foreach load [[$iterm getNet] getITerms] {
         if {[$load isInputSignal] && [[[$load getInst] getMaster] isBlock]} {
@@ -285,13 +272,8 @@ foreach entry [limit_violators] {
 puts "eco: $macro_buffers buffers at macro pins"
 
 # Repair slew, capacitance, setup and hold
-# Wires of new buffers are estimated with the placement RC; every other net keeps its extracted parasitics.
-# Setup is repaired by sizing first. A resized cell keeps its nets' extracted parasitics, so the slack that
-# sizing claims is the slack that the extraction gives: on run 13's finished layout a sizing-only repair to a
-# 0.1 ns margin claimed +0.111 ns and read +0.111 ns again once the extracted parasitics were read anew. The
-# full repair that ran alone on run 13 buffered and swapped pins on estimated wires, claimed +0.057 ns, and the
-# same path read -0.253 ns on the finished layout (u_bist.select_pipe[4]_reg, an sdfrbpq_1 driving 177 fF).
-# Whatever sizing leaves is then repaired with every move, to a smaller margin.
+# Setup is sized first, because a resized cell keeps its extracted parasitics and its claimed slack holds.
+# Buffering works on estimated wires, so it only takes what sizing leaves.
 set start [clock seconds]
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.1 -sequence sizeup
@@ -299,8 +281,8 @@ repair_timing -setup -setup_margin 0.05
 repair_timing -hold -hold_margin 0.05
 global_connect
 
-# Free the resized cells before legalisation
-# A locked cell that repair sized up keeps its place and overlapped its neighbours on run 10 (DPL-0033).
+# Free the resized cells for legalisation
+# A locked cell that was sized up keeps its place and overlaps its neighbours (DPL-0033).
 set resized 0
 foreach entry $locked {
     lassign $entry inst master
@@ -316,7 +298,7 @@ foreach entry $locked {
 }
 puts "eco: repair took [expr {[clock seconds] - $start}] s"
 
-# Drop the wires of every changed net
+# Drop the wires of changed nets
 set after [net_records]
 set changed {}
 dict for {name pins} $after {
@@ -326,7 +308,7 @@ dict for {name pins} $after {
 }
 puts "eco: [llength $changed] nets changed by repair"
 
-# Drop the wires of the nets in the detailed route's violations and of those that cross the marked spans
+# Drop the wires of marked and crossing nets
 foreach name [lsort -unique [concat $changed $marked $crossing]] {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
@@ -354,21 +336,16 @@ foreach obstruction $obstructions {
 }
 puts "eco: $inside TopMetal1 guides of the crossing nets lie in the held spans"
 
-# Route the dropped nets again
-# The router stops after iteration 21. On run 10 it reached 12 violations there in 33 minutes at 8 threads, and
-# iterations 22 to 24 then ran single-threaded for 12 minutes each on the same tile over cache macro 6 without
-# removing one.
+# Route the dropped nets
+# Late iterations run on one thread over cache macro 6 without progress, so the route stops at 21.
 set last_iteration 21
 set start [clock seconds]
 detailed_route -output_drc [file join $out drc.rpt] -droute_end_iter $last_iteration -verbose 1
 puts "eco: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 write_db [file join $out routed.odb]
 
-# Put a diode beside each gate of every net that breaks the antenna ratio on the new wires
-# repair_antennas put its diodes beside another gate of the net on run 13 and left three nets over the ratio.
-# A diode beside the failing pin alone was not enough either: on run 13 the rerouted net23770 then broke the
-# ratio at another of its gates (fanout23781/A after fanout23725/A), and two nets were left over after the last
-# round. Every gate input of a failing net gets its own sg13g2_antennanp, and the net is routed again.
+# Add diodes on nets over the antenna ratio
+# A reroute can move the failure to another gate of the net, so every gate input gets a diode.
 proc antenna_pins {report} {
     set channel [open $report]
     set net ""
@@ -431,7 +408,7 @@ while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 4}
     }
     global_connect
 
-    # Legalise the diodes alone, because every other cell already has its wires
+    # Legalise the new diodes alone
     set held {}
     foreach inst [$block getInsts] {
         if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $new_diodes [$inst getName]]} {
