@@ -12,16 +12,16 @@ SDC := constraints/$(TOP).sdc
 SIGNOFF_CONFIG := signoff/$(TOP).toml
 SIGNOFF := signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
-# Stage results that flow/pnr.mk may set to its own paths
+# Name the stage results
 PLACED_ODB ?= build/place/$(TOP).odb
 FINAL_ODB ?= build/final/$(TOP).odb
 FINAL_GDS ?= build/final/$(TOP).gds
 FINAL_NETLIST ?= build/final/$(TOP).v
 VIEWS_LEF ?= build/views/$(TOP).lef
 
-# Checks that make ci and make signoff run; the fragments add their own
+# List the checks
 CI_CHECKS := ci-function ci-withdrawn ci-early check-floorplan
-SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views
+SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views insertion-report latency-report
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all kit synth early-synth check-withdrawn check-withdrawn-views ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images
@@ -36,7 +36,7 @@ $(1): $(2) FORCE
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; echo "stamp: inputs of $$@ changed"; fi
 endef
 
-# Run each check in its own make, go on past a failure, and count them
+# Run and count checks
 define run_checks
 passed=0; failed=0; \
 for check in $(2); do \
@@ -52,7 +52,7 @@ echo "$(1): $$passed passed, $$failed failed"; \
 test $$failed -eq 0
 endef
 
-# Technology set-up
+# Set up the kit
 KIT_SOURCES := flow/kit.tcl flow/check_withdrawn.tcl \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lef/*.lef) \
 	$(wildcard $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib/*.lib) \
@@ -64,7 +64,7 @@ $(KIT_MANIFEST): build/stamps/kit.sha256
 
 kit: $(KIT_MANIFEST)
 
-# Synthesis
+# Synthesize
 RTL_SOURCES = $(RTL_DIR)/tvf_pkg.sv $(filter-out $(RTL_DIR)/tvf_pkg.sv,$(sort $(wildcard $(RTL_DIR)/*.sv)))
 $(eval $(call content_stamp,$(SYNTH_DIR)/inputs.sha256,$(RTL_SOURCES) flow/synth.tcl flow/kit.tcl flow/check_withdrawn.tcl $(KIT_MANIFEST)))
 
@@ -75,7 +75,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 synth: $(SYNTH_NETLIST)
 
-# Place and route stages, checks and tests
+# Include the stages and tests
 -include flow/*.mk
 -include tests/*.mk
 
@@ -86,23 +86,24 @@ floorplan pdn scan place cts route finish check-floorplan:
 	@false
 endif
 
-# Constraints on the synthesized netlist
+# Check the netlist's constraints
 early-synth: $(SYNTH_NETLIST)
 	$(SIGNOFF) --early $(SYNTH_NETLIST) --out build/signoff/early-synth
 
-# Withdrawn SRAM in every project file but the check itself, and in the built views
+# Check for the withdrawn SRAM
+# The check's own script is left out, because it names the macro.
 PROJECT_FILES = $(filter-out flow/check_withdrawn.tcl,$(wildcard $(shell git ls-files --cached --others --exclude-standard)))
 
 check-withdrawn: $(SYNTH_NETLIST)
 	@tclsh flow/check_withdrawn.tcl $(PROJECT_FILES) $(SYNTH_NETLIST) $(wildcard $(PLACED_ODB) $(FINAL_ODB) $(FINAL_GDS))
 
-# Withdrawn SRAM in every built view: netlist, database, DEF, GDS, abstract, timing models, parasitics and SDC
+# Check the built views
 check-withdrawn-views: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_LEF)
 	@tclsh flow/check_withdrawn.tcl $(SYNTH_NETLIST) $(FINAL_NETLIST) $(FINAL_NETLIST:.v=_physical.v) $(FINAL_ODB) \
 		$(FINAL_ODB:.odb=.def) $(FINAL_GDS) \
 		$(wildcard $(dir $(VIEWS_LEF))*)
 
-# Continuous integration
+# Run continuous integration
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
 
@@ -114,8 +115,8 @@ ci-early: $(PLACED_ODB)
 ci:
 	@$(call run_checks,ci,$(CI_CHECKS))
 
-# Sign-off from sources to GDS
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which later runs are held to
+# Sign off from sources to GDS
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv, which later runs are held to.
 signoff-full: $(FINAL_ODB) $(FINAL_GDS) $(SYNTH_NETLIST) $(VIEWS_LEF)
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/$(TOP)
 
@@ -125,7 +126,7 @@ signoff:
 clean:
 	rm -rf build/kit build/synth build/stamps
 
-# Pictures in doc/images, drawn by the placement, global-route and GDS stages and scaled down for the documents
+# Scale the document pictures
 doc-images: $(PLACED_ODB) $(GRT_ODB) $(LAYOUT_PICTURE)
 	convert build/place/placement.png -resize 480x -colors 64 doc/images/placement.png
 	convert $(dir $(GRT_ODB))congestion.png -resize 480x -colors 64 doc/images/congestion.png

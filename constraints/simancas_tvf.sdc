@@ -1,6 +1,7 @@
 # Simancas-TVF timing constraints
 
-# Choose the mode: func or shift at sign-off, flow while the block is built
+# Choose the mode
+# Sign-off times the func and shift modes, and the flow mode holds while the block is built.
 set timing_mode flow
 if {[info exists ::env(SIGNOFF_MODE)]} {
     set timing_mode $::env(SIGNOFF_MODE)
@@ -12,7 +13,7 @@ if {$timing_mode ni {flow func shift}} {
     error "simancas_tvf.sdc: unknown mode $timing_mode"
 }
 
-# Clocks
+# Create the clocks
 array set clock_period {pix_clk 8.51 fab_clk 6.666 cfg_clk 40.0}
 array set setup_uncertainty {pix_clk 0.256 fab_clk 0.2 cfg_clk 1.2}
 if {$timing_mode eq "shift"} {
@@ -28,17 +29,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
     set_propagated_clock [all_clocks]
 }
 
-# On-chip variation
+# Derate for on-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
 
-# Port drivers and loads
+# Set port drivers and loads
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.01 [all_outputs]
 
-# Test controls
+# Hold the test controls
 if {$timing_mode eq "func"} {
     # Hold shift off in functional mode, so that flops take their data and clock gates their enables
     set_case_analysis 0 [get_ports scan_en]
@@ -52,7 +53,8 @@ if {$timing_mode eq "shift"} {
     set_case_analysis 1 [get_ports scan_mode]
 }
 
-# Port budgets count from the mean clock arrival at the registers
+# Budget the ports
+# Port budgets count from the mean clock arrival at the registers.
 source /opt/signoff/sdc.tcl
 proc port_budget {direction arrival latest ports} {
     set_${direction}_delay {*}$arrival -max $latest $ports
@@ -62,28 +64,28 @@ set pix [at_mean_arrival pix_clk]
 set fab [at_mean_arrival fab_clk]
 set cfg [at_mean_arrival cfg_clk]
 
-# pix_clk: thermal stream
+# Thermal stream on pix_clk
 port_budget input $pix 3.8 [get_ports {thermal_data* thermal_valid thermal_sof thermal_eol}]
 port_budget output $pix 3.8 [get_ports thermal_ready]
 
-# pix_clk: visible stream
+# Visible stream on pix_clk
 port_budget input $pix 4.25 [get_ports {visible_data* visible_valid}]
 port_budget output $pix 4.25 [get_ports visible_ready]
 
-# pix_clk: fused output
+# Fused output on pix_clk
 port_budget output $pix 3.4 [get_ports {fused_data* fused_valid fused_sof fused_eol}]
 port_budget input $pix 3.4 [get_ports fused_ready]
 
-# pix_clk: BIST port
+# BIST port on pix_clk
 # Give the memory test controller half a period each way, because the block registers these ports next to the pins
 port_budget input $pix 4.25 [get_ports {bist_en bist_men bist_wen bist_ren bist_sel* bist_addr* bist_din* bist_bm*}]
 port_budget output $pix 4.25 [get_ports {bist_ready bist_dout*}]
 
-# fab_clk: pass-through
+# Pass-through on fab_clk
 port_budget input $fab 3.65 [get_ports {dma_in_data* dma_in_valid dma_out_ready}]
 port_budget output $fab 3.35 [get_ports {dma_in_ready dma_out_data* dma_out_valid}]
 
-# cfg_clk: register port
+# Register port on cfg_clk
 port_budget input $cfg 16.0 [get_ports {reg_req reg_we reg_addr* reg_wdata*}]
 port_budget output $cfg 16.0 [get_ports {reg_ack reg_rdata*}]
 
@@ -96,13 +98,13 @@ port_budget output $fab [expr {0.4 * $clock_period(fab_clk)}] [get_ports {scan_o
 port_budget input $cfg [expr {0.4 * $clock_period(cfg_clk)}] [get_ports {scan_in[9]}]
 port_budget output $cfg [expr {0.4 * $clock_period(cfg_clk)}] [get_ports {scan_out[9]}]
 
-# Asynchronous resets
+# Bound the asynchronous resets
 # Bound each reset port to the flops it clears to one pix_clk period, because they are asynchronous inputs
 set_max_delay 8.5 -ignore_clock_latency -from [get_ports {pix_rst_n fab_rst_n cfg_rst_n}]
 # Leave out hold on the reset ports, because each domain's synchroniser retimes their release
 set_false_path -hold -from [get_ports {pix_rst_n fab_rst_n cfg_rst_n}]
 
-# Static test controls while the block is built
+# Bound the static test controls
 if {$timing_mode eq "flow"} {
     # Bound scan_en and scan_mode like the resets, because they reach flops of all three clocks and stay still while those run
     # They get no input delay, which would start each path at the clock's insertion delay and add it to the bound.
@@ -111,7 +113,7 @@ if {$timing_mode eq "flow"} {
     set_false_path -hold -from [get_ports {scan_en scan_mode}]
 }
 
-# Crossings between cfg_clk and pix_clk
+# Bound the cfg_clk and pix_clk crossings
 # Bound the commit handshake, the held settings and the register side's reset to one pix_clk period, because a two-flop synchroniser samples them
 set_max_delay 8.5 -ignore_clock_latency -from [get_clocks cfg_clk] -to [get_clocks pix_clk]
 # Leave out hold from cfg_clk to pix_clk, because the two clocks are asynchronous

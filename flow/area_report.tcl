@@ -1,4 +1,4 @@
-# Standard-cell area of a database by origin
+# Cell area by origin
 
 if {![info exists env(AREA_REPORT_DB)] || ![file exists $env(AREA_REPORT_DB)]} {
     error "area report: AREA_REPORT_DB names no database"
@@ -7,7 +7,7 @@ read_db $env(AREA_REPORT_DB)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Name each cell's origin by the prefix that its step gives it
+# Name origins by instance prefix
 set origins {
     {^clock_split_|_lead_|_trim_|^clkbuf_|^clkload} "clock tree"
     {^input[0-9]|^output[0-9]} "port buffers"
@@ -18,7 +18,7 @@ set origins {
     {^FILLER|^fill|^DECAP} "fill"
 }
 
-# Sum area by origin, and the cells of the synthesized netlist apart
+# Sum area by origin
 set area [dict create]
 set count [dict create]
 foreach inst [$block getInsts] {

@@ -1,7 +1,6 @@
 # Pin channels of the tile cache
 
-# Find each pair of cache macros that face each other across a pin channel
-# Returns {upper lower x1 y1 x2 y2} in database units, the box between the two pin edges.
+# Find facing macro pairs
 proc channel_pairs {block} {
     set macros {}
     foreach inst [$block getInsts] {
@@ -31,11 +30,11 @@ proc is_register {inst} {
     return [regexp {^sg13g2_(s?df|dl[lh]|s?lgcp)} [[$inst getMaster] getName]]
 }
 
-# Collect the logic that belongs in one channel
-# It is every cell on a signal net that reaches only this pair of macros, every cell of the logical bank whose read
-# registers these are, and the logic that is driven only from those cells, such as the bank mux.
+# Collect a channel's own logic
 proc channel_logic {block upper lower} {
     set own [dict create]
+
+    # Take the pair's own nets
     foreach macro [list $upper $lower] {
         foreach iterm [$macro getITerms] {
             set net [$iterm getNet]
@@ -62,7 +61,7 @@ proc channel_logic {block upper lower} {
         }
     }
 
-    # Add the rest of the logical bank, named by its read registers
+    # Add the logical bank
     set banks [dict create]
     dict for {name inst} $own {
         if {[regexp {^u_cache\.g_bank\\\[[0-9]+\\\]\.} $name prefix]} {
@@ -85,7 +84,7 @@ proc channel_logic {block upper lower} {
         }
     }
 
-    # Add logic whose every input is driven from the channel's own cells
+    # Add logic they alone drive
     set drivers [dict create]
     foreach inst [$block getInsts] {
         foreach iterm [$inst getITerms] {

@@ -1,4 +1,4 @@
-# Floorplan and scan check for simancas_tvf
+# Floorplan and scan check
 
 source [file join [file dirname [info script]] kit.tcl]
 read_db $env(CHECK_ODB)
@@ -38,8 +38,8 @@ foreach lib [[ord::get_db] getLibs] {
 set site_width [$site getWidth]
 set row_height [$site getHeight]
 
-# Utilization of the synthesized netlist
-# Count instances by master in the netlist as written, so that scan, buffers and ties added later do not count.
+# Check utilization and aspect
+# Cells are counted in the netlist as written, to leave out the scan flops, buffers and ties added later.
 set cell_area 0.0
 set macro_area 0.0
 set channel [open $env(PNR_NETLIST)]
@@ -68,8 +68,7 @@ set aspect [expr {double($core_y2 - $core_y1) / ($core_x2 - $core_x1)}]
 verdict [expr {abs($aspect - 1.2) <= 0.01}] [format "core %.2f x %.2f um, height/width %.3f, target 1.2 within 0.01" \
     [um [expr {$core_x2 - $core_x1}]] [um [expr {$core_y2 - $core_y1}]] $aspect]
 
-# Macros: master, status, grids, core, overlaps
-# The pin edge is found from where the A_DOUT pins landed, whatever the orientation says.
+# Check the macros
 set macros {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
@@ -99,7 +98,7 @@ foreach inst $macros {
         $name [[$inst getMaster] getName] [um [$box xMin]] [um [$box yMin]] [$inst getOrient] $pin_edge($name)]
 }
 
-# Cache macros: north half, two columns flush with the west and east core edges, four rows each
+# Check the cache columns
 set cache [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] u_cache.*]
 set columns {west {} east {}}
 foreach name $cache {
@@ -114,7 +113,7 @@ foreach name $cache {
 verdict [expr {[llength [dict get $columns west]] == 4 && [llength [dict get $columns east]] == 4}] \
     "cache macros flush with the core edges: [llength [dict get $columns west]] west, [llength [dict get $columns east]] east, target 4 and 4"
 
-# Pin channels: each cache macro faces another across at least 110 um
+# Check the channel widths
 foreach column {west east} {
     set stack [lsort -integer -decreasing -index 1 [lmap name [dict get $columns $column] {
         list $name [[[$block findInst $name] getBBox] yMin]
@@ -126,9 +125,7 @@ foreach column {west east} {
     }
 }
 
-# Pin channels hold their own macros' logic
-# Buffers and inverters that repair put on the channel's own nets count as its own. Other cells, such as buffers on
-# nets that pass a mouth, may make up at most a tenth of a channel's cells.
+# Check the logic in each channel
 source [file join [file dirname [info script]] channels.tcl]
 proc add_repair_buffers {own} {
     for {set pass 0} {$pass < 4} {incr pass} {
@@ -184,13 +181,13 @@ foreach pair [channel_pairs $block] {
         [llength $others] [lrange $others 0 3]]
 }
 
-# Line store: south edge, pins up
+# Check the line store
 foreach name [lsearch -all -inline -glob [lmap inst $macros {$inst getName}] u_line_store.*] {
     set box [[$block findInst $name] getBBox]
     verdict [expr {[$box yMin] == $core_y1 && $pin_edge($name) eq "top"}] "$name on the south edge with its pins up"
 }
 
-# Corridor between the columns
+# Find the corridor
 set corridor_x1 $core_x2
 set corridor_x2 $core_x1
 foreach inst $macros {
@@ -204,7 +201,7 @@ foreach inst $macros {
 verdict [expr {$corridor_x2 > $corridor_x1}] [format "corridor free of macros from x %.2f to %.2f um" \
     [um $corridor_x1] [um $corridor_x2]]
 
-# Keep-outs: no cell within 40 um of a macro edge without pins, or within two rows of one with pins
+# Check the macro keep-outs
 set keepouts {}
 foreach inst $macros {
     set box [$inst getBBox]
@@ -231,7 +228,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {![llength $intruders]}] "$cells cells clear of the macro keep-outs ([llength $intruders] inside: [lrange $intruders 0 4])"
 
-# Pin sides
+# Check the pin sides
 set sides {
     west {thermal_* visible_* reg_* pix_clk pix_rst_n cfg_clk cfg_rst_n}
     east {fused_* bist_* scan_*}
@@ -293,7 +290,7 @@ for {set bit 0} {$bit < 144} {incr bit} {
 }
 verdict [expr {![llength $offset]}] "dma_out_data\[i\] below dma_in_data\[i\] for all 144 bits ([llength $offset] off: [lrange $offset 0 4])"
 
-# Routing layers and TopMetal2
+# Check routing layers and TopMetal2
 set top_metal [[$tech findLayer TopMetal1] getRoutingLevel]
 set minimum [$block getMinRoutingLayer]
 set maximum [$block getMaxRoutingLayer]
@@ -330,7 +327,7 @@ foreach bterm [$block getBTerms] {
 }
 verdict [expr {$topmetal2 == 0}] "$topmetal2 shapes on TopMetal2, target none"
 
-# Supply pins of cells and macros
+# Check the supply pins
 set floating 0
 foreach inst [$block getInsts] {
     foreach iterm [$inst getITerms] {
@@ -341,8 +338,7 @@ foreach inst [$block getInsts] {
 }
 verdict [expr {$floating == 0}] "$floating unconnected supply pins"
 
-# Scan chains
-# Walk forward through buffers from a net to the scan inputs and ports it reaches.
+# Find a net's scan loads
 proc buffered_loads {net} {
     set loads {}
     foreach bterm [$net getBTerms] {
@@ -369,7 +365,7 @@ proc buffered_loads {net} {
     return $loads
 }
 
-# Walk back through buffers, inverters and clock gates to a port, a tie, a flop or logic
+# Trace a net's source
 proc source_of {net} {
     while 1 {
         foreach bterm [$net getBTerms] {
@@ -410,7 +406,7 @@ proc clock_of {inst} {
     return [lindex [source_of [[$inst findITerm CLK] getNet]] 1]
 }
 
-# A synchroniser's first stage takes D from a port, a tie or another clock, or is named so
+# Spot a synchroniser's first stage
 proc first_stage {inst} {
     if {[regexp {\.(capture(\\?\[\d+\\?\])?|release_stage\\?\[0\\?\])_reg$} [$inst getName]]} {
         return 1
@@ -423,6 +419,7 @@ proc first_stage {inst} {
     }
 }
 
+# Check the scan chains
 set scan_flops 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] findMTerm SCD] ne "NULL"} {

@@ -1,9 +1,10 @@
 # Withdrawn SRAM check
 
-# The release withdraws this 1024x64 shape, and this line is the only place that names it.
+# Name the withdrawn shape
+# This must be the only line that names the 1024x64 shape, because every other file is checked for it.
 set withdrawn_macro RM_IHPSG13_1P_1024x64_c2_bm_bist
 
-# List the files under each path
+# List files under the paths
 proc withdrawn_scope {paths} {
     set files {}
     foreach path $paths {
@@ -16,7 +17,7 @@ proc withdrawn_scope {paths} {
     return $files
 }
 
-# Return {file line} for every reference to the withdrawn macro, in text and in binary views alike
+# Find references in every file
 proc withdrawn_references {files} {
     global withdrawn_macro
     set found {}
@@ -46,7 +47,7 @@ proc withdrawn_references {files} {
     return $found
 }
 
-# Stop with the places that still name it
+# Stop on any reference
 proc check_withdrawn {paths} {
     global withdrawn_macro
     set files [withdrawn_scope $paths]
@@ -61,7 +62,7 @@ proc check_withdrawn {paths} {
     puts "check_withdrawn: [llength $files] files free of the withdrawn macro"
 }
 
-# Run on the command line: tclsh flow/check_withdrawn.tcl PATH...
+# Run from the command line
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
     if {![llength $argv]} {
         puts stderr "usage: tclsh [info script] PATH..."

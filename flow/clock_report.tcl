@@ -1,8 +1,7 @@
 # Clock tree and utilization report
 
 # Set wire RC for estimates
-# The layer values are the platform's correlation with extracted designs. Metal1 gets a token capacitance, because
-# the fitted value is negative.
+# Metal1 gets a token capacitance, because the platform's fitted value is negative.
 proc set_estimate_rc {} {
     set_layer_rc -layer Metal1 -resistance 8.54576E-03 -capacitance 1E-10
     set_layer_rc -layer Metal2 -resistance 2.53519E-03 -capacitance 1.69121E-04
@@ -17,7 +16,7 @@ proc set_estimate_rc {} {
     set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 }
 
-# List the macro masters of the design
+# List the macro masters
 proc macro_masters {} {
     set names {}
     foreach lib [[ord::get_db] getLibs] {
@@ -30,9 +29,8 @@ proc macro_masters {} {
     return $names
 }
 
-# Read arrivals at every clock pin of a clock
-# Late arrivals come from the slow corner and early ones from the fast corner, both with derates. A macro's other
-# clock pins (A_BIST_CLK) are no register clocks to the timer, so they are collected from the macro itself.
+# Collect arrivals at the clock pins
+# A macro's other clock pins (A_BIST_CLK) are not register clocks to the timer, so they are taken from the macro.
 proc clock_sink_arrivals {clock} {
     set macros {}
     foreach inst [[ord::get_db_block] getInsts] {
@@ -73,8 +71,7 @@ proc mean {values} {
     return [expr {[tcl::mathop::+ {*}$values] / double([llength $values])}]
 }
 
-# Print insertion delay and skew of each clock
-# The macro offset is the macros' mean late arrival less that of the registers.
+# Print insertion delay and skew
 proc report_clock_trees {} {
     puts "clock report: insertion delay and skew (ns), late at slow, early at fast"
     puts [format "%-8s %6s %6s %7s %7s %7s %7s %7s %7s %8s" clock sinks macros late_min late_avg late_max \
@@ -111,8 +108,7 @@ proc report_clock_trees {} {
     }
 }
 
-# Print utilization as the plan defines it
-# Fill cells are left out of the standard-cell area.
+# Print utilization without fill
 proc report_utilization {} {
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
@@ -135,8 +131,7 @@ proc report_utilization {} {
         $cells $cell_area $macro_area $core_area [expr {100.0 * ($cell_area + $macro_area) / $core_area}]]
 }
 
-# Print worst and total slack of each clock
-# The bounded crossings and asynchronous inputs fall in path groups of their own, which follow the clocks.
+# Print slack by path group
 proc report_clock_slack {stage} {
     set groups [lsort [lmap clock [all_clocks] {get_name $clock}]]
     foreach group {{path delay} asynchronous} {
@@ -147,7 +142,7 @@ proc report_clock_slack {stage} {
     foreach clock $groups {
         set line [format "%s: %-12s" $stage $clock]
         foreach {check delay} {setup max hold min} {
-            # Read each result before the next search, which frees its paths
+            # Read each result before the next search, because the search frees its paths
             set worst [find_timing_paths -path_group [list $clock] -path_delay $delay -group_path_count 1]
             set slack none
             if {[llength $worst]} {
@@ -165,7 +160,7 @@ proc report_clock_slack {stage} {
     }
 }
 
-# Run on its own: report on a saved database
+# Report on a saved database
 if {[info exists env(CLOCK_REPORT_DB)]} {
     source [file join [file dirname [info script]] kit.tcl]
     set_thread_count $env(THREADS)
@@ -180,7 +175,7 @@ if {[info exists env(CLOCK_REPORT_DB)]} {
     set ::clock_tree_built 1
     read_sdc $env(ROUTE_SDC)
 
-    # Extract a routed database, estimate a placed one
+    # Extract or estimate parasitics
     set routed 0
     foreach net [[ord::get_db_block] getNets] {
         if {[$net getWire] ne "NULL"} {
@@ -188,7 +183,7 @@ if {[info exists env(CLOCK_REPORT_DB)]} {
             break
         }
     }
-    # The extraction goes through a SPEF file, which annotates both corners when read back.
+    # Extraction goes through a SPEF file, because reading it back annotates both corners.
     if {$routed} {
         set rules [file join $env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
         extract_parasitics -ext_model_file $rules

@@ -1,4 +1,4 @@
-# Clock tree of simancas_tvf
+# Clock tree synthesis
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -7,7 +7,7 @@ fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
-# Read the placed design at the slow and fast corners
+# Read the placed design
 define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [kit_liberty $corner] {
@@ -22,9 +22,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # Build the trees
-# Liberty's fanout limit of 8 binds the clock nets too, so no leaf cluster holds more than 8 sinks. Macro leaves
-# hold two pins, so that each macro can be trimmed on its own below. Leaves get sg13g2_buf_8: the builder gave every
-# leaf a sg13g2_buf_16 otherwise, 26,000 um2 more for the same skew (run 13).
+# Leaf clusters hold at most 8 sinks, the Liberty fanout limit, and use sg13g2_buf_8, because the default
+# sg13g2_buf_16 costs area for no better skew. Macro clusters hold two pins, so that each macro can be trimmed alone.
 set start [clock seconds]
 clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
     -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
@@ -32,15 +31,13 @@ clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_
     -macro_clustering_size 2 -macro_clustering_max_diameter 20 -distance_between_buffers 200 -repair_clock_nets
 puts "cts: trees built in [expr {[clock seconds] - $start}] s"
 
-# Read the constraints again with propagated clocks
+# Read the constraints again
 # Port budgets count from the mean register arrival, which exists only now.
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $env(ROUTE_SDC)
 
-# Walk a clock net down to its sinks
-# The walk passes buffers, delay cells and clock gates, and returns the clock pins of registers and macros. The
-# tree builder's dummy loads are left out.
+# Find a net's clock sinks
 set macros [macro_masters]
 proc is_macro_pin {iterm} {
     return [expr {[[[$iterm getInst] getMaster] getName] in $::macros}]
@@ -72,7 +69,7 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# List the nets of a clock tree below a net
+# List the tree's nets
 proc tree_nets {net} {
     set found {}
     set nets [list $net]
@@ -98,9 +95,9 @@ proc tree_nets {net} {
     return $found
 }
 
-# Split clock nets that drive more than eight loads
-# Liberty's fanout limit of 8 holds on clock nets too, but the tree builder lets the root of a small gated tree
-# drive all its leaves. The loads are cut into strips of eight by position, each behind a buffer of its own.
+# Split clock nets over eight loads
+# Each strip of eight loads by position gets its own buffer, because the tree builder lets the root of a small gated
+# tree break Liberty's fanout limit of 8.
 proc split_clock_fanout {net} {
     set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
     if {[llength $loads] <= 8} {
@@ -139,9 +136,7 @@ foreach clock [all_clocks] {
 }
 puts "cts: $split clock nets split to a fanout of 8"
 
-# Split a clock net into groups of loads that reach no macro
-# Returns {net loads sinks} for each net whose loads lead only to registers; a load that leads to both is split
-# further down. Dummy loads stay where they are.
+# Group register-only loads
 proc register_groups {net} {
     set groups {}
     set loads {}
@@ -187,8 +182,8 @@ proc latest_arrival {iterms} {
     return [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
 }
 
-# Pick a place next to a load pin in microns
-# A macro pin's cell goes 10 um out from the macro edge nearest the pin, into the channel in front of it.
+# Pick a cell location
+# A macro pin's cell goes 10 um out from the nearest macro edge, into the channel in front of it.
 proc place_near {iterm} {
     lassign [$iterm getAvgXY] ok x y
     set inst [$iterm getInst]
@@ -200,11 +195,8 @@ proc place_near {iterm} {
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
-# Chain delay cells in front of groups of loads of a clock net
-# Each chain is a dict of feed net, loads, a gap command that gives the delay still wanted in ns, and a name.
-# All chains grow together, so one timing update serves every chain at each step. A chain takes a cell while its
-# gap exceeds 50 ps; each new cell then steps down the list until it no longer overshoots, and keeps whichever
-# size came nearest.
+# Grow the delay chains
+# A chain is a dict of feed net, loads, name and a gap command that returns the delay still wanted in ns.
 proc grow_delays {chains} {
     set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
     for {set round 0} {$round < 8} {incr round} {
@@ -218,7 +210,7 @@ proc grow_delays {chains} {
             break
         }
 
-        # Put the longest cell in front of each active chain's loads
+        # Insert the longest cell
         set grown {}
         foreach chain $active {
             set anchor [lindex [dict get $chain loads] 0]
@@ -236,7 +228,7 @@ proc grow_delays {chains} {
         }
         estimate_parasitics -placement
 
-        # Step overshooting cells down in size
+        # Step overshooting cells down
         for {set step 1} {$step <= [llength $cells]} {incr step} {
             set changed 0
             set next {}
@@ -257,7 +249,7 @@ proc grow_delays {chains} {
             estimate_parasitics -placement
         }
 
-        # Keep the nearest size and move each chain's feed to its new cell
+        # Keep the nearest size
         set changed 0
         set next {}
         foreach chain $grown {
@@ -289,11 +281,10 @@ proc macro_gap {registers macro} {
     return [expr {[mean_late_arrival $registers] - [mean_late_arrival $macro] - $::macro_lead}]
 }
 
-# Clock the macros ahead of the registers
-# The plan clocks A_CLK and A_BIST_CLK about 0.7 ns (slow) ahead of the registers around each macro. This covers
-# most of the SRAM input hold and widens the A_DOUT window. The tree builder balances macros against registers, so
-# each branch that leads only to registers is first delayed where it leaves the macros' path, until its mean is
-# 0.7 ns behind the latest macro. Each earlier macro then gets delay cells of its own at its clock pins.
+# Clock the macros early
+# The macro clocks (A_CLK, A_BIST_CLK) lead the registers by 0.7 ns at the slow corner, to cover most of the SRAM
+# input hold and widen the A_DOUT window. The tree builder balances macros with registers, so the lead is made
+# afterwards with delay cells.
 set macro_lead 0.7
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
@@ -311,7 +302,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
         continue
     }
 
-    # Delay the register branches behind the latest macro
+    # Delay the register branches
     set chains {}
     foreach group [register_groups $root] {
         lassign $group feed loads sinks
@@ -325,8 +316,8 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
             [expr {[mean_late_arrival $sinks] - [latest_arrival $macro_pins]}]]
     }
 
-    # Delay each earlier macro at its own clock pins
-    # The tree builder may put a macro's two clock pins on different leaves, so pins are grouped by macro and net.
+    # Trim each earlier macro
+    # Pins are grouped by macro and net, because the tree builder may put a macro's two clock pins on different leaves.
     set chains {}
     set groups {}
     foreach iterm $macro_pins {
@@ -348,7 +339,7 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
 report_clock_trees
 report_clock_slack "cts before repair"
 
-# List the buffers in chains of four or more that setup repair strung in series
+# Find setup repair's buffer chains
 proc buffer_chains {} {
     set chained {}
     foreach inst [$::block getInsts] {
@@ -376,32 +367,34 @@ proc buffer_chains {} {
     return $chained
 }
 
-# Repair slew and capacitance, then setup, then hold with a small margin
+# Repair design rules and setup
 set start [clock seconds]
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1
 
 # Strip buffer chains from setup repair
-# Repair can string dozens of buffers on one path and then fail on it. remove_buffers with no names strips every
-# buffer, the clock tree too, so it runs only on a list that is not empty.
+# Setup repair can string dozens of buffers on one path and still fail it. remove_buffers with no names strips every
+# buffer, the clock tree's too, so it runs only on a list that is not empty.
 set chained [buffer_chains]
 puts "cts: [llength $chained] buffers in chains"
 if {[llength $chained]} {
     remove_buffers {*}$chained
     estimate_parasitics -placement
 }
+
+# Repair hold
 repair_timing -hold -hold_margin 0.05
 
-# Repair slew, capacitance and fanout again after the hold buffers
+# Repair design rules again
 repair_design -slew_margin 15 -cap_margin 15
 puts "cts: repair took [expr {[clock seconds] - $start}] s"
 
-# Legalise
+# Legalise the placement
 global_connect
 detailed_placement
 check_placement -verbose
 
-# Report timing after the tree
+# Report timing
 estimate_parasitics -placement
 report_clock_trees
 report_clock_slack cts

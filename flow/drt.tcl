@@ -1,4 +1,4 @@
-# Detailed route of simancas_tvf
+# Detailed route
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $env(THREADS)
@@ -15,10 +15,9 @@ if {![grt::have_routes]} {
     error "drt: [file tail $env(ROUTE_INPUT)] holds no global route"
 }
 
-# Route on Metal2 to TopMetal1 along the global route
-# The router stops after 24 iterations. On this design it reached 3 violations at iteration 21, and the later ones
-# took up to 20 minutes each on a single stubborn tile near a macro without clearing it (run 10). The closure ECO
-# routes the nets that are left in a violation again.
+# Route in detail
+# The router stops after 24 iterations, because later ones can run for many minutes on a single tile without
+# clearing it. The closure ECO routes the nets left in a violation again.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 set report [file join $out drc.rpt]
 set last_iteration 24
@@ -27,9 +26,9 @@ detailed_route -output_drc $report -droute_end_iter $last_iteration \
     -drc_report_iter_step 10 -verbose 1
 puts "drt: detailed route took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 
-# Repair antennas that the detailed wires still break
-# One round puts diodes next to the failing gates and routes their nets again. Each round costs most of a detailed
-# route and added shorts over the macros (run 10), so the global route's diodes carry the rest.
+# Repair antennas once
+# Only one round runs, because each costs most of a detailed route and can add shorts over the macros. The global
+# route's diodes carry the rest.
 set round 0
 while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 1} {
     incr round
@@ -40,7 +39,7 @@ while {[check_antennas -report_file [file join $out antenna.rpt]] && $round < 1}
     puts "drt: antenna round $round took [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 }
 
-# Check every signal net for a wire
+# Check for unrouted nets
 set unrouted 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {

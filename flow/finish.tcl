@@ -1,4 +1,4 @@
-# Finishing of simancas_tvf
+# Finishing
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $env(THREADS)
@@ -6,6 +6,7 @@ fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
+# Read the routed design
 foreach lib [kit_liberty slow] {
     read_liberty $lib
 }
@@ -13,7 +14,7 @@ read_db $env(ROUTE_INPUT)
 set block [ord::get_db_block]
 
 # Fill the rows
-# Plain fill cells only: decap cells next to routed wires break Metal1 spacing on this kit.
+# Only plain fill cells are used, because decap cells next to routed wires break Metal1 spacing on this kit.
 filler_placement $kit_fill_cells
 global_connect
 
@@ -46,9 +47,7 @@ foreach inst [$block getInsts] {
 puts "finish: $cells cells and macros, $fill fill cells"
 report_design_area
 
-# Write the database, DEF and netlists
-# The netlist leaves out the fill cells, which have no function. The physical netlist keeps them, with every cell's
-# supply pins connected.
+# Write the database and netlists
 write_db [file join $out simancas_tvf.odb]
 write_def [file join $out simancas_tvf.def]
 write_verilog -remove_cells $kit_fill_cells [file join $out simancas_tvf.v]
@@ -56,7 +55,7 @@ write_verilog -include_pwr_gnd [file join $out simancas_tvf_physical.v]
 puts "finish: wrote simancas_tvf.odb, .def, .v and _physical.v in $out"
 
 # Stop on an unconnected supply
-# Antenna violations are left to sign-off's antenna check, which judges the GDS; this stage only counts them.
+# Antenna violations are only counted here, because sign-off's antenna check judges them on the GDS.
 if {$unconnected} {
     error "finish: $unconnected unconnected supply pins"
 }

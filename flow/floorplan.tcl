@@ -1,4 +1,4 @@
-# Floorplan of simancas_tvf
+# Floorplan
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $env(THREADS)
@@ -43,7 +43,7 @@ set srams [lsort -dictionary $srams]
 puts [format "floorplan: %d cells of %.0f um2, %d macros of %.0f um2" \
     [expr {[llength [$block getInsts]] - [llength $srams]}] $cell_area [llength $srams] $macro_area]
 
-# Size the core at 52% utilization, height/width 1.2
+# Size the core
 foreach lib [[ord::get_db] getLibs] {
     if {[$lib findSite $kit_site] ne "NULL"} {
         set site [$lib findSite $kit_site]
@@ -60,9 +60,8 @@ set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area / $aspect)}]
 set height [expr {$width * $aspect}]
 
-# Round the core to whole sites and rows
-# The die keeps a margin of eight sites and one row around the core, so that the rails on the core's edge rows and
-# their vias stay inside it.
+# Round the core size
+# The die keeps eight sites and one row around the core, so that the edge rows' rails and vias stay inside it.
 set width [expr {$site_width * round($width / $site_width)}]
 set height [expr {$row_height * round($height / $row_height)}]
 set core_x [expr {8 * $site_width}]
@@ -74,7 +73,7 @@ initialize_floorplan -site $kit_site -die_area [list 0 0 $die_width $die_height]
 puts [format "floorplan: core %.2f x %.2f um, utilization %.1f%%, height/width %.3f" $width $height \
     [expr {100.0 * ($cell_area + $macro_area) / ($width * $height)}] [expr {$height / $width}]]
 
-# Set tracks on the cell grid
+# Set the routing tracks
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     make_tracks $layer -x_offset 0 -x_pitch $site_width -y_offset 0 -y_pitch 0.42
 }
@@ -88,12 +87,9 @@ if {[llength $cache_macros] != 8 || [llength $line_macros] != 2} {
     error "floorplan: expected 8 tile-cache and 2 line-store macros, found [llength $cache_macros] and [llength $line_macros]"
 }
 
-# Stack the cache rows from the north edge
-# Channels are 130 um, above the 110 um that their nets need, because the placement estimate overflowed at 110 um
-# beside the lower channel's mouths (runs 5 and 6).
-# Row pitches are whole rows, so each channel is the smallest row multiple of at least 130 um and the back-to-back
-# gap the smallest one of at least two halos. The east column and the top row stay on the site and row grid, so
-# they sit up to one site or row short of the east and north core edges.
+# Stack the cache rows
+# Channels are 130 um rather than the 110 um that their nets need, because the placement estimate overflows beside
+# the lower channel's mouths at 110 um.
 set halo 40.0
 set channel [expr {$row_height * ceil((130.0 + $macro_height) / $row_height) - $macro_height}]
 set gap [expr {$row_height * ceil((2 * $halo + $macro_height) / $row_height) - $macro_height}]
@@ -104,7 +100,7 @@ set row4 [expr {$row3 - $channel - $macro_height}]
 set west $core_x
 set east [expr {$core_x + $site_width * floor(($width - $macro_width) / $site_width)}]
 
-# Place each logical bank in one channel
+# Place the cache banks
 # Macro b serves slot[0] * 4 + word[1:0], so b and b ^ 2 form logical bank {slot[0], word[0]}. Each pair faces
 # across one channel, with word[1] = 0 on the row above it.
 set bank_sites {
@@ -120,7 +116,7 @@ foreach {bank spot} $bank_sites {
     puts [format "floorplan: cache bank %d %-45s at (%8.2f, %8.2f) %s" $bank $name [set $column] [set $row] $orient]
 }
 
-# Place the line store on the south edge, pins up
+# Place the line store
 foreach name $line_macros column {west east} {
     place_macro -macro_name $name -location [list [set $column] $core_y] -orientation MX -exact
     puts [format "floorplan: line store  %-45s at (%8.2f, %8.2f) MX" $name [set $column] $core_y]
@@ -132,11 +128,10 @@ foreach inst [$block getInsts] {
 }
 
 # Cut rows under the macros
-# Rows stay two rows short of each pin edge for pin access; the 40 um halo on the other edges is a blockage below.
 set pin_keepout [expr {2 * $row_height}]
 cut_rows -halo_width_x $halo -halo_width_y $pin_keepout
 
-# Block the halos of the edges without pins, corners included
+# Block the halos without pins
 proc micron_box {x1 y1 x2 y2} {
     set box {}
     foreach value [list $x1 $y1 $x2 $y2] {
@@ -164,8 +159,8 @@ foreach inst [$block getInsts] {
 }
 
 # Keep the channel mouths clear
-# The channels can only be entered from the corridor, so every pin escape passes their mouths; logic there would
-# compete for the same tracks. A soft blockage keeps global placement out while repair can still use the area.
+# Soft blockages keep global placement out of the mouths, because every pin escape of a channel passes through
+# them. Repair can still use the area.
 set mouth 60.0
 foreach {y1 y2} [list [expr {$row2 + $macro_height}] $row1 [expr {$row4 + $macro_height}] $row3] {
     foreach {x1 x2} [list [expr {$west + $macro_width - $mouth}] [expr {$west + $macro_width + $halo}] \
@@ -175,9 +170,7 @@ foreach {y1 y2} [list [expr {$row2 + $macro_height}] $row1 [expr {$row4 + $macro
     }
 }
 
-# Place pins
-# West and east pins share the band between the line store and the lowest cache row, evenly spaced on Metal3
-# tracks. North and south pins sit in the corridor on Metal2 tracks; dma_out bit i takes the x of dma_in bit i.
+# Place the pins
 proc pin_list {patterns} {
     set pins {}
     foreach pattern $patterns {
@@ -218,13 +211,15 @@ set band_top [expr {$row4 - $halo}]
 place_side west [pin_list {visible_* thermal_* pix_rst_n pix_clk cfg_clk cfg_rst_n reg_*}] $band_bottom $band_top
 place_side east [pin_list {scan_* bist_* fused_*}] $band_bottom $band_top
 
-# Give every corridor bit two tracks
+# Space the corridor pins
 set north [pin_list {dma_in_data* dma_in_valid dma_in_ready fab_clk fab_rst_n}]
 set south [pin_list {dma_out_data* dma_out_valid dma_out_ready}]
 set corridor_pitch [expr {2 * $site_width}]
 set corridor_from [expr {($west + $macro_width + $east) / 2 - $corridor_pitch * ([llength $north] + 1) / 2}]
 set corridor_to [expr {$corridor_from + $corridor_pitch * ([llength $north] + 1)}]
 place_side north $north $corridor_from $corridor_to
+
+# Align dma_out under dma_in
 foreach pin $south {
     set partner [string map {dma_out_data dma_in_data dma_out_valid dma_in_valid dma_out_ready dma_in_ready} $pin]
     set shape [lindex [[lindex [[$block findBTerm $partner] getBPins] 0] getBoxes] 0]
@@ -233,7 +228,7 @@ foreach pin $south {
 }
 puts [format "floorplan: %3d pins on the south edge under their north partners" [llength $south]]
 
-# Check that every port is placed
+# Check every port is placed
 foreach bterm [$block getBTerms] {
     if {![llength [$bterm getBPins]]} {
         error "floorplan: port [$bterm getName] has no pin"

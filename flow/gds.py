@@ -15,10 +15,10 @@ TOP = "simancas_tvf"
 KIT_TECH = os.path.join(os.environ.get("PDK_ROOT", "/opt/pdk"), "ihp-sg13g2", "libs.tech", "klayout", "tech")
 KIT_VIEWS = "build/kit"
 
-# The SRAM layouts hold empty placeholder cells of the bit-cell kit
+# Allow empty SRAM placeholders
 EMPTY_ALLOWED = re.compile(r"RM_IHPSG13_\dP_BITKIT_16x2_(CORNER|EDGE_TB|LE_con_corner|LE_con_edge_lr|LE_con_tap_lr|POWER_ramtap|TAP|TAP_LR)")
 
-# GDS layer of TopMetal2, which belongs to the chip's grid
+# GDS layer of TopMetal2
 TOP_METAL2 = 134
 
 
@@ -31,7 +31,7 @@ def views(pattern):
 
 def stream(def_file, gds_file):
     """Read the DEF over the kit's LEF views, replace every cell by its layout and write the GDS."""
-    # Read the DEF with the kit's layer map
+    # Read the DEF
     # LEF paths are absolute, because the reader counts relative ones from the DEF's folder and would drop the vias.
     config = db.LEFDEFReaderConfiguration()
     config.map_file = os.path.join(KIT_TECH, "sg13g2.map")
@@ -47,14 +47,14 @@ def stream(def_file, gds_file):
         sys.exit(f"gds: {def_file} has no cell {TOP}")
     print(f"gds: read {def_file}, {top.child_instances()} instances")
 
-    # Clear the LEF abstracts, keeping the vias that the DEF placed
+    # Clear the LEF abstracts
     masters = set()
     for cell in layout.each_cell():
         if cell.cell_index() != top.cell_index() and not cell.name.startswith("VIA_"):
             masters.add(cell.name)
             cell.clear()
 
-    # Merge the layouts of the cells and macros in use
+    # Merge the cell layouts
     sources = views("gds/sg13g2_stdcell.gds")
     for master in sorted(masters):
         if master.startswith("RM_"):
@@ -63,8 +63,7 @@ def stream(def_file, gds_file):
         layout.read(source)
         print(f"gds: merged {source}")
 
-    # Copy the design alone into a new layout
-    # Cells of the libraries that the design doesn't use stay behind.
+    # Copy out the design
     result = db.Layout()
     result.dbu = layout.dbu
     result_top = result.create_cell(TOP)

@@ -1,4 +1,4 @@
-# Global route of simancas_tvf
+# Global route
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
@@ -10,7 +10,7 @@ if {![gui::enabled]} {
     error "grt: run under openroad -gui (QT_QPA_PLATFORM=offscreen), which the congestion map needs"
 }
 
-# Read the design with its clock tree at the slow and fast corners
+# Read the design after CTS
 define_corners slow fast
 foreach corner {slow fast} {
     foreach lib [kit_liberty $corner] {
@@ -25,22 +25,20 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Route on Metal2 to TopMetal1
-# TopMetal2 belongs to the chip's grid. Metal1 carries the rails and is left to pin access.
+# Set the routing layers
+# TopMetal2 is left to the chip's grid, and Metal1 to the rails and pin access.
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Hold back part of Metal2 and Metal3 for pin access
-# The read-data buses leave the lower pin channel through its mouths on Metal3 and Metal5 and cross the macros
-# above Metal4. With 0.65 and 0.5 held back on Metal2 and Metal3 and 0.15 above, 1030 global cells overflowed
-# there, and 109 with 0.4, 0.2 and none above; 0.3, 0.1 and none above routed without overflow.
+# Reserve pin access tracks
+# The adjustments are small and none above Metal3, because the read-data buses that leave the lower pin channels
+# and cross the macros overflow with larger ones.
 set_global_routing_layer_adjustment Metal2 0.3
 set_global_routing_layer_adjustment Metal3 0.1
 set_global_routing_layer_adjustment Metal4 0.0
 set_global_routing_layer_adjustment Metal5 0.0
 set_global_routing_layer_adjustment TopMetal1 0.0
 
-# Count the overflow of a global route from its congestion report
-# The router lists each overflowing global cell there and writes nothing when no cell overflows.
+# Count the overflowing global cells
 proc overflow_count {report} {
     if {![file exists $report]} {
         return 0
@@ -60,8 +58,6 @@ global_route -congestion_iterations 30 -congestion_report_file $report -allow_co
 puts "grt: global route took [expr {[clock seconds] - $start}] s"
 
 # Draw the congestion map
-# Each global cell's use of its capacity goes to a table, drawn with the macro outlines before any overflow stops
-# the stage.
 set table [file join $out congestion.csv]
 gui::dump_heatmap Routing $table
 set channel [open $table a]
@@ -77,8 +73,7 @@ puts [exec python3 [file join [file dirname [info script]] gds.py] congestion $t
 set overflow [overflow_count $report]
 puts "grt: $overflow congested global cells"
 
-# Check the pin channels between facing macro rows
-# Each channel's global cells are reported with their mean and worst use of capacity and the number that overflow.
+# Report congestion in the channels
 source [file join [file dirname [info script]] channels.tcl]
 set channel [open $table]
 set cells [lrange [split [read $channel] \n] 1 end]
@@ -119,22 +114,21 @@ foreach box [channel_pairs $block] {
         [$upper getName] [$lower getName] $count [expr {$count ? $total / $count : 0.0}] $worst $over]
 }
 
-# Time on the global route
+# Report timing before repair
 estimate_parasitics -global_routing
 report_clock_trees
 report_clock_slack "grt before repair"
 
 # Stop on overflow
-# The database goes aside under another name, so that detailed routing can't start from a congested route.
+# The database is written under another name, so that detailed routing can't start from a congested route.
 if {$overflow} {
     write_db [file join $out congested.odb]
     error "grt: global route overflows in $overflow cells; see $report and [file join $out congestion.png]"
 }
 
-# Repair slew, capacitance and timing on the routed estimate
-# Each repair moves cells, so their nets are routed again incrementally. Sign-off's extraction of run 12 landed a
-# few picoseconds past the limits that repair had met here with no margin, so slew and capacitance keep 15% and
-# setup 0.1 ns in hand.
+# Repair on the global route
+# Slew and capacitance keep 15% in hand and setup 0.1 ns, because sign-off's extraction lands a few picoseconds
+# worse than this estimate.
 set start [clock seconds]
 global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
@@ -147,8 +141,8 @@ global_route -end_incremental -congestion_report_file [file join $out congestion
 puts "grt: repair took [expr {[clock seconds] - $start}] s"
 
 # Repair antennas
-# Diodes go next to the gates of long nets, and their nets are routed again. With a margin of 20% on the global
-# route, 103 nets still broke the ratio after detailed routing (run 10), so the margin is 50%.
+# The ratio margin is 50%, because the detailed wires break the ratio on many nets that pass on the global route
+# with a smaller margin.
 set start [clock seconds]
 unset_dont_use sg13g2_antennanp
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 50
@@ -157,7 +151,7 @@ check_placement -verbose
 check_antennas -report_file [file join $out antenna.rpt]
 puts "grt: antenna repair took [expr {[clock seconds] - $start}] s"
 
-# Report timing on the final global route
+# Report timing after repair
 set overflow [overflow_count [file join $out congestion_repair.rpt]]
 puts "grt: $overflow congested global cells after repair"
 estimate_parasitics -global_routing

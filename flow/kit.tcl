@@ -9,7 +9,7 @@ set kit_root [file join $env(PDK_ROOT) ihp-sg13g2 libs.ref]
 set kit_dir build/kit
 set kit_corners {slow typ fast}
 
-# Liberty corners as the files name them: standard cells, then SRAMs
+# Name the Liberty corners
 array set kit_stdcell_corner {
     slow slow_1p08V_125C
     typ  typ_1p20V_25C
@@ -21,7 +21,7 @@ array set kit_sram_corner {
     fast fast_1p32V_m55C
 }
 
-# Cells the flow names
+# Name the flow's cells
 set kit_site CoreSite
 set kit_tie_high {sg13g2_tiehi L_HI}
 set kit_tie_low {sg13g2_tielo L_LO}
@@ -30,7 +30,7 @@ set kit_fill_cells {sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8}
 set kit_decap_cells {sg13g2_decap_4 sg13g2_decap_8}
 set kit_dont_use {sg13g2_sighold sg13g2_dfrbp_2 sg13g2_lgcp_1 sg13g2_slgcp_1}
 
-# Build the memory set: every SRAM of the release except the withdrawn shape
+# Build the memory set
 proc kit_build {} {
     global kit_root kit_dir kit_corners kit_stdcell_corner kit_sram_corner withdrawn_macro
     file delete -force $kit_dir
@@ -71,7 +71,7 @@ proc kit_build {} {
         lappend links verilog/$macro.v [file join $sram verilog $macro.v]
     }
 
-    # Link each view, refusing any the release lacks
+    # Link each view
     set manifest {}
     foreach {name target} $links {
         if {![file isfile $target]} {
@@ -88,7 +88,7 @@ proc kit_build {} {
     puts "kit: [llength $macros] SRAM macros and the standard cells in $kit_dir"
 }
 
-# Views of the memory set, for tools that source this file after the build
+# Look up the built views
 proc kit_files {pattern} {
     global kit_dir
     set files [lsort [glob -nocomplain -directory $kit_dir {*}$pattern]]
@@ -114,7 +114,7 @@ proc kit_gds {} {
     return [kit_files gds/*.gds]
 }
 
-# Run on the command line: tclsh flow/kit.tcl
+# Run from the command line
 if {[info exists argv0] && [file tail $argv0] eq [file tail [info script]]} {
     if {[catch kit_build message]} {
         puts stderr $message

@@ -1,12 +1,12 @@
-# Extraction at the slow, typical and fast corners
+# Parasitic extraction
 
-# Capacitance scale of each corner
-# The kit's extraction rules are nominal. The slow and fast parasitics take the spread of its other rule sets,
-# as sign-off does.
+# Scale capacitance by corner
+# The kit's extraction rules are nominal, so the slow and fast corners take the spread of its other rule sets, as
+# sign-off does.
 array set ::capacitance_scale {slow 1.12 typ 1.0 fast 0.88}
 set ::extraction_rules [file join $::env(PDK_ROOT) ihp-sg13g2 libs.tech librelane openrcx IHP_rcx_patterns.rules]
 
-# Extract the loaded design and write PREFIX_CORNER.spef for each corner
+# Write one SPEF per corner
 proc write_corner_spefs {prefix} {
     extract_parasitics -ext_model_file $::extraction_rules
     set nominal ${prefix}_typ.spef

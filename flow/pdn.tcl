@@ -1,4 +1,4 @@
-# Power grid of simancas_tvf
+# Power grid
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $env(THREADS)
@@ -13,11 +13,9 @@ add_global_connection -net VSS -inst_pattern {.*} -pin_pattern {^VSS!$}
 global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
-# Centre the TopMetal1 stripes between two routing tracks
-# Over the macros TopMetal1 is the only upright layer. A 3.6 um stripe centred between two tracks covers both of
-# them and leaves the next ones legal, so the global router's capacity counts exactly the tracks that detailed
-# routing can use. A 3 um stripe anywhere else also blocked two tracks beside it by spacing, which the global route
-# still filled (run 12).
+# Centre the TopMetal1 stripes
+# Over the macros TopMetal1 is the only upright layer. A 3.6 um stripe centred between two tracks covers both and
+# leaves the next ones legal, so the global router counts only the tracks that detailed routing can use.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer TopMetal1]] getGridX]
@@ -34,7 +32,6 @@ puts [format "pdn: TopMetal1 stripes %.2f um wide, pitch %.2f um, first centre a
     $stripe_width [expr {$stripe_pitch / double($dbu)}] [expr {$first_centre / double($dbu)}]]
 
 # Build the core grid
-# The TopMetal1 stripes are the block's supply pins, and the chip's TopMetal2 straps will cross them.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch [expr {$stripe_pitch / double($dbu)}] \
@@ -63,7 +60,7 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 
-# Check that every upright TopMetal1 stripe is centred between two tracks
+# Check the stripe centres
 foreach net {VDD VSS} {
     foreach swire [[$block findNet $net] getSWires] {
         foreach box [$swire getWires] {

@@ -1,4 +1,4 @@
-# Pin order of simancas_tvf
+# Pin order table
 
 fconfigure stdout -buffering line
 read_db $env(ROUTE_INPUT)
@@ -7,9 +7,8 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 puts "pin_order: pins of $env(ROUTE_INPUT)"
 
-# Clock domain and interface of each port, by name, first match wins
-# Scan chains 0 to 7 shift on pix_clk, 8 on fab_clk and 9 on cfg_clk. The constraints bound scan_en and scan_mode
-# like the resets, from no clock.
+# Map port names to classes
+# The first match wins, and scan_en and scan_mode count as asynchronous like the resets.
 set port_classes {
     pix_clk             none            clock
     fab_clk             none            clock
@@ -31,7 +30,7 @@ set port_classes {
     {scan_*\[9\]}       cfg_clk         scan
 }
 
-# Classify the ports and find each pin's edge
+# Classify ports and find edges
 # Positions are kept in half database units, so that a pin centre stays an integer.
 set pins {}
 set supplies {}
@@ -76,8 +75,7 @@ foreach bterm [$block getBTerms] {
 }
 puts "pin_order: [llength $pins] signal ports classified; supply ports [lsort $supplies] are stripes over the core, left out"
 
-# Number the pins along each edge
-# West and east run from south to north, north and south from west to east.
+# Number the pins per edge
 set rows {}
 set order 0
 set previous ""
@@ -90,8 +88,7 @@ foreach pin [lsort -integer -index 0 [lsort -integer -index 1 $pins]] {
     lappend rows [linsert $pin 0 [incr order]]
 }
 
-# Check that every pin touches its edge
-# A pin is on its edge when its centre lies at most half its own size from it.
+# Check the pin edges
 set failures 0
 array set on_edge {west 0 north 0 east 0 south 0}
 foreach row $rows {
@@ -108,8 +105,6 @@ puts "pin_order: checked [llength $rows] pins against their edge: west $on_edge(
     east $on_edge(east), south $on_edge(south) within half their size"
 
 # Check the pass-through pairs
-# dma_out bit i leaves the south edge at exactly the x of dma_in bit i on the north edge, and in the same place of
-# the order of its edge.
 set north_order {}
 set south_order {}
 foreach row $rows {
@@ -181,7 +176,7 @@ foreach row $rows {
 close $channel
 puts "pin_order: wrote $fresh with [llength $rows] rows"
 
-# Compare with the committed table, or rewrite it
+# Compare or rewrite the table
 set committed doc/pin_order.csv
 if {[info exists env(PIN_ORDER_UPDATE)] && $env(PIN_ORDER_UPDATE)} {
     file copy -force $fresh $committed

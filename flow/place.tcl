@@ -1,7 +1,9 @@
-# Placement of simancas_tvf
+# Placement
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $env(THREADS)
+
+# Read the design
 foreach lib [kit_liberty slow] {
     read_liberty $lib
 }
@@ -16,16 +18,14 @@ if {$step eq "global"} {
 read_sdc $env(PNR_SDC)
 set_dont_use $kit_dont_use
 
-# Estimate wires with the platform's correlated RC
+# Set the wire RC
 set_wire_rc -signal -resistance 2.07259E-03 -capacitance 1.73072E-04
 set_wire_rc -clock -resistance 2.48603E-03 -capacitance 1.44812E-04
 set_routing_layers -signal Metal2-TopMetal1 -clock Metal2-TopMetal1
 
-# Fill each pin channel only to the area of its own two macros' logic
-# Other logic placed in a channel joins cells on both sides of a macro, whose nets can then cross it only on
-# TopMetal1 (run 12). A partial blockage holds the channel's density to its own logic's area with a quarter to spare,
-# so that the pins draw that logic in and leave no room for the rest. These blockages and the soft ones at the
-# channel mouths hold only in this step; repair and legalisation may use the area.
+# Reserve channels for own logic
+# A partial blockage holds each channel to its own logic's area with a quarter to spare, because foreign logic there
+# joins cells on both sides of a macro, whose nets can then cross it only on TopMetal1.
 source [file join [file dirname [info script]] channels.tcl]
 if {$step eq "global"} {
     set block [ord::get_db_block]
@@ -51,8 +51,8 @@ if {$step eq "global"} {
     global_placement -timing_driven -routability_driven -density 0.6 -pad_left 1 -pad_right 1
     puts "place: global placement took [expr {[clock seconds] - $start}] s"
 
-    # Count the cells in each channel that are not its own, then lift the partial blockages
-    # Timing-driven placement buffers nets as it goes, so each channel's own logic is found again.
+    # Check channels and lift blockages
+    # Each channel's own logic is found again, because timing-driven placement buffers nets as it goes.
     foreach channel $channels pair [channel_pairs $block] {
         lassign $channel own blockage x1 y1 x2 y2
         set own [channel_logic $block [lindex $pair 0] [lindex $pair 1]]
@@ -76,7 +76,7 @@ if {$step eq "global"} {
     exit
 }
 
-# Buffer ports and repair slew, capacitance and fanout
+# Buffer the ports and repair
 lassign $kit_tie_high cell port
 repair_tie_fanout $cell/$port
 lassign $kit_tie_low cell port
@@ -86,14 +86,14 @@ estimate_parasitics -placement
 repair_design -slew_margin 15 -cap_margin 15
 global_connect
 
-# Legalise
+# Legalise the placement
 detailed_placement
 optimize_mirroring
 check_placement -verbose
 write_db [file join $out simancas_tvf.odb]
 puts "place: wrote [file join $out simancas_tvf.odb]"
 
-# Report timing at the slow corner
+# Report slow-corner timing
 estimate_parasitics -placement
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_worst_slack -max
@@ -115,7 +115,7 @@ foreach group [sta::path_group_names] {
     report_checks -path_group [list $group] -path_delay max -group_path_count 3 -fields {slew cap fanout} -digits 3
 }
 
-# Estimate congestion by a global route
+# Estimate congestion
 set_global_routing_layer_adjustment Metal2 0.5
 set_global_routing_layer_adjustment Metal3 0.3
 set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
@@ -124,7 +124,7 @@ global_route -allow_congestion -congestion_iterations 10 -verbose \
     -congestion_report_file [file join $out congestion.rpt]
 puts "place: global route for the congestion estimate took [expr {[clock seconds] - $start}] s"
 
-# Draw the placement and the congestion map
+# Draw placement and congestion
 # The renderer works only inside a GUI session, which wants absolute paths and takes over the log.
 set pictures [file normalize $out]
 gui::show [join [list \

@@ -7,7 +7,7 @@ SDC ?= constraints/$(TOP).sdc
 KIT_MANIFEST ?= build/kit/manifest
 OPENROAD ?= openroad
 
-# Inputs and the build folder, which a debug run may point elsewhere
+# Set inputs and build folder
 PNR_BUILD ?= build
 PNR_NETLIST ?= $(SYNTH_NETLIST)
 PNR_SDC ?= $(SDC)
@@ -26,7 +26,7 @@ pnr_openroad = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -exit -
 
 .PHONY: floorplan scan pdn place check-floorplan power-sources
 
-# Rerun a stage when the content of its script, netlist or constraints changes
+# Stamp each stage's inputs
 $(eval $(call content_stamp,$(PNR_BUILD)/stamps/floorplan.sha256,flow/floorplan.tcl flow/kit.tcl $(PNR_NETLIST) $(KIT_MANIFEST)))
 $(eval $(call content_stamp,$(PNR_BUILD)/stamps/scan.sha256,flow/scan.tcl))
 $(eval $(call content_stamp,$(PNR_BUILD)/stamps/pdn.sha256,flow/pdn.tcl))
@@ -57,11 +57,11 @@ scan: $(SCAN_ODB)
 pdn: $(PDN_ODB)
 place: $(PLACED_ODB)
 
-# Hold the placed design to the floorplan and scan targets
+# Check the floorplan and scan
 CHECK_ODB ?= $(PLACED_ODB)
 check-floorplan: $(CHECK_ODB) flow/check_floorplan.tcl flow/channels.tcl
 	CHECK_ODB=$(CHECK_ODB) $(OPENROAD) -no_init -no_splash -exit -threads $(THREADS) flow/check_floorplan.tcl
 
-# Feed points for sign-off's IR-drop check where the chip's straps cross the grid
+# Write the IR-drop feed points
 power-sources: $(PDN_ODB)
 	POWER_SOURCES_DB=$(PDN_ODB) $(OPENROAD) -no_init -no_splash -exit -threads 1 flow/power_sources.tcl

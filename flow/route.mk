@@ -1,4 +1,4 @@
-# Clock tree, routing, finishing and hand-off views
+# Clock tree, routing and finishing
 
 ROUTE_BUILD ?= build
 CTS_ODB := $(ROUTE_BUILD)/cts/$(TOP).odb
@@ -12,11 +12,10 @@ LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
 ROUTE_ENV = ROUTE_SDC=$(SDC) THREADS=$(THREADS) ECO_DRC_REPORT=$(dir $(DRT_ODB))drc.rpt QT_QPA_PLATFORM=offscreen
 OPENROAD_RUN = openroad -no_init -no_splash -exit -threads $(THREADS)
 
-# Global route draws its congestion map from the GUI's heat map, which is filled only with the GUI running,
-# offscreen here
+# Run global route under an offscreen GUI, because its congestion map comes from the GUI's heat map
 OPENROAD_GUI_RUN = openroad -no_init -no_splash -gui -exit -threads $(THREADS)
 
-# Run one stage script, logging to its folder and timing it
+# Run, log and time one stage
 # $(1) script, $(2) input database, $(3) stage folder, $(4) log name, $(5) runner if not the plain one
 define route_stage
 	@mkdir -p $(3)
@@ -28,7 +27,7 @@ endef
 
 .PHONY: cts grt drt finish gds views eco clock-report layout-picture tm1-report
 
-# Rerun a stage when its script or the constraints change
+# Stamp each stage's inputs
 ROUTE_COMMON := flow/kit.tcl flow/clock_report.tcl $(SDC)
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/cts.sha256,flow/cts.tcl $(ROUTE_COMMON)))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl flow/channels.tcl flow/gds.py $(ROUTE_COMMON)))
@@ -37,26 +36,26 @@ $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/finish.sha256,flow/finish.tcl 
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/gds.sha256,flow/gds.py))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/eco.sha256,flow/eco.tcl flow/parasitics.tcl $(ROUTE_COMMON)))
 
-# Clock trees, macro taps and repair after the tree
+# Build the clock trees
 $(CTS_ODB): $(PLACED_ODB) $(ROUTE_BUILD)/stamps/cts.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/cts.tcl,$<,$(@D),cts)
 
 cts: $(CTS_ODB)
 
-# Global route, congestion map, repair and antennas
+# Route globally
 # The stage leaves no database when global route overflows, so detailed routing can't start from it.
 $(GRT_ODB): $(CTS_ODB) $(ROUTE_BUILD)/stamps/grt.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/grt.tcl,$<,$(@D),grt,$(OPENROAD_GUI_RUN))
 
 grt: $(GRT_ODB)
 
-# Detailed route
+# Route in detail
 $(DRT_ODB): $(GRT_ODB) $(ROUTE_BUILD)/stamps/drt.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/drt.tcl,$<,$(@D),drt)
 
 drt: $(DRT_ODB)
 
-# Closure ECO: timing repair on extracted parasitics, and the nets that detailed routing left in a violation routed again
+# Run the closure ECO
 # The routed database is extracted in a session of its own, because extraction drops the router's patches.
 $(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
 	@mkdir -p $(@D)
@@ -64,9 +63,9 @@ $(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
 		|| { tail -n 20 $(@D)/extract.log; false; }
 	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
 
-# Second round on fresh parasitics of the first round's routes
-# The first round judges the nets that it changes by the placement estimate, and on run 13 left slew, capacitance
-# and clock-slew misses at a few pins that only the next extraction showed.
+# Run a second ECO round
+# The first round judges the nets that it changes by the placement estimate, so misses on those nets show only in
+# the next extraction.
 ECO2_RUNNER = env ECO_DRC_REPORT=$(dir $(ECO_ODB))drc.rpt $(OPENROAD_RUN)
 $(ECO2_ODB): $(ECO_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
 	@mkdir -p $(@D)
@@ -76,9 +75,8 @@ $(ECO2_ODB): $(ECO_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
 
 eco: $(ECO2_ODB)
 
-# Fill, final checks, database, DEF and netlist
-# The closure ECO's two rounds stand between detailed routing and finishing (runs 12 and 13); ECO=0 finishes the
-# detailed route as it is.
+# Finish the block
+# ECO=0 finishes the detailed route without the closure ECO.
 ECO ?= 1
 FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO2_ODB),$(DRT_ODB))
 $(FINAL_ODB): $(FINISH_INPUT) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
@@ -86,7 +84,7 @@ $(FINAL_ODB): $(FINISH_INPUT) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFE
 
 finish: $(FINAL_ODB)
 
-# GDS with the cells' and macros' layouts merged
+# Stream out the GDS
 $(FINAL_GDS): $(FINAL_ODB) $(ROUTE_BUILD)/stamps/gds.sha256
 	@echo "gds: $(FINAL_DIR)/$(TOP).def -> $@"
 	/usr/bin/time -f "gds: %e s, %M kB peak" -o $(FINAL_DIR)/gds.time \
@@ -101,13 +99,13 @@ $(LAYOUT_PICTURE): $(FINAL_GDS)
 
 layout-picture: $(LAYOUT_PICTURE)
 
-# Clock skew, insertion delay and utilization of a stage's database
+# Report a database's clock trees
 CLOCK_REPORT_DB ?= $(FINAL_ODB)
 clock-report: | $(KIT_MANIFEST)
 	@test -f $(CLOCK_REPORT_DB) || { echo "clock-report: $(CLOCK_REPORT_DB) is missing"; false; }
 	$(ROUTE_ENV) CLOCK_REPORT_DB=$(CLOCK_REPORT_DB) $(OPENROAD_RUN) flow/clock_report.tcl
 
-# TopMetal1 guides over the macros against the tracks that the supply stripes leave free
+# Report TopMetal1 use over macros
 TM1_REPORT_DB ?= $(GRT_ODB)
 tm1-report: | $(KIT_MANIFEST)
 	@test -f $(TM1_REPORT_DB) || { echo "tm1-report: $(TM1_REPORT_DB) is missing"; false; }

@@ -1,4 +1,4 @@
-# Scan insertion for simancas_tvf
+# Scan insertion
 
 source [file join [file dirname [info script]] kit.tcl]
 set_thread_count $env(THREADS)
@@ -7,7 +7,7 @@ foreach lib [kit_liberty slow] {
 }
 set step $env(SCAN_STEP)
 
-# Swap every flop for its scan twin
+# Replace flops with scan flops
 # This runs before the power grid, because scan_replace crashes on a design that has one.
 if {$step eq "replace"} {
     read_db [file join $env(PNR_BUILD) floorplan simancas_tvf.odb]
@@ -24,12 +24,12 @@ if {$step eq "replace"} {
     exit
 }
 
+# Read the global placement
 read_db [file join $env(PNR_BUILD) place global.odb]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Follow a net back through buffers, inverters and clock gates
-# Returns {port NAME}, {flop INST}, {tie INST} or {logic INST} for the first driver that is none of those.
+# Trace a net's source
 proc net_source {net} {
     for {set depth 0} {$depth < 64} {incr depth} {
         foreach bterm [$net getBTerms] {
@@ -93,10 +93,8 @@ if {[lsort [array names flops]] ne {cfg_clk fab_clk pix_clk}} {
     error "scan: expected flops on pix_clk, fab_clk and cfg_clk only, found [array names flops]"
 }
 
-# Decide whether a flop may end a chain
-# A synchroniser's first stage (capture in tvf_sync, release_stage[0] in tvf_reset_sync) takes its D from a port, a
-# tie cell or another clock's flop. Ending a chain there puts that stage on a scan output, which the crossing check
-# rejects.
+# Choose legal chain ends
+# A synchroniser's first stage must not end a chain, because the crossing check rejects one on a scan output.
 proc may_end_chain {inst} {
     if {[regexp {\.(capture(\\?\[\d+\\?\])?|release_stage\\?\[0\\?\])_reg$} [$inst getName]]} {
         return 0
@@ -109,8 +107,8 @@ proc may_end_chain {inst} {
     }
 }
 
-# Order flops as a serpentine of horizontal strips
-# An even number of strips makes the chain start and end at the east side, where the scan ports are.
+# Order flops as a serpentine
+# The strip count is even, so that each chain starts and ends on the east side with the scan ports.
 proc serpentine {insts} {
     set points {}
     foreach inst $insts {
@@ -133,7 +131,6 @@ proc serpentine {insts} {
 }
 
 # Split the domains into chains
-# Chains 0 to 7 share pix_clk in bands of equal count from south to north, chain 8 is fab_clk and chain 9 cfg_clk.
 set chains {}
 set pixel [lsort -integer -index 1 [lmap inst $flops(pix_clk) {list $inst [lindex [$inst getLocation] 1]}]]
 set count [llength $pixel]
@@ -146,7 +143,7 @@ for {set chain 0} {$chain < 8} {incr chain} {
 lappend chains [serpentine $flops(fab_clk)]
 lappend chains [serpentine $flops(cfg_clk)]
 
-# Move the last flop that may end a chain to its end
+# Put a legal flop last
 for {set chain 0} {$chain < 10} {incr chain} {
     set order [lindex $chains $chain]
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -161,8 +158,8 @@ for {set chain 0} {$chain < 10} {incr chain} {
     lset chains $chain $order
 }
 
-# Free a scan output from its tie
-# The RTL ties scan_out low; the tie cell and any buffers behind it go once nothing else reads them.
+# Remove unread tie logic
+# The RTL ties each scan_out low, so the tie and any buffers behind it are removed once nothing else reads them.
 proc remove_unread {net} {
     if {[llength [$net getBTerms]]} {
         return

@@ -9,7 +9,7 @@ set out_dir [expr {[info exists env(SYNTH_DIR)] ? $env(SYNTH_DIR) : "build/synth
 set threads [expr {[info exists env(THREADS)] ? $env(THREADS) : 8}]
 file mkdir $out_dir
 
-# Collect the package first, then every other module
+# Collect the sources
 set package [file join $rtl_dir tvf_pkg.sv]
 set sources [list $package]
 foreach file [lsort [glob -directory $rtl_dir *.sv]] {
@@ -18,21 +18,21 @@ foreach file [lsort [glob -directory $rtl_dir *.sv]] {
     }
 }
 
-# Refuse the withdrawn SRAM before anything is read
+# Refuse the withdrawn SRAM
 check_withdrawn $sources
 
-# Read kit cells and the memory set as black boxes
+# Read cells as black boxes
 set stdcell_liberty [kit_stdcell_liberty slow]
 foreach liberty [kit_liberty slow] {
     read_liberty -lib $liberty
 }
 
-# Elaborate
+# Elaborate the design
 puts "synth: elaborating [llength $sources] files from $rtl_dir"
 read_slang --threads $threads --ignore-assertions --top $top {*}$sources
 hierarchy -check -top $top
 
-# Flatten and map to generic gates
+# Map to generic gates
 puts "synth: flattening and optimising $top"
 synth -top $top -flatten -booth -noabc -extra-map +/choices/kogge-stone.v
 opt -purge
@@ -52,7 +52,7 @@ foreach cell $kit_dont_use {
 dfflibmap -liberty $stdcell_liberty {*}$dont_use
 opt
 
-# Map logic for delay at the slow corner, without buffer trees, which placement builds
+# Map logic for delay
 set period_ps 8510
 set constraints [file join $out_dir abc.constr]
 set channel [open $constraints w]
@@ -64,18 +64,18 @@ puts "synth: mapping logic for $period_ps ps at the slow corner"
 abc -liberty $stdcell_liberty {*}$dont_use -constr $constraints -D $period_ps \
     -script "+strash;dch -f;map -B 0.9;topo;stime -c;upsize -c;dnsize -c;stime -p"
 
-# Tidy the netlist for the back end
+# Tidy the netlist
 splitnets
 opt_clean -purge
 hilomap -singleton -hicell {*}$kit_tie_high -locell {*}$kit_tie_low
 insbuf -buf sg13g2_buf_1 A X
 opt_clean -purge
 
-# Check for pads, unmapped cells and structural faults
+# Check the mapped netlist
 select -assert-none t:sg13g2_IOPad*
 check -mapped -assert
 
-# Write the netlist and the reports
+# Write the netlist and reports
 puts "synth: writing [file join $out_dir $top.v]"
 write_verilog -noexpr -noattr -nohex -nodec [file join $out_dir $top.v]
 tee -q -o [file join $out_dir $top.stat.rpt] stat -liberty $stdcell_liberty

@@ -1,10 +1,6 @@
-# TopMetal1 use over the macros of a globally routed simancas_tvf
-#
-# Over a macro, TopMetal1 is the only vertical layer that crosses it. The global router's capacity counts the tracks
-# beside the 3 um supply stripes, which the layer's 1.64 um spacing blocks. This report counts, in each 7.2 um
-# column of global cells over each macro, the TopMetal1 guides at the macro's middle and the tracks that no stripe
-# blocks, and names the columns with more guides than tracks.
+# TopMetal1 use over the macros
 
+# Read the global route
 source [file join [file dirname [info script]] kit.tcl]
 if {![info exists env(TM1_REPORT_DB)] || ![file exists $env(TM1_REPORT_DB)]} {
     error "tm1 report: TM1_REPORT_DB names no database"
@@ -17,6 +13,7 @@ set column [expr {round(7.2 * $dbu)}]
 set half_width [expr {round([$layer getWidth] / 2.0)}]
 set spacing [$layer getSpacing]
 
+# Find tracks and stripes
 set grid [$block findTrackGrid $layer]
 if {$grid eq "NULL"} {
     error "tm1 report: the database has no TopMetal1 tracks"
@@ -36,6 +33,9 @@ if {![llength $stripes]} {
     error "tm1 report: no TopMetal1 supply stripes found"
 }
 
+# Compare guides with free tracks
+# Each 7.2 um column of global cells is checked, because the global router counts tracks beside the supply stripes
+# that the layer's spacing blocks.
 set routed 0
 set total_excess 0
 foreach inst [$block getInsts] {
@@ -44,7 +44,7 @@ foreach inst [$block getInsts] {
     }
     set box [$inst getBBox]
     set middle [expr {([$box yMin] + [$box yMax]) / 2}]
-    # Count the tracks of every column that the macro reaches, since a guide covers its whole column
+    # Count free tracks in every column the macro reaches, because a guide covers its whole column
     set usable {}
     set first_column [expr {[$box xMin] / $column * $column}]
     set last_column [expr {([$box xMax] / $column + 1) * $column}]
@@ -64,6 +64,8 @@ foreach inst [$block getInsts] {
             dict incr usable [expr {$x / $column}]
         }
     }
+
+    # Count the crossing guides
     set demand {}
     foreach net [$block getNets] {
         foreach guide [$net getGuides] {

@@ -4,14 +4,13 @@ ROUTE_BUILD ?= build
 VIEWS_DIR := $(ROUTE_BUILD)/views
 STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: views pin-order
+.PHONY: views pin-order insertion-report latency-report
 
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl flow/parasitics.tcl flow/pin_order.tcl flow/views_check.tcl doc/pin_order.csv $(ROUTE_COMMON)))
 
-# Hand-off views: pin order, abstract, parasitics and constraints, then one timing model per corner, then each view
-# read back by the tool that takes it: the abstract and models over the kit's LEF, the netlist in OpenSTA
+# Write and read back the views
 # Each corner's model is written in a session of its own, so that no other corner's delays leak into it. The stage
-# fails when the committed pin-order table differs from the database, and prints the difference.
+# fails when the committed pin-order table differs from the database.
 $(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT_MANIFEST)
 	@mkdir -p $(@D)
 	ROUTE_INPUT=$< ROUTE_DIR=$(@D) $(OPENROAD_RUN) flow/pin_order.tcl >$(@D)/pin_order.log 2>&1 \
@@ -37,8 +36,30 @@ $(VIEWS_DIR)/$(TOP).lef: $(FINAL_ODB) $(ROUTE_BUILD)/stamps/views.sha256 | $(KIT
 
 views: $(VIEWS_DIR)/$(TOP).lef
 
-# Rewrite the committed pin-order table, from the finished database unless PIN_ORDER_DB names another
+# Rewrite the pin-order table
 PIN_ORDER_DB ?= $(FINAL_ODB)
 pin-order:
 	@test -f $(PIN_ORDER_DB) || { echo "pin-order: $(PIN_ORDER_DB) is missing"; false; }
 	PIN_ORDER_UPDATE=1 ROUTE_INPUT=$(PIN_ORDER_DB) ROUTE_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) flow/pin_order.tcl
+
+# Clock insertion delay at each corner, on the finished design and the views' parasitics
+INSERTION_REPORT := $(ROUTE_BUILD)/reports/insertion.txt
+insertion-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
+	@mkdir -p $(dir $(INSERTION_REPORT))
+	for corner in slow typ fast; do \
+		INSERTION_CORNER=$$corner INSERTION_DB=$(FINAL_ODB) INSERTION_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
+			$(ROUTE_ENV) $(OPENROAD_RUN) flow/insertion_report.tcl >$(dir $(INSERTION_REPORT))insertion_$$corner.log 2>&1 \
+			|| { tail -n 20 $(dir $(INSERTION_REPORT))insertion_$$corner.log; exit 1; }; \
+	done
+	grep -h '^insertion:' $(dir $(INSERTION_REPORT))insertion_slow.log $(dir $(INSERTION_REPORT))insertion_typ.log \
+		$(dir $(INSERTION_REPORT))insertion_fast.log | awk '!/corner/ || !seen++' >$(INSERTION_REPORT)
+	cat $(INSERTION_REPORT)
+
+# Tile-cache read path slack by edge at the slow corner
+LATENCY_REPORT := $(ROUTE_BUILD)/reports/latency.txt
+latency-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
+	@mkdir -p $(dir $(LATENCY_REPORT))
+	LATENCY_DB=$(FINAL_ODB) LATENCY_SPEF=$(VIEWS_DIR)/$(TOP)_slow.spef $(ROUTE_ENV) $(OPENROAD_RUN) flow/latency_report.tcl \
+		>$(dir $(LATENCY_REPORT))latency.log 2>&1 || { tail -n 20 $(dir $(LATENCY_REPORT))latency.log; exit 1; }
+	grep '^latency:' $(dir $(LATENCY_REPORT))latency.log >$(LATENCY_REPORT)
+	cat $(LATENCY_REPORT)

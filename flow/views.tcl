@@ -1,4 +1,4 @@
-# Hand-off views of simancas_tvf
+# Hand-off views
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
@@ -7,10 +7,9 @@ fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
 file mkdir $out
 
-# Timing model of one corner
-# Each corner is written in a session of its own: with several corners loaded, the fast model would take the slow
-# clock-to-output times. The constraints are read without their driving cell, which write_timing_model would
-# otherwise count into every arc.
+# Write one corner's timing model
+# Each corner runs in a session of its own, because with several corners loaded the fast model takes the slow
+# clock-to-output times. The constraints drop their driving cell, because write_timing_model counts it into every arc.
 if {[info exists env(VIEW_CORNER)]} {
     set corner $env(VIEW_CORNER)
     foreach lib [kit_liberty $corner] {
@@ -36,7 +35,7 @@ if {[info exists env(VIEW_CORNER)]} {
     exit
 }
 
-# Constraints of one mode for the top owner, with propagated clocks and the port budgets as timed here
+# Write one mode's constraints
 if {[info exists env(VIEW_MODE)]} {
     set mode $env(VIEW_MODE)
     foreach lib [kit_liberty slow] {
@@ -51,6 +50,7 @@ if {[info exists env(VIEW_MODE)]} {
     exit
 }
 
+# Read the routed design
 foreach lib [kit_liberty typ] {
     read_liberty $lib
 }
@@ -58,7 +58,7 @@ read_db $env(ROUTE_INPUT)
 set ::clock_tree_built 1
 read_sdc $env(ROUTE_SDC)
 
-# Extract parasitics and write them for each corner
+# Extract parasitics per corner
 write_corner_spefs [file join $out simancas_tvf]
 puts "views: wrote simancas_tvf_slow.spef, _typ.spef and _fast.spef in $out"
 

@@ -1,10 +1,10 @@
-# Read-back of the hand-off views
+# Hand-off view read-back
 
 source [file join [file dirname [info script]] kit.tcl]
 fconfigure stdout -buffering line
 set views $env(ROUTE_DIR)
 
-# Compare the ports that a view names with the design's, and count the differences
+# Count port differences
 proc compare_ports {view expected found} {
     set missing {}
     foreach port $expected {
@@ -30,7 +30,7 @@ proc compare_ports {view expected found} {
     return [expr {[llength $missing] + [llength $extra]}]
 }
 
-# Abstract and timing models in a session of their own, read as the chip's flow reads them
+# Check the abstract and models
 if {$env(VIEWS_CHECK) eq "abstract"} {
     foreach lef [kit_lef] {
         read_lef $lef
@@ -41,7 +41,7 @@ if {$env(VIEWS_CHECK) eq "abstract"} {
         read_liberty [file join $views simancas_tvf_$corner.lib]
     }
 
-    # Read the design's ports and die into a database apart from the kit's
+    # Read the design separately
     set design [odb::dbDatabase_create]
     odb::read_db $design $env(ROUTE_INPUT)
     set block [[$design getChip] getBlock]
@@ -53,7 +53,7 @@ if {$env(VIEWS_CHECK) eq "abstract"} {
     }
     puts "views_check: $env(ROUTE_INPUT) has [llength $ports] ports"
 
-    # Check the abstract's class, size and pins
+    # Check the abstract
     set failures 0
     set macro [[ord::get_db] findMaster simancas_tvf]
     if {$macro eq "NULL"} {
@@ -79,8 +79,7 @@ if {$env(VIEWS_CHECK) eq "abstract"} {
     }
     incr failures [compare_ports $abstract $ports $pins]
 
-    # Check each timing model's cell and pins
-    # Bus pins are counted bit by bit.
+    # Check each timing model's pins
     foreach corner $kit_corners {
         set model [file join $views simancas_tvf_$corner.lib]
         set library [sta::find_liberty simancas_tvf_$corner]
@@ -116,8 +115,7 @@ if {$env(VIEWS_CHECK) eq "abstract"} {
     exit
 }
 
-# Timing of the final netlist on the slow parasitics
-# A cell that no library defines fails the link instead of becoming a black box.
+# Time the final netlist
 foreach lib [kit_liberty slow] {
     read_liberty $lib
 }
@@ -130,7 +128,7 @@ set spef [file join $views simancas_tvf_slow.spef]
 read_spef $spef
 puts "views_check: read $env(VIEWS_NETLIST), [file join $views simancas_tvf_func.sdc] and $spef"
 
-# Check that the parasitics annotate every driver
+# Check the annotation
 sta::redirect_string_begin
 report_parasitic_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
@@ -140,7 +138,8 @@ if {![regexp -line {^Found (\d+) unannotated drivers} $annotation -> unannotated
     error "views_check: can't read the annotation report"
 }
 
-# Leave out drivers with no load, such as the tree builder's dummy loads, which have no wire to annotate
+# Leave out drivers without loads
+# Drivers with no load, such as the tree builder's dummy loads, have no wire to annotate.
 set loaded 0
 set loadless 0
 foreach line [split $annotation \n] {

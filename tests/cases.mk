@@ -1,4 +1,4 @@
-# Reference model cases and tile cache unit test
+# Model cases and unit test
 
 MODEL_BUILD := build/model
 CASES_CHECK_DIR := $(MODEL_BUILD)/cases-check
@@ -9,7 +9,7 @@ STDCELL_VERILOG := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 
 .PHONY: cases cases-check model-test unit-cache
 
-# Regenerate the cases, or with CHECK=1 compare a fresh copy with the committed ones
+# Regenerate or check the cases
 cases:
 ifeq ($(CHECK),1)
 	rm -rf $(CASES_CHECK_DIR)
@@ -21,10 +21,11 @@ else
 	python3 model/gen_cases.py
 endif
 
+# Test the reference model
 model-test:
 	python3 -m unittest discover -s model -p 'test_*.py' -v
 
-# Build and run the tile cache testbench on the kit's SRAM model
+# Run the tile cache testbench
 unit-cache:
 	@mkdir -p $(CACHE_UNIT_DIR)
 	verilator --binary --timing --assert -j 4 --threads 1 -Wno-fatal -DFUNCTIONAL --timescale 1ns/1ps \
@@ -38,7 +39,7 @@ unit-cache:
 		>$(CACHE_UNIT_DIR)/build.log 2>&1 || { tail -40 $(CACHE_UNIT_DIR)/build.log; false; }
 	$(CACHE_UNIT_DIR)/tvf_tile_cache_tb +stimulus=$(CACHE_STIMULUS)
 
-# Hold the committed cases to the model
+# Check the committed cases
 cases-check:
 	$(MAKE) --no-print-directory cases CHECK=1
 

@@ -2,12 +2,12 @@
 
 .PHONY: fourstate scan-shift rtl-equivalence
 
-# Check the control outputs for x after reset, on the RTL converted by Yosys
+# Check for x after reset
 fourstate:
 	tests/fourstate/run.sh $(FOURSTATE_VERILOG)
 
-# Shift every scan chain of the final netlist, which the finishing stage writes beside its database
-# A debug run may point SCAN_NETLIST at an earlier database, such as the placed one.
+# Shift every scan chain
+# SCAN_NETLIST may name an earlier database instead, such as the placed one.
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 
 scan-shift: $(SCAN_NETLIST)
@@ -16,6 +16,6 @@ scan-shift: $(SCAN_NETLIST)
 CI_CHECKS += fourstate
 SIGNOFF_CHECKS += fourstate scan-shift
 
-# Prove the warp and reciprocal equal to their RTL at freeze
+# Prove warp equivalence
 rtl-equivalence:
 	tests/equivalence/run.sh

@@ -1,5 +1,5 @@
 #!/bin/sh
-# Warp and reciprocal against the RTL at freeze
+# Warp and reciprocal equivalence
 set -eu
 freeze=${FREEZE_COMMIT:-ada2961}
 out=${EQUIVALENCE_DIR:-build/equivalence}
@@ -7,7 +7,7 @@ gate_rtl=${GATE_RTL_DIR:-rtl}
 files="tvf_pkg.sv tvf_clock_gate.sv tvf_recip.sv tvf_warp.sv"
 here=$(pwd)
 
-# Take the frozen sources from git
+# Take the frozen sources
 rm -rf "$out"
 mkdir -p "$out/gold" "$out/gate"
 for file in $files; do
@@ -16,7 +16,7 @@ for file in $files; do
 done
 echo "equivalence: gold is rtl/ at $freeze, gate is $gate_rtl"
 
-# Elaborate one side of tvf_warp, which holds the reciprocal, with the clock-gate cell as a black box
+# Elaborate one side of tvf_warp
 side() {
     echo "read_verilog -sv $here/tests/equivalence/cells.v"
     printf "read_slang --ignore-assertions --top tvf_warp"
@@ -33,7 +33,7 @@ side() {
     echo "rename tvf_warp $1"
 }
 
-# Match registers by name and prove every matched signal, by induction over two cycles
+# Prove the two sides equivalent
 {
     side gold
     echo "design -stash gold"

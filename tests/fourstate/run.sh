@@ -14,7 +14,7 @@ fail() {
     exit 1
 }
 
-# Convert the RTL, unless a converted netlist is given to check instead
+# Convert the RTL
 if [ $# -ge 1 ]; then
     verilog=$1
     echo "fourstate: using $verilog as given"
@@ -32,7 +32,7 @@ initialised=$(grep -c -E '^\s*initial\b|^\s*reg\b[^;]*=' "$verilog")
 flops=$(grep -c -E '^\s*always @\(posedge' "$verilog")
 echo "fourstate: $flops register processes, none initialised"
 
-# Compile with the kit's cell and SRAM models
+# Compile the testbench
 echo "fourstate: compiling with Icarus Verilog"
 iverilog -g2012 -DFUNCTIONAL -o $build/fourstate.vvp -s simancas_tvf_fourstate_tb \
     $bench "$verilog" \

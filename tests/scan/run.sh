@@ -17,7 +17,7 @@ fail() {
 input=$1
 [ -f "$input" ] || fail "$input does not exist"
 
-# Write the netlist from a database
+# Write a database's netlist
 case $input in
     *.odb)
         netlist=$build/simancas_tvf.v
@@ -33,12 +33,12 @@ write_verilog $netlist" >$build/write_netlist.tcl
 esac
 echo "scan: netlist $netlist"
 
-# Build cell models from the kit's Liberty
+# Build the cell models
 echo "scan: building cell models from the typical Liberty"
 yosys -q -l $build/cells.log -p "read_liberty -ignore_miss_func $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; write_verilog -noattr $build/cells.v" \
     || fail "yosys could not build the cell models, see $build/cells.log"
 
-# Count the scan flops that the chains must hold
+# Count the scan flops
 scan_flops=$(grep -c '\.SCD *(' "$netlist")
 echo "scan: $scan_flops scan flops in the netlist"
 [ "$scan_flops" -gt 0 ] || fail "$netlist has no scan flops"

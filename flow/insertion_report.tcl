@@ -1,0 +1,43 @@
+# Clock insertion delay by corner
+
+source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] clock_report.tcl]
+set_thread_count $env(THREADS)
+fconfigure stdout -buffering line
+
+# Read the finished design at one corner
+set corner $env(INSERTION_CORNER)
+foreach lib [kit_liberty $corner] {
+    read_liberty $lib
+}
+read_db $env(INSERTION_DB)
+read_spef $env(INSERTION_SPEF)
+set ::clock_tree_built 1
+set ::env(SIGNOFF_MODE) func
+read_sdc $env(ROUTE_SDC)
+
+# Time without the OCV derates
+# The chip's tree is balanced against nominal arrivals, so the derates of the block's own checks are taken off.
+set_timing_derate -early 1.0
+set_timing_derate -late 1.0
+
+# Report register and SRAM clock pins of each clock
+puts [format "insertion: %-5s %-8s %-9s %5s %7s %7s %7s" corner clock sinks count min mean max]
+foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
+    set arrivals {register {} macro {}}
+    foreach sink [clock_sink_arrivals $clock] {
+        lassign $sink name kind late early
+        dict lappend arrivals $kind $late
+    }
+    if {![llength [dict get $arrivals register]]} {
+        error "insertion: $clock reaches no register"
+    }
+    dict for {kind values} $arrivals {
+        if {![llength $values]} {
+            continue
+        }
+        set values [lsort -real $values]
+        puts [format "insertion: %-5s %-8s %-9s %5d %7.3f %7.3f %7.3f" $corner $clock $kind [llength $values] \
+            [lindex $values 0] [mean $values] [lindex $values end]]
+    }
+}
