@@ -4,7 +4,7 @@ ROUTE_BUILD ?= build
 VIEWS_DIR := $(ROUTE_BUILD)/views
 STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: views pin-order insertion-report latency-report
+.PHONY: views pin-order insertion-report latency-report port-report
 
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl flow/parasitics.tcl flow/pin_order.tcl flow/views_check.tcl doc/pin_order.csv $(ROUTE_COMMON)))
 
@@ -63,3 +63,17 @@ latency-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
 		>$(dir $(LATENCY_REPORT))latency.log 2>&1 || { tail -n 20 $(dir $(LATENCY_REPORT))latency.log; exit 1; }
 	grep '^latency:' $(dir $(LATENCY_REPORT))latency.log >$(LATENCY_REPORT)
 	cat $(LATENCY_REPORT)
+
+# Port timing of the Liberty models against the block's own, at slow and fast
+PORT_REPORT := $(ROUTE_BUILD)/reports/ports.txt
+port-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
+	@mkdir -p $(dir $(PORT_REPORT))
+	rm -f $(PORT_REPORT)
+	for corner in slow fast; do \
+		PORT_CORNER=$$corner PORT_DB=$(FINAL_ODB) PORT_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
+			$(ROUTE_ENV) $(OPENROAD_RUN) flow/port_report.tcl >$(dir $(PORT_REPORT))ports_$$corner.log 2>&1 \
+			|| { tail -n 20 $(dir $(PORT_REPORT))ports_$$corner.log; exit 1; }; \
+		python3 flow/port_model.py --corner $$corner --lib $(VIEWS_DIR)/$(TOP)_$$corner.lib \
+			--sdc $(VIEWS_DIR)/$(TOP)_func.sdc --report $(dir $(PORT_REPORT))ports_$$corner.log >>$(PORT_REPORT) || exit 1; \
+	done
+	cat $(PORT_REPORT)
