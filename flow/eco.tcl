@@ -223,9 +223,19 @@ proc macro_side_location {iterm} {
     set step [expr {[$inst getOrient] eq "MX" ? 11.34 : -11.34}]
     return [list $x [expr {$y + $step}]]
 }
+# Find macro pins within 10% of their limits
+# Limits of the whole design at 90% of the SRAM's own (64 fF at A_DOUT, 0.5952 ns at its inputs) flag the macro pins
+# that later wires, coupling or diodes could push over. Only macro pins are taken from the report, and the limits
+# are lifted again before repair.
+set_max_capacitance 0.0576 [current_design]
+set_max_transition 0.5357 [current_design]
+set near_limit [limit_violators]
+set_max_capacitance 1.0 [current_design]
+set_max_transition 10.0 [current_design]
+
 set macro_buffers 0
 set buffered {}
-foreach entry [limit_violators] {
+foreach entry $near_limit {
     lassign $entry kind pin
     if {[dict exists $buffered $pin]} {
         continue
