@@ -224,14 +224,37 @@ proc macro_side_location {iterm} {
     return [list $x [expr {$y + $step}]]
 }
 # Find macro pins within 10% of their limits
-# Limits of the whole design at 90% of the SRAM's own (64 fF at A_DOUT, 0.5952 ns at its inputs) flag the macro pins
-# that later wires, coupling or diodes could push over. Only macro pins are taken from the report, and the limits
-# are lifted again before repair.
-set_max_capacitance 0.0576 [current_design]
-set_max_transition 0.5357 [current_design]
-set near_limit [limit_violators]
-set_max_capacitance 1.0 [current_design]
-set_max_transition 10.0 [current_design]
+# The SRAM allows 64 fF at A_DOUT and 0.5952 ns at its inputs. Pins past 90% of that are buffered too, because
+# later reroutes of neighbouring nets and antenna diodes can push them over.
+proc macro_pins_near_limit {} {
+    set found {}
+    foreach inst [$::block getInsts] {
+        if {![[$inst getMaster] isBlock]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+            if {[llength $pin] != 1} {
+                error "eco: [$inst getName]/[[$iterm getMTerm] getName] is not one pin to the timer"
+            }
+            if {[$iterm isOutputSignal]} {
+                set load [[get_nets -of_objects $pin] capacitance [sta::cmd_scene] max]
+                if {$load > 0.0576e-12} {
+                    lappend found [list capacitance [get_full_name $pin]]
+                }
+            } elseif {[get_property $pin slew_max] > 0.5357} {
+                lappend found [list slew [get_full_name $pin]]
+            }
+        }
+    }
+    return $found
+}
+set near_limit [lsort -unique [concat [limit_violators] [macro_pins_near_limit]]]
+puts "eco: [llength $near_limit] macro pins over or near their limits"
 
 set macro_buffers 0
 set buffered {}
