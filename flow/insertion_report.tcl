@@ -1,20 +1,13 @@
 # Clock insertion delay by corner
 
-source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] finished.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 
 # Read the finished design at one corner
 set corner $env(INSERTION_CORNER)
-foreach lib [kit_liberty $corner] {
-    read_liberty $lib
-}
-read_db $env(INSERTION_DB)
-read_spef $env(INSERTION_SPEF)
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $env(ROUTE_SDC)
+read_finished $corner $env(INSERTION_DB) $env(INSERTION_SPEF)
 
 # Time without the OCV derates
 # The chip's tree is balanced against nominal arrivals, so the derates of the block's own checks are taken off.

@@ -1,18 +1,11 @@
 # Tile-cache read path slack by edge
 
-source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] finished.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 
 # Read the finished design at the slow corner
-foreach lib [kit_liberty slow] {
-    read_liberty $lib
-}
-read_db $env(LATENCY_DB)
-read_spef $env(LATENCY_SPEF)
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $env(ROUTE_SDC)
+read_finished slow $env(LATENCY_DB) $env(LATENCY_SPEF)
 
 # Collect the pins of each edge
 set cache_macros [get_cells {u_cache.g_macro[*].u_sram.u_macro}]

@@ -1,19 +1,12 @@
 # Port timing by interface
 
-source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] finished.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 
 # Read the finished design at one corner
 set corner $env(PORT_CORNER)
-foreach lib [kit_liberty $corner] {
-    read_liberty $lib
-}
-read_db $env(PORT_DB)
-read_spef $env(PORT_SPEF)
-set ::clock_tree_built 1
-set ::env(SIGNOFF_MODE) func
-read_sdc $env(ROUTE_SDC)
+read_finished $corner $env(PORT_DB) $env(PORT_SPEF)
 
 # Report the budget reference of each clock
 foreach clock {pix_clk fab_clk cfg_clk} {
