@@ -315,6 +315,13 @@ corner. This useful skew covers most of the input hold and widens the ``A_DOUT``
 (8.51 - 0.256 - 6.7 x 1.05 + 0.7 = 1.92 ns before the read register's setup), and it is built by the clock-tree
 script.
 
+Flow and sign-off time the cells with the same Liberty, the kit release under ``PDK_ROOT``, and extract with the same
+rules and corner scaling. The closure ECO works on extracted parasitics in two rounds. It sizes cells to 0.1 ns of
+setup margin first, because a resized cell keeps its extracted wires, and only then buffers, to 0.05 ns, on wires that
+are estimated until the next round extracts them. Hold is repaired to 0.05 ns over the derated check, to
+leave room for the routes of the delay cells that the repair adds. SRAM pins are buffered past 90% of their limits (64 fF at ``A_DOUT``,
+0.5952 ns at the inputs), because routing other nets again and antenna diodes add a few femtofarads later.
+
 Size
 ----
 

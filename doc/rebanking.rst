@@ -37,6 +37,19 @@ most four words in four different logical banks, and within each logical bank ``
 macros. A fetch therefore reads one macro per logical bank, at most four of the eight, and never two words of one
 macro.
 
+Writes and BIST
+---------------
+
+Reads always win the macros. Visible beats are paired into 64-bit words in a write buffer of four words, and a word
+is written to its macro in any cycle in which that macro is not read. A fetch reads at most four of the eight macros
+and moves to a new word every eight pixels, so a waiting word finds its macro free within a few cycles. A row becomes
+readable only when its last word is in its macro, so a fetch never waits for a write.
+
+BIST drives each macro's test enable, address and access pins (``A_BIST_EN``, ``A_BIST_ADDR`` and the like), while
+its write data and mask share the functional data and mask nets. ``bist_sel`` values 0 to 7 select C0 to C7, the same
+numbering as the table above. While ``bist_en`` is high the pixel pipeline is drained and stopped, so functional reads
+and writes never meet a BIST access. The BIST read data of each logical bank leaves its pin channel as one 64-bit word.
+
 Latency
 -------
 
@@ -44,9 +57,43 @@ The specification's read latency stands: 4 cycles from the warp address register
 SRAM read included. The rebank adds a 2:1 bank mux by ``word[1]`` per logical bank in front of the byte select. Both
 sit in the stage after the read registers, which hold nothing but the SRAM access. The last stage picks each of the
 four pixels from the four banks' bytes by row and word parity, a 4:1 byte mux, and covers the distance to the
-interpolator. The plan (section Tile cache and the rebank) gives the stage table, an assertion in ``tvf_tile_cache``
-holds the latency, and the tile-cache unit test compares the RTL with the reference model's read trace cycle for
-cycle.
+interpolator. ``make latency-report`` gives the worst setup slack of each edge on the signed-off layout at the slow
+corner (run 14):
+
+.. list-table::
+   :header-rows: 1
+
+   * - edge
+     - ends at
+     - logic
+     - endpoints
+     - slack (ns)
+   * - 1
+     - SRAM address and enables (``A_ADDR``, ``A_MEN``, ``A_REN``)
+     - read or write select, wire to the macro
+     - 88
+     - 0.061
+   * - 2
+     - read register at each macro's ``A_DOUT``
+     - the SRAM access alone
+     - 512
+     - 0.135
+   * - 3
+     - pixel register, one per logical bank
+     - bank mux and byte select
+     - 64
+     - 3.347
+   * - 4
+     - interpolator input register
+     - 4:1 byte mux by row and word parity
+     - 32
+     - 6.637
+
+Edges 1 and 2 bind. The macros are clocked about 0.4 ns ahead of the registers at slow. That gives the SRAM access
+(6.4 to 6.7 ns at slow) more of the period and takes the same time from the address edge, which holds the block's
+worst setup path (``addr_x0[4]_reg`` to a cache macro's ``A_MEN``). ``make unit-cache`` compares the RTL with the reference model's read trace cycle
+for cycle (equal over 7,771 cycles), and an assertion in ``tvf_tile_cache`` holds the 4-cycle latency in every bench
+run.
 
 Cost
 ----
@@ -54,6 +101,10 @@ Cost
 Eight macros instead of four double the macro count of the cache and its read buses: 512 read-data bits reach the
 bank muxes, against 256 before. Each logical bank's bank mux sits in its own pin channel, so those wires stay short
 and only the selected bytes and one BIST word per bank leave the channel. The macros take 1.20 mm2, against 1.06 mm2 for the four withdrawn ones (14% more), because each macro carries its
-own periphery. The floorplan places them in two
-columns of four rows, with each pair of rows facing across a pin channel that holds the read registers and the bank
-mux of its logical banks.
+own periphery. The floorplan places them in two columns of four rows, with each pair of rows facing across a pin
+channel that holds the read registers and the bank mux of its logical banks.
+
+The tile cache's control, read registers, bank muxes and pixel select synthesize to 2,715 cells, against 4,000 in the
+plan's unit estimate (the plan, section Size). On the sustained workload at typical the eight cache macros draw
+5.3 mW of the block's 84.4 mW (sign-off's power check, run 14). The withdrawn macro has no view, so its power was
+never measured and no comparison is given.

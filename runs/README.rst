@@ -154,6 +154,16 @@ what followed.
      - 0 (2 in the placement estimate)
      - 0 after the detailed route (iteration 11); 0 DRC markers, 0 LVS and routing errors, 2 antenna nets
      - 1,223,474 finished
+   * - 14
+     - 545cc52
+     - rebuild from an empty build folder with the sizing-first ECO and sign-off on the kit release's cells; fill,
+       GDS, views and the whole sign-off run: SIGNOFF PASS
+     - +0.061 at slow on sign-off's extraction (+0.059 claimed by the second ECO round)
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0 after the detailed route and both ECO rounds; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,226,344 finished
 
 Records
 -------
@@ -171,3 +181,5 @@ Records
   closure ECO with macro-pin buffers
 - ``13_channel_logic.rst``: run 13, the pin channels held to their own logic, the TopMetal1 stripes between tracks,
   the clock-tree leaves, the two-round closure ECO and the whole sign-off run from an empty build folder
+- ``14_signoff.rst``: run 14, one cell Liberty for flow and sign-off, the sizing-first closure ECO, diodes on every
+  gate of a failing net, and the clean rebuild that signs off
