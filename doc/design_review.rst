@@ -64,8 +64,8 @@ First review
      - serious
      - Pin channels of at least 110 um, now 130 um with 60 um mouths; BIST data and mask share the functional nets;
        each logical bank's read path stays in its channel.
-     - global route with the congestion map (runs 3 to 10). Run 10 routes the clock-tree database of the current
-       netlist with no overflow, the worst channel cell at 100% of its capacity (``doc/images/congestion.png``)
+     - global route with the congestion map (runs 3 to 14). Run 14, the signed-off run, routes with no overflow
+       (``doc/images/congestion.png``)
    * - A fetch at the last column read a word that is never written, which gives X in four-state simulation.
      - minor
      - Neighbour indices clamped into the image and the admitted rows.
@@ -74,8 +74,8 @@ First review
      - minor
      - None to the limit. The block keeps 3% from its TopMetal1 pins at modelled strap crossings and the integration
        notes state the strap pitch.
-     - sign-off ``ir`` with feed points at the modelled crossings. On run 10's finished layout the drop is 0.114% on
-       VDD and 0.087% on VSS
+     - sign-off ``ir`` with feed points at the modelled crossings. On run 14's finished layout the drop is 0.090% on
+       VDD and 0.088% on VSS
 
 Second review
 -------------

@@ -41,6 +41,10 @@ reads each view back: OpenROAD reads the abstract and the three timing models ov
 abstract's size and ports, and OpenSTA links the netlist to the kit's cells, reads the slow parasitics and fails on
 any net left without them. ``make check-withdrawn-views`` searches every view for the withdrawn 1024 x 64 macro.
 
+The pin-order table first landed at commit 742765a, written from run 13's database, and run 14's database matches it
+pin for pin. No table was committed with the first full pass (run 10), and the part of the floorplan script that places the
+pins has not changed in function since before that run.
+
 Timing models against the block
 -------------------------------
 

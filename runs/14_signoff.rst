@@ -205,6 +205,18 @@ Stage times of the rebuild, wall clock, with the trial's ECO and sign-off runs s
 
 From an empty build folder to GDS this took 1 h 51 min while other runs shared the machine.
 
+``signoff run signoff/simancas_tvf.toml --release -j 12`` on the same build, after the record, took 38 minutes:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 931 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS simancas_tvf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+``.ci/run`` on a fresh clone of the recording commit, with an empty ``HOME`` and 8 threads, passed all 8 checks in
+17 minutes while the release run shared the machine.
+
 Open and unchecked
 ------------------
 
