@@ -105,7 +105,7 @@ check-withdrawn-views: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_LEF)
 
 # Run continuous integration
 ci-function:
-	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/ci-function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff/ci-function
 
 ci-withdrawn: check-withdrawn
 

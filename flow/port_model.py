@@ -5,157 +5,172 @@ import argparse
 import re
 import sys
 
+INTERFACES = ("dma_in", "dma_out", "thermal", "visible", "fused", "reg", "bist")
 
-def read_budgets(sdc_path):
-    """Return {port: {(kind, side): (clock, delay)}} from the hand-off SDC."""
+
+def fail(message):
+    sys.exit(f"port_model: {message}")
+
+
+def read_constraints(sdc_path):
+    """Return the clock, derate, drive and load lines, and the port budgets, of the hand-off SDC."""
+    kept = []
     budgets = {}
-    pattern = re.compile(
-        r"^set_(input|output)_delay\s+(-?[\d.]+)\s+-clock\s+\[get_clocks\s+\{(\w+)\}\]\s+-(min|max)\b.*"
-        r"\[get_ports\s+\{([^}]+)\}\]\s*$")
+    delay = re.compile(r"^set_(input|output)_delay\s+(-?[\d.]+)\s+-clock\s+\[get_clocks\s+\{(\w+)\}\]\s+-(min|max)\b.*"
+                       r"\[get_ports\s+\{([^}]+)\}\]\s*$")
     with open(sdc_path) as handle:
         for line in handle:
-            if not line.startswith(("set_input_delay", "set_output_delay")):
-                continue
-            match = pattern.match(line)
-            if not match:
-                sys.exit(f"port_model: can't read this line of {sdc_path}: {line.strip()}")
-            kind, delay, clock, side, port = match.groups()
-            budgets.setdefault(port, {})[(kind, side)] = (clock, float(delay))
+            if line.startswith(("create_clock", "set_clock_uncertainty", "set_propagated_clock", "set_timing_derate",
+                                "set_driving_cell", "set_load")):
+                kept.append(line.rstrip("\n"))
+            elif line.startswith(("set_input_delay", "set_output_delay")):
+                match = delay.match(line)
+                if not match:
+                    fail(f"can't read this line of {sdc_path}: {line.strip()}")
+                kind, value, clock, side, port = match.groups()
+                budgets.setdefault(port, {})[(kind, side)] = (clock, float(value))
+    for command in ("create_clock", "set_timing_derate", "set_driving_cell", "set_load"):
+        if not any(line.startswith(command) for line in kept):
+            fail(f"{sdc_path} has no {command}")
     if not budgets:
-        sys.exit(f"port_model: no port delay in {sdc_path}")
-    return budgets
+        fail(f"no port delay in {sdc_path}")
+    return kept, budgets
 
 
-def read_report(report_path, corner):
-    """Return the clock references and the block's slack of each interface from the port report."""
+def read_report(report_path, view, corner):
+    """Return the clock references and the slack of each interface from a port report."""
     references = {}
     slacks = {}
     with open(report_path) as handle:
         for line in handle:
             fields = line.split()
-            if not fields or fields[0] != "port:" or fields[1] != corner:
+            if not fields or fields[0] != "port:":
                 continue
-            if fields[2] == "reference":
-                references[fields[3]] = float(fields[4])
-            elif len(fields) == 9 and fields[5] == "setup" and fields[7] == "hold":
-                slacks[(fields[2], fields[3])] = (int(fields[4]), float(fields[6]), float(fields[8]))
+            if fields[2] == "reference" and fields[1] == corner and len(fields) == 12:
+                references[fields[3]] = {"mean": float(fields[5]), "late": float(fields[7]), "early": float(fields[9])}
+            elif fields[1] == view and fields[2] == corner and len(fields) == 10 and fields[6] == "setup":
+                slacks[(fields[3], fields[4])] = (int(fields[5]), float(fields[7]), float(fields[9]))
             else:
-                sys.exit(f"port_model: can't read this line of {report_path}: {line.strip()}")
-    if not references or not slacks:
-        sys.exit(f"port_model: {report_path} has no {corner} figures")
+                fail(f"can't read this line of {report_path}: {line.strip()}")
+    if not slacks:
+        fail(f"{report_path} has no {view} figures at {corner}")
     return references, slacks
 
 
-def table_value(block, load):
-    """Interpolate a one-dimensional Liberty table at a load, or return a scalar."""
-    values = [float(value) for value in re.search(r'values\("([^"]+)"\)', block).group(1).split(",")]
-    index = re.search(r'index_1\("([^"]+)"\)', block)
-    if not index:
-        return values[0]
-    points = [float(point) for point in index.group(1).split(",")]
-    for low, high, low_value, high_value in zip(points, points[1:], values, values[1:]):
-        if low <= load <= high:
-            return low_value + (high_value - low_value) * (load - low) / (high - low)
-    sys.exit(f"port_model: load {load} pF lies outside the table {points}")
+def read_ports(lib_path):
+    """Return [(name, direction, range)] of the model's ports, with None as the range of a scalar."""
+    text = open(lib_path).read()
+    types = {name: (int(high), int(low)) for name, high, low in
+             re.findall(r'type \("(\w+)"\) \{[^}]*?bit_from : (\d+);\s*bit_to : (\d+);', text)}
+    ports = []
+    for name, kind in re.findall(r'^    bus\("(\w+)"\) \{\n\s*bus_type : (\w+);', text, re.M):
+        direction = re.search(r'bus\("' + name + r'"\) \{\n\s*bus_type : \w+;\n\s*direction : (\w+);', text).group(1)
+        ports.append((name, direction, types[kind]))
+    for name, direction in re.findall(r'^    pin\("(\w+)"\) \{\n\s*direction : (\w+);', text, re.M):
+        ports.append((name, direction, None))
+    if not ports:
+        fail(f"no port in {lib_path}")
+    return ports
 
 
-def read_model(lib_path, load):
-    """Return {port: {arc: worst value}} for setup, hold and clock-to-output arcs."""
-    with open(lib_path) as handle:
-        text = handle.read()
-    arcs = {}
-    for pin_match in re.finditer(r'pin\("([^"]+)"\)\s*\{', text):
-        port = pin_match.group(1)
-        start = pin_match.end()
-        depth = 1
-        position = start
-        while depth:
-            character = text[position]
-            depth += character == "{"
-            depth -= character == "}"
-            position += 1
-        body = text[start:position - 1]
-        for timing in re.finditer(r"timing\(\)\s*\{(.*?)\n      \}", body, re.S):
-            block = timing.group(1)
-            kind = re.search(r"timing_type : (\w+);", block).group(1)
-            if kind not in ("setup_rising", "hold_rising", "rising_edge"):
+def write_wrapper(ports, path):
+    """Write a top that holds the model alone, each pin on a port of its own name."""
+    lines = [f"module simancas_tvf_wrapper ({', '.join(name for name, _, _ in ports)});"]
+    for name, direction, bits in ports:
+        width = f" [{bits[0]}:{bits[1]}]" if bits else ""
+        lines.append(f"  {direction}{width} {name};")
+    connections = ", ".join(f".{name}({name})" for name, _, _ in ports)
+    lines.append(f"  simancas_tvf u_block ({connections});")
+    lines.append("endmodule")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+def write_wrapper_sdc(kept, budgets, references, path):
+    """Write the block's constraints for the wrapper, with each budget counted from its clock reference.
+
+    Without references every input gets a zero delay and no output a delay, to time the drivers alone.
+    """
+    lines = kept + [
+        "# The model's arcs carry the block's derates already",
+        "set_timing_derate -cell_delay -early 1.0 [get_cells u_block]",
+        "set_timing_derate -cell_delay -late 1.0 [get_cells u_block]",
+    ]
+    for port, delays in sorted(budgets.items()):
+        for (kind, side), (clock, value) in sorted(delays.items()):
+            if references is None:
+                if kind == "input":
+                    lines.append(f"set_input_delay 0.0 -clock [get_clocks {{{clock}}}] -{side} -add_delay "
+                                 f"[get_ports {{{port}}}]")
                 continue
-            names = ("rise_constraint", "fall_constraint") if kind != "rising_edge" else ("cell_rise", "cell_fall")
-            values = []
-            for name in names:
-                table = re.search(name + r"\([^)]*\)\s*\{(.*?)\}", block, re.S)
-                if table:
-                    values.append(table_value(table.group(1), load))
-            if not values:
-                sys.exit(f"port_model: {port} has a {kind} arc without a table in {lib_path}")
-            arcs.setdefault(port, {})[kind] = max(values)
-    if not arcs:
-        sys.exit(f"port_model: no port arc in {lib_path}")
-    return arcs
+            if clock not in references:
+                fail(f"the port report gives no reference for {clock}")
+            reference = references[clock]
+            # Count each budget from the reference's late arrival for setup and its early one for hold, as sign-off does
+            arrival = reference["late" if side == "max" else "early"]
+            delay = value + arrival if kind == "input" else value - arrival
+            lines.append(f"set_{kind}_delay {delay:.4f} -clock [get_clocks {{{clock}}}] -{side} -add_delay "
+                         f"[get_ports {{{port}}}]")
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
 
 
-def interface_of(port):
-    for name in ("dma_in", "dma_out", "thermal", "visible", "fused", "reg", "bist"):
-        if port.startswith(name + "_"):
-            return name
-    return None
+def compare(block_report, model_report, corner, tolerance):
+    """Print the block's slack beside the model's and fail where the model reads better."""
+    _, block = read_report(block_report, "block", corner)
+    _, model = read_report(model_report, "model", corner)
+    missing = sorted(set(block) ^ set(model))
+    if missing:
+        fail(f"the block and model reports differ in their interfaces: {missing}")
+    print(f"port_model: {corner}, model against block, slack in ns")
+    print(f"port_model: {'interface':<12} {'ports':>5} {'block setup':>12} {'model setup':>12} "
+          f"{'block hold':>11} {'model hold':>11}")
+    optimistic = []
+    for key in sorted(block):
+        count, block_setup, block_hold = block[key]
+        _, model_setup, model_hold = model[key]
+        print(f"port_model: {key[0] + ' ' + key[1][:3]:<12} {count:>5} {block_setup:>12.3f} {model_setup:>12.3f} "
+              f"{block_hold:>11.3f} {model_hold:>11.3f}")
+        for check, block_slack, model_slack in (("setup", block_setup, model_setup), ("hold", block_hold, model_hold)):
+            if model_slack > block_slack + tolerance:
+                optimistic.append(f"{key[0]} {key[1]} {check} {model_slack - block_slack:+.3f} ns")
+    if optimistic:
+        fail(f"the {corner} model reads better than the block by more than {tolerance * 1000:.0f} ps: "
+             + ", ".join(optimistic))
+    print(f"port_model: {corner} model is no better than the block anywhere, within {tolerance * 1000:.0f} ps")
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("step", choices=("wrap", "compare"))
     parser.add_argument("--corner", required=True)
-    parser.add_argument("--lib", required=True)
-    parser.add_argument("--sdc", required=True)
-    parser.add_argument("--report", required=True)
-    parser.add_argument("--load", type=float, default=0.01, help="output load in pF")
+    parser.add_argument("--lib", help="the model, for wrap")
+    parser.add_argument("--sdc", help="the hand-off SDC in functional mode, for wrap")
+    parser.add_argument("--report", help="the block's port report; wrap without it times the drivers alone")
+    parser.add_argument("--model-report", help="the model's port report, for compare")
+    parser.add_argument("--out", help="prefix of the wrapper's netlist and SDC, for wrap")
+    parser.add_argument("--tolerance", type=float, default=0.005, help="in ns")
     arguments = parser.parse_args()
 
-    periods = {"pix_clk": 8.51, "fab_clk": 6.666, "cfg_clk": 40.0}
-    setup_uncertainty = {"pix_clk": 0.256, "fab_clk": 0.2, "cfg_clk": 1.2}
-    hold_uncertainty = 0.05
-    budgets = read_budgets(arguments.sdc)
-    references, block_slacks = read_report(arguments.report, arguments.corner)
-    arcs = read_model(arguments.lib, arguments.load)
-
-    # Model slack of each port with its budget counted from the clock reference
-    worst = {}
-    for port, delays in budgets.items():
-        interface = interface_of(port)
-        if interface is None or port not in arcs:
-            continue
-        for kind in ("input", "output"):
-            if (kind, "max") not in delays:
-                continue
-            clock, latest = delays[(kind, "max")]
-            earliest = delays[(kind, "min")][1]
-            reference = references[clock]
-            model = arcs[port]
-            if kind == "input":
-                if "setup_rising" not in model or "hold_rising" not in model:
-                    sys.exit(f"port_model: input {port} lacks a setup or hold arc in {arguments.lib}")
-                setup = periods[clock] - setup_uncertainty[clock] - (reference + latest) - model["setup_rising"]
-                hold = (reference + earliest) - model["hold_rising"] - hold_uncertainty
-            else:
-                if "rising_edge" not in model:
-                    sys.exit(f"port_model: output {port} lacks a clock-to-output arc in {arguments.lib}")
-                setup = periods[clock] - setup_uncertainty[clock] + reference - latest - model["rising_edge"]
-                hold = model["rising_edge"] - (reference + earliest) - hold_uncertainty
-            key = (interface, kind)
-            old = worst.get(key, (setup, hold))
-            worst[key] = (min(old[0], setup), min(old[1], hold))
-
-    print(f"port_model: {arguments.corner}, outputs at {arguments.load * 1000:.0f} fF; "
-          "the model's hold uses its one clock-to-output table")
-    print(f"port_model: {'interface':<10} {'ports':>5} {'block setup':>12} {'model setup':>12} "
-          f"{'block hold':>11} {'model hold':>11}")
-    missing = [key for key in block_slacks if key not in worst]
-    if missing:
-        sys.exit(f"port_model: the model has no arc for {missing}")
-    for key in sorted(block_slacks):
-        count, block_setup, block_hold = block_slacks[key]
-        model_setup, model_hold = worst[key]
-        print(f"port_model: {key[0] + ' ' + key[1][:3]:<10} {count:>5} {block_setup:>12.3f} {model_setup:>12.3f} "
-              f"{block_hold:>11.3f} {model_hold:>11.3f}")
+    if arguments.step == "wrap":
+        if not (arguments.lib and arguments.sdc and arguments.out):
+            fail("wrap needs --lib, --sdc and --out")
+        kept, budgets = read_constraints(arguments.sdc)
+        references = None
+        if arguments.report:
+            references, _ = read_report(arguments.report, "block", arguments.corner)
+        ports = read_ports(arguments.lib)
+        names = {name for name, _, _ in ports}
+        unknown = sorted({re.sub(r"\[\d+\]$", "", port) for port in budgets} - names)
+        if unknown:
+            fail(f"the SDC budgets ports that the model lacks: {unknown}")
+        write_wrapper(ports, arguments.out + ".v")
+        write_wrapper_sdc(kept, budgets, references, arguments.out + ".sdc")
+        print(f"port_model: wrote {arguments.out}.v and {arguments.out}.sdc for {len(ports)} ports")
+    else:
+        if not (arguments.report and arguments.model_report):
+            fail("compare needs --report and --model-report")
+        compare(arguments.report, arguments.model_report, arguments.corner, arguments.tolerance)
 
 
 if __name__ == "__main__":

@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] parasitics.tcl]
+source [file join [file dirname [info script]] model_arcs.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
@@ -9,29 +10,35 @@ file mkdir $out
 
 # Write one corner's timing model
 # Each corner runs in a session of its own, because with several corners loaded the fast model takes the slow
-# clock-to-output times. The constraints drop their driving cell, because write_timing_model counts it into every arc.
+# clock-to-output times.
 if {[info exists env(VIEW_CORNER)]} {
     set corner $env(VIEW_CORNER)
+    set derates $env(VIEW_DERATES)
     foreach lib [kit_liberty $corner] {
         read_liberty $lib
     }
     read_db $env(ROUTE_INPUT)
-
-    set channel [open $env(ROUTE_SDC)]
-    set constraints [regsub -all -line {^\s*set_driving_cell\M.*$} [read $channel] ""]
-    close $channel
-    set model_sdc [file join $out simancas_tvf_model.sdc]
-    set channel [open $model_sdc w]
-    puts -nonewline $channel $constraints
-    close $channel
     set ::clock_tree_built 1
     set ::env(SIGNOFF_MODE) func
-    read_sdc $model_sdc
-
+    read_sdc $env(ROUTE_SDC)
     set spef [file join $out simancas_tvf_$corner.spef]
     read_spef $spef
-    write_timing_model -library_name simancas_tvf_$corner -cell_name simancas_tvf [file join $out simancas_tvf_$corner.lib]
-    puts "views: wrote [file join $out simancas_tvf_$corner.lib] from $spef"
+
+    # Write the model's pins, arcs and tables
+    set raw [file join $out simancas_tvf_${corner}_${derates}_raw.lib]
+    write_timing_model -library_name simancas_tvf_$corner -cell_name simancas_tvf $raw
+    puts "views: wrote $raw from $spef"
+
+    # Measure every arc again under the sign-off derates and drivers
+    # write_timing_model sets the derates aside while it runs, so its own values are undrated. flow/model_arcs.py
+    # writes the measured values into the model, less the delay of the top's driver into each pin.
+    if {$derates eq "none"} {
+        foreach side {early late} {
+            set_timing_derate -$side 1.0 -cell_delay
+            set_timing_derate -$side 1.0 -net_delay
+        }
+    }
+    measure_model_arcs $raw [file join $out simancas_tvf_${corner}_$derates.arcs] $spef
     exit
 }
 

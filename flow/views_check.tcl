@@ -37,8 +37,12 @@ if {$env(VIEWS_CHECK) eq "abstract"} {
     }
     set abstract [file join $views simancas_tvf.lef]
     read_lef $abstract
+    set models {}
     foreach corner $kit_corners {
-        read_liberty [file join $views simancas_tvf_$corner.lib]
+        lappend models simancas_tvf_$corner simancas_tvf_${corner}_early
+    }
+    foreach model $models {
+        read_liberty [file join $views $model.lib]
     }
 
     # Read the design separately
@@ -80,11 +84,11 @@ if {$env(VIEWS_CHECK) eq "abstract"} {
     incr failures [compare_ports $abstract $ports $pins]
 
     # Check each timing model's pins
-    foreach corner $kit_corners {
-        set model [file join $views simancas_tvf_$corner.lib]
-        set library [sta::find_liberty simancas_tvf_$corner]
+    foreach name $models {
+        set model [file join $views $name.lib]
+        set library [sta::find_liberty $name]
         if {$library eq "NULL"} {
-            error "views_check: $model defines no library simancas_tvf_$corner"
+            error "views_check: $model defines no library $name"
         }
         set cell [$library find_liberty_cell simancas_tvf]
         if {$cell eq "NULL"} {
