@@ -1919,6 +1919,117 @@ module simancas_tvf_tb;
     note($sformatf("pixel reset across COMMIT: %0d of 14 commits were re-run after the reset", reran));
   endtask
 
+  // a configuration reset of one pixel cycle, across one pixel edge
+  task automatic pulse_cfg_reset_short();
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    cfg_rst_n = 1'b0;
+    on_cfg_reset();
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    cfg_rst_n = 1'b1;
+    cfg_release_edge = cfg_edges;
+  endtask
+
+  // In scan_mode the configuration reset reaches both sides of the commit crossing at once, without the synchronizer
+  // delay that otherwise outlasts the handshake, so a pulse of one pixel cycle can fall between the pixel side's
+  // capture and its promotion. The commit is still in flight there and must be discarded like any other.
+  task automatic sweep_scan_cfg_reset_commit(inout int applied);
+    int got;
+    int target;
+    int kept;
+    int taken;
+    int checked;
+    int streak;
+    int pending_cycles;
+    realtime ack_time;
+    realtime pulse_delay;
+    realtime in_flight_limit;
+    logic [31:0] value;
+
+    // hold off the readback monitor, whose accesses a reset would cut
+    readback_enable = 1'b0;
+    while (reg_busy) begin
+      @(posedge cfg_clk);
+    end
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    scan_mode = 1'b1;
+    repeat (4) @(posedge cfg_clk);
+
+    // measure how long COMMIT reads pending after its acknowledge
+    target = 1 - applied;
+    reg_write(REG_CTRL, 32'h0);
+    reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[target], geometry_height[target]));
+    reg_commit();
+    ack_time = cfg_edge_time;
+    pending_cycles = 0;
+    for (int poll = 0; poll < 40; poll++) begin
+      reg_read(REG_COMMIT, value);
+      if (!value[0]) break;
+      pending_cycles = int'((cfg_edge_time - ack_time) / cfg_period + 0.5);
+    end
+    repeat (16) @(posedge pix_clk);
+    bench_frame(target, got);
+    if (got != target) begin
+      fail("scan_mode: a COMMIT with no reset did not reach the next frame");
+    end
+    applied = target;
+
+    // A read shows COMMIT as it was a cycle before its acknowledge, and another commit may be delivered a cycle
+    // earlier, so only pulses two cycles short of the last pending read are sure to meet the commit in flight.
+    in_flight_limit = real'(pending_cycles - 2) * cfg_period;
+    note($sformatf("scan_mode: COMMIT pending for %0d cycles after its acknowledge, configuration reset pulses of one pixel cycle at each pixel cycle after it",
+                   pending_cycles));
+
+    // sweep the pulse until the new set wins three times in a row
+    kept = 0;
+    taken = 0;
+    checked = 0;
+    streak = 0;
+    for (int offset = 0; offset < 60 && streak < 3; offset++) begin
+      target = 1 - applied;
+      reg_write(REG_CTRL, 32'h0);
+      reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[target], geometry_height[target]));
+      reg_commit();
+      ack_time = cfg_edge_time;
+      repeat (offset) @(posedge pix_clk);
+      pulse_delay = $realtime + pix_period * 0.3 - ack_time;
+      pulse_cfg_reset_short();
+      repeat (30) @(posedge cfg_clk);
+      bench_frame(target, got);
+      if (pulse_delay < in_flight_limit) begin
+        checked++;
+        if (got != applied) begin
+          fail($sformatf("scan_mode: a configuration reset %0.1f ns after the COMMIT acknowledge, with the commit in flight, let its set reach the next frame",
+                         pulse_delay));
+        end
+      end
+      if (got == target) begin
+        taken++;
+        streak++;
+      end else if (got == applied) begin
+        kept++;
+        streak = 0;
+      end
+      if (got >= 0) begin
+        applied = got;
+      end
+    end
+    note($sformatf("scan_mode configuration reset across COMMIT: old set kept %0d times, new set applied %0d times, %0d pulses in flight",
+                   kept, taken, checked));
+    if (kept == 0 || taken == 0 || checked == 0) begin
+      fail("the scan_mode configuration reset sweep never saw both outcomes of a COMMIT");
+    end
+
+    // leave scan_mode once the synchronizers have refilled
+    repeat (4) @(posedge cfg_clk);
+    #(cfg_period * 0.3);
+    scan_mode = 1'b0;
+    repeat (4) @(posedge cfg_clk);
+    readback_enable = 1'b1;
+  endtask
+
   // edges from a pass-through reset release until dma_in_ready is up, with the slices empty
   task automatic fab_ready_latency(output int edges);
     dma_pause = 1'b1;
@@ -2072,6 +2183,7 @@ module simancas_tvf_tb;
     sweep_reset_readback(1'b0, applied);
     sweep_reset_readback(1'b1, applied);
     sweep_pix_reset_commit(applied);
+    sweep_scan_cfg_reset_commit(applied);
     scan_mode_resets();
     fused_mode = 3;
   endtask
