@@ -16,7 +16,8 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
      - random gaps on every input and output stream
    * - ``resets``
      - each reset alone in mid-traffic, an access in the first cycle after each, resets swept across a commit and a
-       readback, a reset pulse with ``scan_mode`` set
+       readback, configuration reset pulses of one pixel cycle swept across a commit with ``scan_mode`` set, a pixel
+       reset pulse with ``scan_mode`` set
    * - ``commit``
      - commits between frames, during a pixel reset, and between the visible and thermal start of one frame
    * - ``bist``
@@ -27,38 +28,55 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``band``, ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
-Results on the frozen RTL (``signoff run --only lock,design,bench,coverage,mutants`` at commit 91c2adb): every run
-passes, mutants catch 26 of 30 over all modules and 17 of 20 in control logic, and
-the runs cover 100% of the RTL's lines (1,823) and branches (706). One branch
-is excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only
-ever holds its enumerated codes.
+Results on the frozen RTL (``signoff run --only lock,design,bench,coverage,mutants`` with the bench of commit
+99dcef9): every run passes in 12.5 s of wall time together, mutants catch 26 of 30 over all modules and 18 of 20 in
+control logic, and the runs cover 100% of the RTL's lines and branches. One branch is excluded: the default of
+``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever holds its enumerated
+codes. The score over all modules sits exactly on the bar, so an RTL change that brings a new survivor into that
+draw fails it.
 
 Surviving mutants
 -----------------
 
-These survivors change no port in functional operation, but the tool's proof did not finish on them. Each was worked
-through by hand.
+Six mutants of the default draw survive. None of them changes a port or a register in functional operation, where
+``scan_mode`` and ``scan_en`` are 0 and every reset is released through its synchronizer. The tool's proof did not
+finish on them, so each was worked through by hand.
 
 .. list-table::
    :header-rows: 1
 
    * - mutant
+     - change
      - why no test sees it
-   * - ``report_req`` never reset (``tvf_cfg_sync``)
-     - its synchronous clear acts within two pixel edges of a configuration reset, long before that side leaves reset
-   * - ``held_status`` never reset (``tvf_cfg_sync``)
-     - it is loaded at every report start, before the request rises
-   * - clock of the L0 edge-row nibble-2 gate inverted (``tvf_line_store``)
-     - the register loads half a cycle early with the same data, and is read only when an edge word completes
-   * - flush tokens taken as issued (``tvf_line_store``, two mutants)
-     - they touch only delay words of row *H* + 2, which serve as the row above row 0 of the next frame, which
-       emits nothing
-   * - ``report_frame_count`` capture stuck at 1 (``tvf_regs``)
-     - the held count cannot change between capture and update while the pixel side is alive
-   * - ``commit_clean`` stuck at 1 (``tvf_cfg_sync``)
-     - it is redundant with the configuration side's alive flag, which already blocks promotion
+   * - 6
+     - ``report_req`` never reset (``tvf_cfg_sync``)
+     - Its synchronous clear acts within two pixel edges of either reset, while the configuration side stays in reset
+       for two configuration edges. Only a configuration pulse in ``scan_mode`` that misses every pixel edge keeps
+       the request, and the interface document does not say whether a report in flight then survives.
+   * - 14
+     - clock of the L0 edge-row nibble-2 gate inverted (``tvf_line_store``)
+     - The register loads on the falling edge instead of the next rising edge. Its enable and data come from
+       registers, so it takes the same value, and the nibble is read only in later cycles. Zero-delay simulation
+       cannot tell the two apart.
+   * - 29, 102
+     - flush tokens taken as issued in the delay read and the byte loads (``tvf_line_store``)
+     - They touch only the delay words of the row after the last, which the next frame reads as the row above its row
+       0. That row emits nothing, and its words are written again before row 2 reads them.
+   * - 30
+     - ``held_status`` never reset (``tvf_cfg_sync``)
+     - It is loaded at every report start, before the request rises, and a pixel reset clears the request at the same
+       time as it would clear the status.
+   * - 94
+     - ``report_frame_count`` loaded in every cycle, not only at capture (``tvf_cfg_sync``)
+     - The held count cannot change between capture and update while the pixel side is alive, and a pixel reset holds
+       the readback registers in reset. Only a pixel pulse in ``scan_mode`` shorter than a configuration cycle
+       separates the two. There the unmutated design keeps the count from before the reset, against the interface
+       document, so no check of that case can pass.
 
-The overall score sits exactly on the bar, so an RTL change that brings a new survivor into the draw fails it.
+``commit_clean`` stuck at 1 (mutant 106) survived the earlier bench. It is redundant with the pixel side's view of
+the configuration reset only while the synchronizer delay outlasts the handshake. The ``resets`` run now sets
+``scan_mode`` and sweeps a configuration reset of one pixel cycle across a ``COMMIT``, and a pulse that lands before
+the commit is delivered must leave the old set in force, which catches it.
 
 Own checks
 ----------
