@@ -3,8 +3,8 @@ Simancas-TVF integration notes
 
 You place ``simancas_tvf`` as one hardened block of 1942.56 x 2328.48 um. These notes give what the chip top must
 provide and what it gets. The ports and registers are in the interface document, and the floorplan and clocking in
-the plan. Every figure below comes from run 14 (commit 545cc52), the clean ``make signoff`` that signed the block
-off, unless another run is named.
+the plan. Every figure below comes from run 15 (commit 3a4afdf), the clean ``make signoff`` of release 1.0.1, unless
+another run is named. Its layout is that of run 14, which signed release 1.0 off.
 
 Views
 -----
@@ -27,8 +27,9 @@ Views
      - ``simancas_tvf_slow.spef``, ``simancas_tvf_typ.spef``, ``simancas_tvf_fast.spef``, from the extraction rules and
        corner scaling that sign-off uses
    * - timing models
-     - ``simancas_tvf_slow.lib``, ``simancas_tvf_typ.lib``, ``simancas_tvf_fast.lib``, functional mode, each written in
-       a session with that corner alone
+     - ``simancas_tvf_slow.lib``, ``simancas_tvf_typ.lib``, ``simancas_tvf_fast.lib`` with the latest
+       clock-to-output times, and ``simancas_tvf_slow_early.lib`` and so on with the earliest, functional mode, each
+       corner written in a session of its own
    * - constraints
      - ``simancas_tvf_func.sdc`` and ``simancas_tvf_shift.sdc``, the block's constraints in each mode with the port
        budgets and propagated clocks
@@ -37,21 +38,51 @@ Views
 
 The views stage fails when the committed pin order differs from the database, when a ``dma_out`` pin on the south
 edge is not at the x and order of its ``dma_in`` partner on the north edge, or when a pin lies off its edge. It then
-reads each view back: OpenROAD reads the abstract and the three timing models over the kit's LEFs and checks the
+reads each view back: OpenROAD reads the abstract and the six timing models over the kit's LEFs and checks the
 abstract's size and ports, and OpenSTA links the netlist to the kit's cells, reads the slow parasitics and fails on
 any net left without them. ``make check-withdrawn-views`` searches every view for the withdrawn 1024 x 64 macro.
 
-The pin-order table first landed at commit 742765a, written from run 13's database, and run 14's database matches it
+The pin-order table first landed at commit 742765a, written from run 13's database, and the databases of runs 14 and 15 match it
 pin for pin. No table was committed with the first full pass (run 10), and the part of the floorplan script that places the
 pins has not changed in function since before that run.
+
+Timing models
+-------------
+
+Each corner has two Liberty models of the block. ``simancas_tvf_CORNER.lib`` holds the latest clock-to-output times
+and ``simancas_tvf_CORNER_early.lib`` the earliest. Read them as the maximum and minimum libraries of one corner
+(``read_liberty -max`` and ``read_liberty -min`` in OpenSTA), so that setup takes the late times and hold the early
+ones. Their setup, hold and clock insertion arcs are the same in both.
+
+The arcs carry the sign-off derates, 5% early and late on cells and nets, and count from the model's pins. An input's
+setup arc is its latest data path less the earliest capture clock path, plus the register's setup time. Its hold arc
+is the latest capture clock path less the earliest data path, plus the hold time. Clock uncertainty is left to you.
+The clock-to-output tables are indexed by the load outside the block and already hold the block's own port wire, so
+the output pins have no capacitance of their own. The three resets have no clocked arc, because the block holds them
+to a maximum delay from their ports (section Resets), and their recovery arcs are written without derates.
+
+Set your own 5% derates at the top, and none on the model's instance (``set_timing_derate -cell_delay 1.0`` on it),
+because its arcs carry the block's derates already.
+
+``make views`` builds the models at each corner in a session of its own. ``write_timing_model`` writes the pins,
+arcs and table axes, but it sets the constraints' derates aside while it runs, and its clock-to-output tables leave
+the port wire's capacitance out of the load. ``flow/model_arcs.tcl`` therefore measures every arc again from the
+sign-off constraints and parasitics, with the ``sg13g2_buf_4`` driver that sign-off puts on each input.
+``flow/model_arcs.py`` writes the measured values into the models, less the delay of that driver into each model pin,
+which your timer counts itself (``flow/model_drive.tcl`` times it). Measured without derates at slow, the input arcs
+and insertion ranges equal ``write_timing_model``'s own values to 0.1 ps, and the stage fails if they differ by more
+than 2 ps. ``write_timing_model``'s clock-to-output tables read up to 51 ps early at 10 fF, for the port wire.
 
 Timing models against the block
 -------------------------------
 
-``make port-report`` times each interface of the finished block with its budget, and times the same ports through
-the Liberty model with the same budgets and clock reference. The worst slack of each interface, in ns:
+``make port-report``, which ``make views`` also runs, times each interface of the finished block with its budgets at
+slow, typical and fast. It then times the two models of the corner alone, in a wrapper netlist, with the block's own
+constraints: the same clocks and uncertainty, ``sg13g2_buf_4`` drivers, 10 fF loads, and each budget counted from the
+reference register's clock arrival, late for setup and early for hold, as sign-off counts it. The views stage fails
+where a model reads better than the block by more than 5 ps. The worst slack of each interface at slow, in ns:
 
-.. list-table:: Slow corner (outputs at 10 fF)
+.. list-table:: Slow corner, run 15
    :header-rows: 1
 
    * - interface
@@ -63,109 +94,97 @@ the Liberty model with the same budgets and clock reference. The worst slack of 
    * - ``thermal_*`` in
      - 11
      - 0.584
-     - 0.910
+     - 0.584
      - 0.477
-     - 1.142
+     - 0.477
    * - ``visible_*`` in
      - 33
      - 0.335
-     - 0.562
+     - 0.335
      - 0.463
-     - 1.127
+     - 0.463
    * - ``fused_*`` out
      - 11
      - 3.299
-     - 3.583
+     - 3.299
      - 0.568
-     - 0.402
+     - 0.568
    * - ``dma_in_*`` in
      - 145
      - 0.237
-     - 0.241
+     - 0.236
      - 0.276
-     - 0.685
+     - 0.276
    * - ``dma_out_*`` out
      - 145
      - 2.329
-     - 2.650
+     - 2.330
      - 0.389
-     - 0.159
+     - 0.388
    * - ``bist_*`` in
      - 145
      - 0.461
-     - 0.765
+     - 0.461
      - 0.311
-     - 0.962
+     - 0.311
    * - ``bist_*`` out
      - 65
      - 2.518
-     - 2.799
+     - 2.518
      - 0.499
-     - 0.325
+     - 0.499
    * - ``reg_*`` in
      - 42
      - 14.452
-     - 14.804
+     - 14.452
      - 0.420
-     - 0.758
+     - 0.420
+   * - ``reg_*`` out
+     - 33
+     - 22.150
+     - 22.150
+     - 0.377
+     - 0.376
 
-.. list-table:: Fast corner (outputs at 10 fF)
+The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``).
+
+The models of release 1.0 (run 14) read ``pix_clk`` input setup up to 0.37 ns better than the block. One path shows
+why, ``thermal_valid`` rising to ``u_input.port_x_last_reg`` at slow. The block's slack is 0.584 ns, and release
+1.0's model read 0.910 ns with the budget counted from the mean register arrival, as that release's port report
+did. Term by term, in ns of slack:
+
+.. list-table::
    :header-rows: 1
 
-   * - interface
-     - ports
-     - block setup
-     - model setup
-     - block hold
-     - model hold
-   * - ``thermal_*`` in
-     - 11
-     - 2.976
-     - 3.148
-     - 0.086
-     - 0.352
-   * - ``visible_*`` in
-     - 33
-     - 2.521
-     - 2.653
-     - 0.084
-     - 0.350
-   * - ``fused_*`` out
-     - 11
-     - 4.318
-     - 4.394
-     - 0.199
-     - 0.160
-   * - ``dma_in_*`` in
-     - 145
-     - 1.787
-     - 1.828
-     - 0.068
-     - 0.212
-   * - ``dma_out_*`` out
-     - 145
-     - 2.830
-     - 2.918
-     - 0.119
-     - 0.065
-   * - ``bist_*`` in
-     - 145
-     - 2.671
-     - 2.835
-     - 0.078
-     - 0.344
-   * - ``bist_*`` out
-     - 65
-     - 3.472
-     - 3.548
-     - 0.179
-     - 0.137
+   * - term
+     - block
+     - release 1.0 model
+     - model better by
+   * - input reference (clock arrival at ``u_line_store.g_macro[0].delay_2_next[16]_reg``)
+     - 3.800, late
+     - 3.586, the mean
+     - 0.214
+   * - data path
+     - 3.115, derated late
+     - 2.944, undrated, no port driver
+     - 0.147 derate, 0.025 driver and slew
+   * - capture clock path
+     - 3.413, derated early, with the port driver
+     - undrated, from the pin, no driver
+     - 0.168 derate, -0.227 driver delay (0.160) and its slew
+   * - library setup time, CRPR
+     - 0.368, 0
+     - the same
+     - 0
+   * - total
+     - 0.584
+     - 0.910
+     - 0.327
 
-At slow the models read input setup up to 0.35 ns, output setup up to 0.33 ns and input hold up to 0.7 ns better
-than the block's own timing on the ``pix_clk`` interfaces, and within 5 ps of it on the ``fab_clk`` inputs. Output
-hold reads up to 0.23 ns worse through the model, because each output has one clock-to-output table for both checks.
-The cause of the ``pix_clk`` difference was not traced, so do not count on it: keep each interface inside its budget
-at the top, which the block's own timing holds.
+The clock path's derate is counted twice in the block, on the reference's launch and on the capture, and the model
+had neither (0.382 ns together). The data path's derate adds 0.147 ns, and leaving out the clock port's driver takes
+0.227 ns off. On the ``fab_clk`` inputs the same terms cancel within 5 ps, because that clock port's driver takes
+0.25 ns into the root buffer.
 
 Clocks
 ------

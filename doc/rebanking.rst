@@ -58,7 +58,7 @@ SRAM read included. The rebank adds a 2:1 bank mux by ``word[1]`` per logical ba
 sit in the stage after the read registers, which hold nothing but the SRAM access. The last stage picks each of the
 four pixels from the four banks' bytes by row and word parity, a 4:1 byte mux, and covers the distance to the
 interpolator. ``make latency-report`` gives the worst setup slack of each edge on the signed-off layout at the slow
-corner (run 14):
+corner (runs 14 and 15, one layout):
 
 .. list-table::
    :header-rows: 1
@@ -106,5 +106,5 @@ channel that holds the read registers and the bank mux of its logical banks.
 
 The tile cache's control, read registers, bank muxes and pixel select synthesize to 2,715 cells, against 4,000 in the
 plan's unit estimate (the plan, section Size). On the sustained workload at typical the eight cache macros draw
-5.3 mW of the block's 84.4 mW (sign-off's power check, run 14). The withdrawn macro has no view, so its power was
+5.3 mW of the block's 84.4 mW (sign-off's power check, runs 14 and 15). The withdrawn macro has no view, so its power was
 never measured and no comparison is given.

@@ -164,6 +164,16 @@ what followed.
      - 0
      - 0 after the detailed route and both ECO rounds; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
      - 1,226,344 finished
+   * - 15
+     - 3a4afdf
+     - rebuild from an empty build folder, the same layout as run 14; timing models with the sign-off derates; the
+       whole sign-off run: SIGNOFF PASS
+     - +0.061 at slow on sign-off's extraction
+     - 0
+     - +0.033 (fast)
+     - 0
+     - 0 after the detailed route and both ECO rounds; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,226,344 finished
 
 Records
 -------
@@ -183,3 +193,5 @@ Records
   the clock-tree leaves, the two-round closure ECO and the whole sign-off run from an empty build folder
 - ``14_signoff.rst``: run 14, one cell Liberty for flow and sign-off, the sizing-first closure ECO, diodes on every
   gate of a failing net, and the clean rebuild that signs off
+- ``15_release.rst``: run 15, why release 1.0's timing models read better than the block, the models written with
+  the sign-off derates and checked against the block, and the clean rebuild of release 1.0.1
