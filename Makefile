@@ -21,7 +21,7 @@ VIEWS_LEF ?= build/views/$(TOP).lef
 
 # List the checks
 CI_CHECKS := ci-function ci-withdrawn ci-early check-floorplan
-SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views insertion-report latency-report port-report
+SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views insertion-report latency-report port-report power-report
 
 .DELETE_ON_ERROR:
 .PHONY: FORCE all kit synth early-synth check-withdrawn check-withdrawn-views ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images

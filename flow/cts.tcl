@@ -21,22 +21,6 @@ set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
-# Build the trees
-# Leaf clusters hold at most 8 sinks, the Liberty fanout limit, and use sg13g2_buf_8, because the default
-# sg13g2_buf_16 costs area for no better skew. Macro clusters hold two pins, so that each macro can be trimmed alone.
-set start [clock seconds]
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} \
-    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
-    -sink_clustering_buffer sg13g2_buf_8 \
-    -macro_clustering_size 2 -macro_clustering_max_diameter 20 -distance_between_buffers 200 -repair_clock_nets
-puts "cts: trees built in [expr {[clock seconds] - $start}] s"
-
-# Read the constraints again
-# Port budgets count from the mean register arrival, which exists only now.
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_sdc $env(ROUTE_SDC)
-
 # Find a net's clock sinks
 set macros [macro_masters]
 proc is_macro_pin {iterm} {
@@ -69,117 +53,8 @@ proc tree_sinks {net} {
     return $sinks
 }
 
-# List the tree's nets
-proc tree_nets {net} {
-    set found {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            lappend found $net
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set name [[$inst getMaster] getName]
-                if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
-                    lappend next [[$inst findITerm X] getNet]
-                } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
-                    lappend next [[$inst findITerm GCLK] getNet]
-                }
-            }
-        }
-        set nets [lsearch -all -inline -not $next NULL]
-    }
-    return $found
-}
-
-# Split clock nets over eight loads
-# Each strip of eight loads by position gets its own buffer, because the tree builder lets the root of a small gated
-# tree break Liberty's fanout limit of 8.
-proc split_clock_fanout {net} {
-    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : ""}}] ""]
-    if {[llength $loads] <= 8} {
-        return 0
-    }
-    set points {}
-    foreach iterm $loads {
-        lassign [$iterm getAvgXY] ok x y
-        lappend points [list $iterm $x $y]
-    }
-    set points [lsort -integer -index 1 $points]
-    set groups [expr {int(ceil([llength $points] / 8.0))}]
-    set size [expr {int(ceil([llength $points] / double($groups)))}]
-    for {set first 0} {$first < [llength $points]} {incr first $size} {
-        set group [lrange $points $first [expr {$first + $size - 1}]]
-        set x [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 1}]] / double([llength $group]) / $::dbu}]
-        set y [expr {[tcl::mathop::+ {*}[lmap point $group {lindex $point 2}]] / double([llength $group]) / $::dbu}]
-        set pins [lmap point $group {
-            set iterm [lindex $point 0]
-            get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-        }]
-        set name clock_split_[incr ::split_index]
-        insert_buffer -buffer_cell sg13g2_buf_16 -net [$net getName] -load_pins $pins -location [list $x $y] \
-            -buffer_name $name -net_name ${name}_net
-    }
-    return 1
-}
-
-set split 0
-set split_index 0
-foreach clock [all_clocks] {
-    set port [get_full_name [lindex [get_property $clock sources] 0]]
-    foreach net [tree_nets [[$block findBTerm $port] getNet]] {
-        incr split [split_clock_fanout $net]
-    }
-}
-puts "cts: $split clock nets split to a fanout of 8"
-
-# Group register-only loads
-proc register_groups {net} {
-    set groups {}
-    set loads {}
-    set sinks {}
-    foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal] || [is_macro_pin $iterm]} {
-            continue
-        }
-        set inst [$iterm getInst]
-        set output [$inst findITerm X]
-        if {$output eq "NULL"} {
-            set output [$inst findITerm GCLK]
-        }
-        if {$output eq "NULL"} {
-            set below [tree_sinks $net]
-            set below [expr {$iterm in $below ? [list $iterm] : {}}]
-        } elseif {[$output getNet] eq "NULL"} {
-            set below {}
-        } else {
-            set below [tree_sinks [$output getNet]]
-        }
-        if {![llength $below]} {
-            continue
-        }
-        if {[llength [lsearch -all -inline -not [lmap sink $below {is_macro_pin $sink}] 0]]} {
-            set groups [concat $groups [register_groups [$output getNet]]]
-        } else {
-            lappend loads $iterm
-            set sinks [concat $sinks $below]
-        }
-    }
-    if {[llength $loads]} {
-        lappend groups [list $net $loads $sinks]
-    }
-    return $groups
-}
-
 proc mean_late_arrival {iterms} {
     return [mean [lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
-}
-
-proc latest_arrival {iterms} {
-    return [tcl::mathfunc::max {*}[lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
 }
 
 # Pick a cell location
@@ -273,19 +148,277 @@ proc grow_delays {chains} {
     return $chains
 }
 
-proc group_gap {sinks macro_pins} {
-    return [expr {$::macro_lead - ([mean_late_arrival $sinks] - [latest_arrival $macro_pins])}]
-}
-
 proc macro_gap {registers macro} {
     return [expr {[mean_late_arrival $registers] - [mean_late_arrival $macro] - $::macro_lead}]
 }
 
-# Clock the macros early
-# The macro clocks (A_CLK, A_BIST_CLK) lead the registers by 0.7 ns at the slow corner, to cover most of the SRAM
-# input hold and widen the A_DOUT window. The tree builder balances macros with registers, so the lead is made
-# afterwards with delay cells.
+# Place and clone the clock gates at their sinks
+# A gate's sinks are halved across their longer side until each group spans at most 300 um and holds at most 32
+# sinks, four leaves of eight, so that the builder can drive every group from one buffer within the fanout limit of 8.
+# The original gate keeps the first group, and each other group gets a clone at its sinks' centre. A clone shares the
+# gate's enable and test enable.
+set gate_span [expr {300 * $dbu}]
+set gate_size 32
+
+proc split_sinks {members} {
+    set xs [lmap member $members {lindex $member 1}]
+    set ys [lmap member $members {lindex $member 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $members] <= $::gate_size && max($width, $height) <= $::gate_span || [llength $members] < 2} {
+        return [list $members]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $members]
+    set half [expr {[llength $sorted] / 2}]
+    return [concat [split_sinks [lrange $sorted 0 $half-1]] [split_sinks [lrange $sorted $half end]]]
+}
+
+set clones 0
+set moved 0
+foreach inst [$block getInsts] {
+    if {![string match sg13g2_*lgcp* [[$inst getMaster] getName]]} {
+        continue
+    }
+    set gclk [[$inst findITerm GCLK] getNet]
+    set members {}
+    foreach iterm [$gclk getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] ok x y
+            lappend members [list $iterm $x $y]
+        }
+    }
+    if {![llength $members]} {
+        continue
+    }
+    set index 0
+    foreach group [split_sinks $members] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap m $group {lindex $m 1}]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap m $group {lindex $m 2}]] / double([llength $group]))}]
+        if {$index == 0} {
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            incr moved
+        } else {
+            set clone [odb::dbInst_create $block [$inst getMaster] "[$inst getName]_$index"]
+            foreach pin {CLK GATE SCE} {
+                [$clone findITerm $pin] connect [[$inst findITerm $pin] getNet]
+            }
+            set net [odb::dbNet_create $block "[$gclk getName]_$index"]
+            $net setSigType CLOCK
+            [$clone findITerm GCLK] connect $net
+            foreach member $group {
+                set iterm [lindex $member 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            incr clones
+        }
+        incr index
+    }
+}
+global_connect
+detailed_placement
+puts "cts: $moved clock gates placed at their sinks, $clones clones added"
+
+# Take the macro clock pins off the tree
+# The macros are clocked from an earlier point of the finished tree, so the builder balances the registers and
+# gates only.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+        continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || ![$iterm isInputSignal]} {
+            continue
+        }
+        set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
+        if {[llength [get_property $pin clocks]] || [[$iterm getMTerm] getName] in {A_CLK A_BIST_CLK}} {
+            lappend macro_clock_pins [list $iterm [$net getName]]
+            $iterm disconnect
+        }
+    }
+}
+puts "cts: [llength $macro_clock_pins] macro clock pins taken off the tree"
+
+# Build the trees
+# Every level uses sg13g2_buf_8 and each leaf sg13g2_buf_4, which drives eight flip-flops within 80 um at slow.
+# Repeaters stand 400 um apart, and no dummy loads are added. Macro clusters are not used, since the macros are off
+# the tree.
+set start [clock seconds]
+clock_tree_synthesis -root_buf sg13g2_buf_8 -tree_buf sg13g2_buf_8 -buf_list {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8} \
+    -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 80 \
+    -sink_clustering_buffer sg13g2_buf_4 -distance_between_buffers 400 -dont_use_dummy_load -repair_clock_nets
+puts "cts: trees built in [expr {[clock seconds] - $start}] s"
+
+# Read the constraints again
+# Port budgets count from the mean register arrival, which exists only now.
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_sdc $env(ROUTE_SDC)
+
+# Branch the macros off the tree
+# The macro clocks (A_CLK, A_BIST_CLK) lead the registers' mean arrival by 0.7 ns at slow, to cover most of the SRAM
+# input hold and widen the A_DOUT window. Each macro gets its own sg13g2_buf_8 beside the driver of an ungated tree
+# net that arrives at least 0.8 ns before the macro's target, the nearest such net, where 0.6 ps per um of distance
+# counts against the spare time. The buffer keeps the long wire to the macro off the registers of that net, and
+# delay cells beside the macro later trim it to the lead.
 set macro_lead 0.7
+set branch_allowance 0.8
+estimate_parasitics -placement
+set groups {}
+foreach entry $macro_clock_pins {
+    lassign $entry iterm net_name
+    dict lappend groups [list [$iterm getInst] $net_name] $iterm
+}
+set branches 0
+dict for {key pins} $groups {
+    lassign $key inst net_name
+    set root [$block findNet $net_name]
+
+    # List the ungated nets of the tree with their arrivals
+    set registers [tree_sinks $root]
+    set target [expr {[mean_late_arrival $registers] - $macro_lead}]
+    set candidates {}
+    set nets [list $root]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && ![string match *_clock_branch_* [$net getName]]} {
+                set arrival [get_property [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]] arrival_max_rise]
+                lassign [[$driver getInst] getLocation] x y
+                lappend candidates [list $net $arrival $x $y]
+            }
+            foreach load [$net getITerms] {
+                if {[$load isInputSignal] && [regexp {^sg13g2_(buf|inv)} [[[$load getInst] getMaster] getName]]} {
+                    set output [[$load getInst] findITerm X]
+                    if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+                        lappend next [$output getNet]
+                    }
+                }
+            }
+        }
+        set nets $next
+    }
+
+    # Pick the nearest net early enough
+    lassign [[lindex $pins 0] getAvgXY] ok px py
+    set best ""
+    foreach candidate $candidates {
+        lassign $candidate net arrival x y
+        if {$arrival > $target - $branch_allowance} {
+            continue
+        }
+        set distance [expr {abs($x - $px) + abs($y - $py)}]
+        set score [expr {$distance / double($dbu) * 0.0006 + ($target - $branch_allowance - $arrival)}]
+        if {$best eq "" || $score < [lindex $best 0]} {
+            set best [list $score $net $arrival]
+        }
+    }
+    lassign $best score feed arrival
+    lassign [[[$feed getFirstOutput] getInst] getLocation] bx by
+    set name "[$inst getName]_clock_branch_[incr branches]"
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] $name]
+    [$buffer findITerm A] connect $feed
+    set net [odb::dbNet_create $block ${name}_net]
+    $net setSigType CLOCK
+    [$buffer findITerm X] connect $net
+    foreach pin $pins {
+        $pin connect $net
+    }
+    $buffer setLocation $bx $by
+    $buffer setPlacementStatus PLACED
+    puts [format "cts: macro %s fed from %s at %.3f ns, target %.3f ns" [$inst getName] [$feed getName] $arrival $target]
+}
+estimate_parasitics -placement
+
+# Lift the early branches
+# A branch that holds registers more than 0.30 ns (slow, late) ahead of the clock's latest register, and whose own
+# spread is within 0.30 ns, gets delay cells at its input, as far as its own latest register allows. A wider branch
+# is looked at one level down, and each pass starts again from the root. The budget leaves 0.14 ns of the pixel
+# clock's 0.44 ns skew target to legalization and routing.
+set skew_budget 0.30
+estimate_parasitics -placement
+
+proc register_arrivals {net} {
+    return [lmap sink [tree_sinks $net] {
+        expr {[is_macro_pin $sink] ? [continue] : [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]}
+    }]
+}
+
+proc lift_gap {net} {
+    set arrivals [register_arrivals $net]
+    return [expr {min($::lift_floor - [tcl::mathfunc::min {*}$arrivals], $::lift_ceiling - [tcl::mathfunc::max {*}$arrivals])}]
+}
+
+proc find_lifts {net} {
+    set lifts {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|s?lgcp)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        if {[[$iterm getMTerm] getName] ni {A CLK}} {
+            continue
+        }
+        set output [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
+        if {[$output getNet] eq "NULL"} {
+            continue
+        }
+        set arrivals [register_arrivals [$output getNet]]
+        if {![llength $arrivals] || [tcl::mathfunc::min {*}$arrivals] >= $::lift_floor - 0.02} {
+            continue
+        }
+        set low [tcl::mathfunc::min {*}$arrivals]
+        set high [tcl::mathfunc::max {*}$arrivals]
+        if {$high - $low <= $::skew_budget && $::lift_ceiling - $high >= 0.05} {
+            lappend lifts [list $net $iterm [$output getNet]]
+        } else {
+            set lifts [concat $lifts [find_lifts [$output getNet]]]
+        }
+    }
+    return $lifts
+}
+
+# Lift one clock's early branches
+proc lift_branches {clock} {
+    set root [[$::block findBTerm $clock] getNet]
+    set arrivals [register_arrivals $root]
+    set ::lift_ceiling [tcl::mathfunc::max {*}$arrivals]
+    set ::lift_floor [expr {$::lift_ceiling - $::skew_budget}]
+    set before [expr {$::lift_ceiling - [tcl::mathfunc::min {*}$arrivals]}]
+    set lifts 0
+    set cells 0
+    for {set pass 0} {$pass < 4} {incr pass} {
+        set chains {}
+        foreach lift [find_lifts $root] {
+            lassign $lift feed iterm below
+            lappend chains [dict create feed $feed loads [list $iterm] name ${clock}_lift_[incr ::lift_index] \
+                count 0 gap [list lift_gap $below]]
+        }
+        if {![llength $chains]} {
+            break
+        }
+        foreach chain [grow_delays $chains] {
+            incr cells [dict get $chain count]
+        }
+        incr lifts [llength $chains]
+    }
+    set arrivals [register_arrivals $root]
+    puts [format "cts: %s register spread %.3f ns before, %.3f ns after %d lifts with %d delay cells" $clock $before \
+        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $lifts $cells]
+}
+
+set lift_index 0
+lift_branches pix_clk
+
+# Trim each macro to the lead
+# The registers' mean moves with the lifts, so the trim comes after them.
+estimate_parasitics -placement
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
     set root [[$block findBTerm $port] getNet]
@@ -301,23 +434,6 @@ foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     if {![llength $macro_pins]} {
         continue
     }
-
-    # Delay the register branches
-    set chains {}
-    foreach group [register_groups $root] {
-        lassign $group feed loads sinks
-        lappend chains [dict create feed $feed loads $loads name ${clock}_lead_[llength $chains] count 0 \
-            gap [list group_gap $sinks $macro_pins]]
-    }
-    foreach chain [grow_delays $chains] {
-        set sinks [lindex [dict get $chain gap] 1]
-        puts [format "cts: %s branch at %s, %d sinks, %d delay cells, %.3f ns behind the latest macro" $clock \
-            [[[lindex [dict get $chain loads] 0] getInst] getName] [llength $sinks] [dict get $chain count] \
-            [expr {[mean_late_arrival $sinks] - [latest_arrival $macro_pins]}]]
-    }
-
-    # Trim each earlier macro
-    # Pins are grouped by macro and net, because the tree builder may put a macro's two clock pins on different leaves.
     set chains {}
     set groups {}
     foreach iterm $macro_pins {

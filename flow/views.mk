@@ -4,7 +4,7 @@ ROUTE_BUILD ?= build
 VIEWS_DIR := $(ROUTE_BUILD)/views
 STA_RUN = sta -no_init -no_splash -exit -threads $(THREADS)
 
-.PHONY: views pin-order insertion-report latency-report port-report
+.PHONY: views pin-order insertion-report latency-report port-report power-report
 
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/views.sha256,flow/views.tcl flow/parasitics.tcl flow/pin_order.tcl flow/views_check.tcl flow/model_arcs.tcl flow/model_arcs.py flow/model_drive.tcl flow/port_report.tcl flow/port_model.py flow/finished.tcl doc/pin_order.csv $(ROUTE_COMMON)))
 
@@ -82,10 +82,14 @@ pin-order:
 	PIN_ORDER_UPDATE=1 ROUTE_INPUT=$(PIN_ORDER_DB) ROUTE_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) flow/pin_order.tcl
 
 # Clock insertion delay at each corner, on the finished design and the views' parasitics
+# The pixel clock's targets hold at slow: a mean register insertion of at most 3.0 ns and a register skew of at most
+# 0.44 ns.
 INSERTION_REPORT := $(ROUTE_BUILD)/reports/insertion.txt
+INSERTION_TARGETS := pix_clk 3.0 0.44
 insertion-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
 	@mkdir -p $(dir $(INSERTION_REPORT))
 	for corner in slow typ fast; do \
+		INSERTION_TARGETS="$(INSERTION_TARGETS)" INSERTION_TARGET_CORNER=slow \
 		INSERTION_CORNER=$$corner INSERTION_DB=$(FINAL_ODB) INSERTION_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
 			$(ROUTE_ENV) $(OPENROAD_RUN) flow/insertion_report.tcl >$(dir $(INSERTION_REPORT))insertion_$$corner.log 2>&1 \
 			|| { tail -n 20 $(dir $(INSERTION_REPORT))insertion_$$corner.log; exit 1; }; \
@@ -93,6 +97,20 @@ insertion-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
 	grep -h '^insertion:' $(dir $(INSERTION_REPORT))insertion_slow.log $(dir $(INSERTION_REPORT))insertion_typ.log \
 		$(dir $(INSERTION_REPORT))insertion_fast.log | awk '!/corner/ || !seen++' >$(INSERTION_REPORT)
 	cat $(INSERTION_REPORT)
+
+# Power by clock-network part, clock and unit
+# The activity is the sign-off workload's, by pin name, so the report runs after a sign-off run of the same netlist.
+# A database before detailed routing is judged with POWER_SPEF empty, on its own estimate.
+POWER_REPORT := $(ROUTE_BUILD)/reports/power.txt
+POWER_DB ?= $(FINAL_ODB)
+POWER_SPEF ?= $(VIEWS_DIR)/$(TOP)_typ.spef
+POWER_ACTIVITY ?= build/signoff/$(TOP)/activity/activity.tcl
+power-report: | $(KIT_MANIFEST)
+	@mkdir -p $(dir $(POWER_REPORT))
+	POWER_DB=$(POWER_DB) POWER_SPEF=$(POWER_SPEF) POWER_ACTIVITY=$(POWER_ACTIVITY) $(ROUTE_ENV) $(OPENROAD_RUN) \
+		flow/power_report.tcl >$(dir $(POWER_REPORT))power.log 2>&1 || { tail -n 20 $(dir $(POWER_REPORT))power.log; exit 1; }
+	grep '^power report:' $(dir $(POWER_REPORT))power.log >$(POWER_REPORT)
+	cat $(POWER_REPORT)
 
 # Tile-cache read path slack by edge at the slow corner
 LATENCY_REPORT := $(ROUTE_BUILD)/reports/latency.txt
