@@ -193,6 +193,43 @@ dict for {net_name pins} $slow_sinks {
 }
 puts "eco: $clock_buffers clock buffers"
 
+# Split long clock wires
+# The tree builder can feed a leaf from a branch buffer more than a millimetre away, which makes its registers late
+# against sign-off's port window. A buffer halfway along each wire over 600 um halves its delay. The SRAM branches
+# keep their wires, because their trim sets the lead.
+set split_wires 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+        continue
+    }
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]
+        || [string match *_clock_branch_* [$net getName]]} {
+        continue
+    }
+    lassign [$driver getAvgXY] ok driver_x driver_y
+    set far {}
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        lassign [$iterm getAvgXY] ok x y
+        if {abs($x - $driver_x) + abs($y - $driver_y) > 600 * $dbu} {
+            lappend far [list [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] $x $y]
+        }
+    }
+    if {![llength $far]} {
+        continue
+    }
+    set x [expr {([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 1}]] / double([llength $far]) + $driver_x) / 2.0 / $dbu}]
+    set y [expr {([tcl::mathop::+ {*}[lmap entry $far {lindex $entry 2}]] / double([llength $far]) + $driver_y) / 2.0 / $dbu}]
+    set name ${prefix}_clock_repeater_[incr split_wires]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [$net getName] -load_pins [lmap entry $far {lindex $entry 0}] \
+        -location [list $x $y] -buffer_name $name -net_name ${name}_net
+    puts [format "eco: %s halfway to %d far loads of %s" $name [llength $far] [$net getName]]
+}
+puts "eco: $split_wires long clock wires split"
+
 # Buffer macro pins over their limits
 # Repair judges the nets it touches on the placement estimate and leaves these pins alone.
 proc limit_violators {} {

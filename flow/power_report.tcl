@@ -14,24 +14,14 @@ set block [ord::get_db_block]
 set_cmd_units -time ns -capacitance pF -resistance kOhm
 
 # Read or estimate parasitics
-# A trial database before detailed routing has no extraction, so the estimate of its stage is used.
+# A trial database before detailed routing has no extraction, so its placement gives the estimate.
 if {[info exists env(POWER_SPEF)] && $env(POWER_SPEF) ne ""} {
     read_spef $env(POWER_SPEF)
     set parasitics "extracted ([file tail $env(POWER_SPEF)])"
 } else {
     set_estimate_rc
-    set source placement
-    foreach net [$block getNets] {
-        if {[$net getSigType] eq "CLOCK" && [llength [$net getGuides]]} {
-            set source global_routing
-            break
-        }
-    }
-    if {$source eq "global_routing"} {
-        grt::load_guides_cmd
-    }
-    estimate_parasitics -$source
-    set parasitics "estimated from $source"
+    estimate_parasitics -placement
+    set parasitics "estimated from placement"
 }
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
