@@ -51,6 +51,66 @@ the wide register banks that load rarely or in bursts: the frame settings, the s
 row-start sums. SRAMs, clock gates and synchronizers are always instantiated through their wrappers
 (``tvf_sram_512x64``, ``tvf_clock_gate``, ``tvf_sync``, ``tvf_reset_sync``).
 
+Clock trees
+-----------
+
+Each tree is built by ``flow/cts.tcl`` on the placed design in four steps, and every step finds its objects by
+query.
+
+1. Every clock gate is placed at the centre of its sinks and cloned where they spread. Its sinks are halved across
+   their longer side until each group spans at most 300 um and holds at most 32 registers, and each group gets its
+   own gate (119 gates become 354). The tree builder drives a small gated tree's leaves straight from its root
+   buffer, so a group of 32 sinks, four leaves of eight, keeps every net within the kit's fanout limit of 8 without a
+   split after the builder. A gate next to its sinks also keeps its gated tree short, which the builder would
+   otherwise pad everywhere else to match.
+2. The SRAM clock pins (``A_CLK``, ``A_BIST_CLK``) are taken off the tree, and the builder balances the registers
+   and gates alone. Each SRAM then gets its own ``sg13g2_buf_8`` beside the driver of the nearest ungated net that
+   arrives at least 0.8 ns before the SRAM's target, which is 0.7 ns ahead of the registers' mean at slow. Delay
+   cells beside the SRAM trim it to the lead.
+3. The builder uses ``sg13g2_buf_8`` for the trunk and the gated trees, with repeaters 400 um apart, and
+   ``sg13g2_buf_4`` leaves. A leaf of eight flip-flops within 80 um carries about 22 fF of clock pins and 15 fF of
+   wire, well inside an ``sg13g2_buf_4``. No dummy loads are added.
+4. Branches whose registers all arrive more than 0.30 ns (slow, with the derates) before the clock's latest register
+   get delay cells at their input, from the root down, as far as their own latest register allows.
+
+The insertion budget of ``pix_clk`` at slow, without derates, is 3.0 ns on average at the registers with at most
+0.44 ns between the earliest and the latest. The clock pin lies on the west edge, 591 um up, and the sinks' centre
+lies near the core's centre, so the trunk crosses about 1 mm before it branches. The table gives the budget of a median
+register at slow, as run 16 built it, from the global route's estimate without derates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - cells
+     - arrival at its end (ns)
+   * - clock pin to the placement's port buffer, 0.5 mm in
+     - 1
+     - 0.46
+   * - trunk to the sinks' centre and the first H-tree level
+     - 2
+     - 1.00
+   * - the builder's balancing buffers and one lift
+     - 6
+     - 1.40
+   * - three more H-tree levels and the leaf
+     - 3
+     - 2.44
+   * - clock gate
+     - 1
+     - 2.66
+   * - gated tree
+     - 2
+     - 2.99
+
+Where the fanout limit of 8 forces a level, the gated tree carries it: a gate clone drives one root buffer, which
+drives at most eight leaves. The SRAM branches leave the trunk about 1.2 ns in, so they need no lift of the
+registers.
+
+Port registers must stay within 0.5 ns of their clock's mean register arrival at every corner, sign-off's window for
+these clocks, because every port budget counts from that mean. The closure ECO splits any clock wire over 600 um with
+a buffer halfway, because a leaf fed from too far away makes its registers late against that window.
+
 Pipeline
 --------
 
@@ -304,6 +364,12 @@ both of them and leaves the next track on either side legal, so the global route
 detailed router can use. Over the macros TopMetal1 is the only upright routing layer. Nothing is drawn on TopMetal2,
 which belongs to the chip's grid. Static IR drop is at most 3% on ``VDD`` and on ``VSS``, measured from feed points
 where the chip's TopMetal2 straps will cross the TopMetal1 pins.
+
+Release 1.1 draws at most 76.0 mW on the sustained workload at the typical corner, 10% below release 1.0.1's
+84.4 mW (``[[goal]]`` on ``power_mw`` in the sign-off configuration). In release 1.0.1 the clock network drew 31.5 mW
+of it, and its buffers, repeaters, dummy loads and wires about 25 mW, while the registers' own clock power, 31.4 mW, and
+the SRAMs, 11.4 mW, are set by the RTL. The saving therefore comes from the tree (section Clock trees), and
+``make power-report`` shows where the power goes by clock-network part, clock and unit.
 
 Timing plan
 -----------

@@ -196,9 +196,10 @@ puts "eco: $clock_buffers clock buffers"
 # Split long clock wires
 # The tree builder can feed a leaf from a branch buffer more than a millimetre away, which makes its registers late
 # against sign-off's port window. A buffer halfway along each wire over 600 um halves its delay. The SRAM branches
-# keep their wires, because their trim sets the lead.
+# keep their wires, because their trim sets the lead. Only the first round splits, because hold repair judges a
+# changed clock net on its estimate until the next round extracts it.
 set split_wires 0
-foreach net [$block getNets] {
+foreach net [expr {$prefix eq "eco" ? [$block getNets] : {}}] {
     if {[$net getSigType] ne "CLOCK"} {
         continue
     }

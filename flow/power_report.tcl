@@ -166,6 +166,9 @@ proc cell_kind {name info} {
     if {[regexp {lgcp} $master]} {
         return "clock gates"
     }
+    if {[string match *_lift_* $name]} {
+        return "lift delay cells"
+    }
     if {[regexp {_lead_|_trim_} $name] || [string match sg13g2_dlygate* $master]} {
         return "macro-lead delay cells"
     }
@@ -224,7 +227,12 @@ dict for {name info} $tree {
     }
     add_part [list $clock $kind] $internal 0.0 $leakage 1
     add_part [list $clock unit $unit] [expr {$internal + $leakage}] 0.0 0.0 1
-    set output [expr {[string match sg13g2_inv* [dict get $info master]] ? "Y" : [expr {[regexp lgcp [dict get $info master]] ? "GCLK" : "X"}]}]
+    set output X
+    if {[string match sg13g2_inv* [dict get $info master]]} {
+        set output Y
+    } elseif {[regexp lgcp [dict get $info master]]} {
+        set output GCLK
+    }
     set net [get_nets -quiet -of_objects [get_pins $name/$output]]
     if {[dict exists $info dummy] || $net in {"" NULL}} {
         continue
@@ -259,8 +267,8 @@ lassign [sta::design_power $scene] total_internal total_switching total_leakage 
 set counted 0.0
 puts [format "power report: %-8s %-24s %6s %9s %9s %9s %9s" clock part cells internal switching leakage total]
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
-    foreach kind {"root and trunk buffers" "repeaters" "leaf buffers" "fanout-split buffers" "macro-lead delay cells"
-        "balancing loads" "clock gates" "clock wires" "clock pins" "registers" "SRAM macros"} {
+    foreach kind {"root and trunk buffers" "repeaters" "leaf buffers" "fanout-split buffers" "lift delay cells"
+        "macro-lead delay cells" "balancing loads" "clock gates" "clock wires" "clock pins" "registers" "SRAM macros"} {
         if {![dict exists $parts [list $clock $kind]]} {
             continue
         }

@@ -193,5 +193,7 @@ Records
   the clock-tree leaves, the two-round closure ECO and the whole sign-off run from an empty build folder
 - ``14_signoff.rst``: run 14, one cell Liberty for flow and sign-off, the sizing-first closure ECO, diodes on every
   gate of a failing net, and the clean rebuild that signs off
+- ``16_clock_power.rst``: run 16, where release 1.0.1's power went, the clock-tree trials, the release 1.1 tree
+  and its sign-off run with three misses
 - ``15_release.rst``: run 15, why release 1.0's timing models read better than the block, the models written with
   the sign-off derates and checked against the block, and the clean rebuild of release 1.0.1
