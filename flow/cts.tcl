@@ -260,6 +260,103 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc $env(ROUTE_SDC)
 
+# Feed far loads from a nearer net
+# The builder can hang a leaf on a branch buffer across the core (1.4 mm for two fab_clk leaves of the southern
+# slice), and its registers then come 0.3 to 0.5 ns late. A load more than 650 um from its driver moves to the
+# nearest net of the same gating domain whose driver arrives within 0.15 ns of its own driver, stands at most half as
+# far, and drives fewer than eight pins. A repeater left without loads is removed.
+set refeed_distance [expr {650 * $dbu}]
+proc pin_arrival {iterm} {
+    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+}
+
+# Name a clock net's gating domain: the first driver up the tree that is not a buffer
+proc clock_domain {net} {
+    while {1} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            return "port:[$net getName]"
+        }
+        set inst [$driver getInst]
+        if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]]} {
+            return "cell:[$inst getName]"
+        }
+        set net [[$inst findITerm A] getNet]
+    }
+}
+
+proc refeed_far_loads {} {
+    set nets {}
+    foreach net [$::block getNets] {
+        set driver [$net getFirstOutput]
+        if {[$net getSigType] ne "CLOCK" || $driver eq "NULL"
+                || ![regexp {^sg13g2_buf} [[[$driver getInst] getMaster] getName]]} {
+            continue
+        }
+        lassign [$driver getAvgXY] ok x y
+        lappend nets [list $net [clock_domain $net] [pin_arrival $driver] $x $y]
+    }
+    set moved 0
+    set removed 0
+    foreach entry $nets {
+        lassign $entry net domain arrival dx dy
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            lassign [$iterm getAvgXY] ok x y
+            set distance [expr {abs($x - $dx) + abs($y - $dy)}]
+            if {$distance <= $::refeed_distance} {
+                continue
+            }
+            set best ""
+            foreach other $nets {
+                lassign $other other_net other_domain other_arrival ox oy
+                set other_distance [expr {abs($x - $ox) + abs($y - $oy)}]
+                if {$other_net eq $net || $other_domain ne $domain || abs($other_arrival - $arrival) > 0.15
+                        || $other_distance > $distance / 2 || [llength [$other_net getITerms]] > 8} {
+                    continue
+                }
+                if {$best eq "" || $other_distance < [lindex $best 1]} {
+                    set best [list $other_net $other_distance]
+                }
+            }
+            if {$best eq ""} {
+                continue
+            }
+            lassign $best other_net other_distance
+            $iterm disconnect
+            $iterm connect $other_net
+            incr moved
+            puts [format "cts: %s/%s moved from %s (%.0f um) to %s (%.0f um)" [[$iterm getInst] getName] \
+                [[$iterm getMTerm] getName] [$net getName] [expr {$distance / $::dbu}] [$other_net getName] \
+                [expr {$other_distance / $::dbu}]]
+        }
+    }
+
+    # Remove repeaters that drive nothing now
+    set found 1
+    while {$found} {
+        set found 0
+        foreach inst [$::block getInsts] {
+            set output [$inst findITerm X]
+            if {![regexp {^sg13g2_buf} [[$inst getMaster] getName]] || $output eq "NULL" || [$output getNet] eq "NULL"
+                    || [[$output getNet] getSigType] ne "CLOCK" || [llength [[$output getNet] getITerms]] > 1
+                    || [llength [[$output getNet] getBTerms]]} {
+                continue
+            }
+            set net [$output getNet]
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $net
+            incr removed
+            set found 1
+        }
+    }
+    puts "cts: $moved far clock loads fed from nearer nets, $removed idle repeaters removed"
+}
+refeed_far_loads
+estimate_parasitics -placement
+
 # Branch the macros off the tree
 # The macro clocks (A_CLK, A_BIST_CLK) lead the registers' mean arrival by 0.7 ns at slow, to cover most of the SRAM
 # input hold and widen the A_DOUT window. Each macro gets its own sg13g2_buf_8 beside the driver of an ungated tree
