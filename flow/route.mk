@@ -6,6 +6,7 @@ GRT_ODB := $(ROUTE_BUILD)/grt/$(TOP).odb
 DRT_ODB := $(ROUTE_BUILD)/drt/$(TOP).odb
 ECO_ODB := $(ROUTE_BUILD)/eco/$(TOP).odb
 ECO2_ODB := $(ROUTE_BUILD)/eco2/$(TOP).odb
+ECO3_ODB := $(ROUTE_BUILD)/eco3/$(TOP).odb
 FINAL_DIR := $(patsubst %/,%,$(dir $(FINAL_ODB)))
 LAYOUT_PICTURE := $(FINAL_DIR)/$(TOP).png
 
@@ -56,29 +57,37 @@ $(DRT_ODB): $(GRT_ODB) $(ROUTE_BUILD)/stamps/drt.sha256 | $(KIT_MANIFEST)
 drt: $(DRT_ODB)
 
 # Run the closure ECO
-# The routed database is extracted in a session of its own, because extraction drops the router's patches.
-$(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
+# Each round extracts the previous database in a session of its own, because extraction drops the router's patches,
+# and reads the previous stage's detailed-route report. $(1) is that stage's folder.
+define eco_round
 	@mkdir -p $(@D)
-	ECO_STEP=extract $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) $(OPENROAD_RUN) flow/eco.tcl >$(@D)/extract.log 2>&1 \
-		|| { tail -n 20 $(@D)/extract.log; false; }
-	$(call route_stage,flow/eco.tcl,$<,$(@D),eco)
+	ECO_STEP=extract $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) env ECO_DRC_REPORT=$(1)drc.rpt $(OPENROAD_RUN) flow/eco.tcl \
+		>$(@D)/extract.log 2>&1 || { tail -n 20 $(@D)/extract.log; false; }
+	$(call route_stage,flow/eco.tcl,$<,$(@D),eco,env ECO_DRC_REPORT=$(1)drc.rpt $(OPENROAD_RUN))
+endef
+
+$(ECO_ODB): $(DRT_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
+	$(call eco_round,$(dir $(DRT_ODB)))
 
 # Run a second ECO round
 # The first round judges the nets that it changes by the placement estimate, so misses on those nets show only in
 # the next extraction.
-ECO2_RUNNER = env ECO_DRC_REPORT=$(dir $(ECO_ODB))drc.rpt $(OPENROAD_RUN)
 $(ECO2_ODB): $(ECO_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
-	@mkdir -p $(@D)
-	ECO_STEP=extract $(ROUTE_ENV) ROUTE_INPUT=$< ROUTE_DIR=$(@D) $(ECO2_RUNNER) flow/eco.tcl >$(@D)/extract.log 2>&1 \
-		|| { tail -n 20 $(@D)/extract.log; false; }
-	$(call route_stage,flow/eco.tcl,$<,$(@D),eco,$(ECO2_RUNNER))
+	$(call eco_round,$(dir $(ECO_ODB)))
 
-eco: $(ECO2_ODB)
+# Run a third ECO round
+# The second round's hold repair and reroute can take back setup that its own setup repair left: in run 17 one BIST
+# output path lost 0.12 ns that way and missed by 0.5 ps at sign-off. The third round extracts the second round's
+# result and repairs it.
+$(ECO3_ODB): $(ECO2_ODB) $(ROUTE_BUILD)/stamps/eco.sha256 | $(KIT_MANIFEST)
+	$(call eco_round,$(dir $(ECO2_ODB)))
+
+eco: $(ECO3_ODB)
 
 # Finish the block
 # ECO=0 finishes the detailed route without the closure ECO.
 ECO ?= 1
-FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO2_ODB),$(DRT_ODB))
+FINISH_INPUT := $(if $(filter 1,$(ECO)),$(ECO3_ODB),$(DRT_ODB))
 $(FINAL_ODB): $(FINISH_INPUT) $(ROUTE_BUILD)/stamps/finish.sha256 | $(KIT_MANIFEST)
 	$(call route_stage,flow/finish.tcl,$<,$(@D),finish)
 
