@@ -3,8 +3,9 @@ Simancas-TVF integration notes
 
 You place ``simancas_tvf`` as one hardened block of 1942.56 x 2328.48 um. These notes give what the chip top must
 provide and what it gets. The ports and registers are in the interface document, and the floorplan and clocking in
-the plan. Every figure below comes from run 15 (commit 3a4afdf), the clean ``make signoff`` of release 1.0.1, unless
-another run is named. Its layout is that of run 14, which signed release 1.0 off.
+the plan. Every figure below comes from run 17 (commit 67a7064), the clean ``make signoff`` of release 1.1, unless
+another run is named. Release 1.1 keeps release 1.0.1's outline, pins, macros and power grid, and rebuilds the clock
+trees and everything after them.
 
 Views
 -----
@@ -42,8 +43,8 @@ reads each view back: OpenROAD reads the abstract and the six timing models over
 abstract's size and ports, and OpenSTA links the netlist to the kit's cells, reads the slow parasitics and fails on
 any net left without them. ``make check-withdrawn-views`` searches every view for the withdrawn 1024 x 64 macro.
 
-The pin-order table first landed at commit 742765a, written from run 13's database, and the databases of runs 14 and 15 match it
-pin for pin. No table was committed with the first full pass (run 10), and the part of the floorplan script that places the
+The pin-order table first landed at commit 742765a, written from run 13's database, and the databases of runs 14, 15
+and 17 match it pin for pin. No table was committed with the first full pass (run 10), and the part of the floorplan script that places the
 pins has not changed in function since before that run.
 
 Timing models
@@ -82,7 +83,7 @@ constraints: the same clocks and uncertainty, ``sg13g2_buf_4`` drivers, 10 fF lo
 reference register's clock arrival, late for setup and early for hold, as sign-off counts it. The views stage fails
 where a model reads better than the block by more than 5 ps. The worst slack of each interface at slow, in ns:
 
-.. list-table:: Slow corner, run 15
+.. list-table:: Slow corner, run 17
    :header-rows: 1
 
    * - interface
@@ -93,60 +94,61 @@ where a model reads better than the block by more than 5 ps. The worst slack of 
      - model hold
    * - ``thermal_*`` in
      - 11
-     - 0.584
-     - 0.584
-     - 0.477
-     - 0.477
+     - 0.130
+     - 0.130
+     - 0.508
+     - 0.508
    * - ``visible_*`` in
      - 33
-     - 0.335
-     - 0.335
-     - 0.463
-     - 0.463
+     - 0.177
+     - 0.177
+     - 0.666
+     - 0.666
    * - ``fused_*`` out
      - 11
-     - 3.299
-     - 3.299
-     - 0.568
-     - 0.568
+     - 3.383
+     - 3.383
+     - 0.529
+     - 0.529
    * - ``dma_in_*`` in
      - 145
-     - 0.237
-     - 0.236
-     - 0.276
-     - 0.276
+     - 0.219
+     - 0.219
+     - 0.261
+     - 0.261
    * - ``dma_out_*`` out
      - 145
-     - 2.329
-     - 2.330
-     - 0.389
-     - 0.388
+     - 2.290
+     - 2.291
+     - 0.433
+     - 0.433
    * - ``bist_*`` in
      - 145
-     - 0.461
-     - 0.461
-     - 0.311
-     - 0.311
+     - 0.467
+     - 0.467
+     - 0.459
+     - 0.459
    * - ``bist_*`` out
      - 65
-     - 2.518
-     - 2.518
-     - 0.499
-     - 0.499
+     - 2.583
+     - 2.583
+     - 0.465
+     - 0.465
    * - ``reg_*`` in
      - 42
-     - 14.452
-     - 14.452
-     - 0.420
-     - 0.420
+     - 13.713
+     - 13.713
+     - 0.431
+     - 0.431
    * - ``reg_*`` out
      - 33
-     - 22.150
-     - 22.150
-     - 0.377
-     - 0.376
+     - 22.101
+     - 22.101
+     - 0.378
+     - 0.378
 
-The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``).
+The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``), at
+run 17 as at run 15.
 
 The models of release 1.0 (run 14) read ``pix_clk`` input setup up to 0.37 ns better than the block. One path shows
 why, ``thermal_valid`` rising to ``u_input.port_x_last_reg`` at slow. The block's slack is 0.584 ns, and release
@@ -193,7 +195,7 @@ Clocks
 against the block's insertion delay, which ``make insertion-report`` gives at each corner without OCV derates, from
 the clock port to the register and SRAM clock pins:
 
-.. list-table:: Insertion delay (ns)
+.. list-table:: Insertion delay (ns), run 17
    :header-rows: 1
 
    * - clock
@@ -203,27 +205,28 @@ the clock port to the register and SRAM clock pins:
      - fast min / mean / max
    * - ``pix_clk``
      - 8,823 registers
-     - 3.352 / 3.620 / 3.801
-     - 2.151 / 2.311 / 2.440
-     - 1.471 / 1.583 / 1.699
+     - 2.452 / 2.827 / 3.126
+     - 1.533 / 1.759 / 1.945
+     - 1.008 / 1.161 / 1.296
    * - ``pix_clk``
      - 10 SRAMs (20 clock pins)
-     - 2.887 / 3.234 / 3.485
-     - 1.836 / 2.092 / 2.277
-     - 1.262 / 1.460 / 1.605
+     - 1.974 / 2.140 / 2.366
+     - 1.236 / 1.343 / 1.491
+     - 0.824 / 0.898 / 1.002
    * - ``fab_clk``
      - 584 registers
-     - 1.308 / 1.379 / 1.654
-     - 0.842 / 0.891 / 1.094
-     - 0.582 / 0.621 / 0.777
+     - 1.277 / 1.340 / 1.483
+     - 0.813 / 0.849 / 0.923
+     - 0.551 / 0.571 / 0.606
    * - ``cfg_clk``
      - 997 registers
-     - 1.103 / 1.257 / 1.314
-     - 0.699 / 0.799 / 0.838
-     - 0.475 / 0.542 / 0.565
+     - 0.991 / 1.194 / 1.289
+     - 0.618 / 0.740 / 0.797
+     - 0.410 / 0.484 / 0.517
 
-The SRAMs are clocked about 0.4 ns ahead of the registers at slow on purpose, so that each read has more of the
-period.
+The SRAMs are clocked about 0.7 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
+period. Release 1.0.1 (run 15) reached the ``pix_clk`` registers at 3.352 / 3.620 / 3.801 ns at slow, so a top
+balanced to release 1.0.1 must take about 0.8 ns out of its ``pix_clk`` path to this block.
 
 Port budgets
 ------------
@@ -268,8 +271,8 @@ minimum input and output delay is 0 in every case.
      - 16.0
      - 16.0
 
-The mean arrival that the budgets count from, with the block's OCV derates, is 3.586 ns for ``pix_clk``, 1.367 ns
-for ``fab_clk`` and 1.239 ns for ``cfg_clk`` at slow, and 1.561, 0.612 and 0.532 ns at fast. The reset ports have no
+The mean arrival that the budgets count from, with the block's OCV derates, is 2.803 ns for ``pix_clk``, 1.331 ns
+for ``fab_clk`` and 1.181 ns for ``cfg_clk`` at slow, and 1.146, 0.564 and 0.476 ns at fast. The reset ports have no
 budget. They are bounded by a maximum delay of 8.5 ns, because they are synchronized inside the block.
 
 Supplies
@@ -282,7 +285,7 @@ whose straps must cross the stripes and connect to them with vias.
 The block's static IR drop was measured from feed points where horizontal TopMetal2 straps cross the stripes. The
 straps are assumed to alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap every 200 um, the
 first ``VDD`` strap 100 um and the first ``VSS`` strap 200 um above the core's bottom edge. With that grid the block
-drops 1.08 mV (0.090%) on ``VDD`` and 1.06 mV (0.088%) on ``VSS`` on the sustained workload at typical, which leaves the rest of the
+drops 0.96 mV (0.080%) on ``VDD`` and 0.94 mV (0.078%) on ``VSS`` on the sustained workload at typical, which leaves the rest of the
 3% budget per rail to the chip's straps, bumps and package. A strap pitch wider than 200 um gives a larger drop inside
 the block.
 

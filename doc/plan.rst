@@ -54,7 +54,7 @@ row-start sums. SRAMs, clock gates and synchronizers are always instantiated thr
 Clock trees
 -----------
 
-Each tree is built by ``flow/cts.tcl`` on the placed design in four steps, and every step finds its objects by
+Each tree is built by ``flow/cts.tcl`` on the placed design in five steps, and every step finds its objects by
 query.
 
 1. Every clock gate is placed at the centre of its sinks and cloned where they spread. Its sinks are halved across
@@ -70,7 +70,11 @@ query.
 3. The builder uses ``sg13g2_buf_8`` for the trunk and the gated trees, with repeaters 400 um apart, and
    ``sg13g2_buf_4`` leaves. A leaf of eight flip-flops within 80 um carries about 22 fF of clock pins and 15 fF of
    wire, well inside an ``sg13g2_buf_4``. No dummy loads are added.
-4. Branches whose registers all arrive more than 0.30 ns (slow, with the derates) before the clock's latest register
+4. A load that the builder hung more than 650 um from its driver moves to the nearest net of the same gating domain
+   (the same clock gate, or none) whose driver arrives within 0.15 ns of its own driver, stands at most half as far
+   and drives fewer than eight pins. The builder had fed two ``fab_clk`` leaves of the southern slice from a branch
+   buffer 1.4 mm north, and their registers came 0.5 ns after the clock's mean; seven loads move on this placement.
+5. Branches whose registers all arrive more than 0.30 ns (slow, with the derates) before the clock's latest register
    get delay cells at their input, from the root down, as far as their own latest register allows.
 
 The insertion budget of ``pix_clk`` at slow, without derates, is 3.0 ns on average at the registers with at most
@@ -108,8 +112,16 @@ drives at most eight leaves. The SRAM branches leave the trunk about 1.2 ns in, 
 registers.
 
 Port registers must stay within 0.5 ns of their clock's mean register arrival at every corner, sign-off's window for
-these clocks, because every port budget counts from that mean. The closure ECO splits any clock wire over 600 um with
-a buffer halfway, because a leaf fed from too far away makes its registers late against that window.
+these clocks, because every port budget counts from that mean. Step 4 keeps leaves near their drivers for that
+reason, and the closure ECO's first round splits any clock wire still over 600 um with a buffer halfway; the later
+rounds extract that buffer and repair hold around it.
+
+The register skew of ``pix_clk`` is set less by the tree as built than by how far the placement estimate, on which
+the builder and the lift balance it, stands from the extracted layout. On run 17's routed database the estimate puts
+the registers 0.21 ns later on average than the extraction, with a standard deviation of 0.056 ns, and the
+difference runs from -0.10 ns on one cache bank's gated read registers to +0.38 ns on another's. Between the 1st and the 99th percentile the registers span 0.29 ns on the
+estimate and 0.53 ns on the extraction. Balancing on extracted parasitics, after the detailed route, is the next step
+for the 0.44 ns target.
 
 Pipeline
 --------

@@ -82,21 +82,21 @@ pin-order:
 	PIN_ORDER_UPDATE=1 ROUTE_INPUT=$(PIN_ORDER_DB) ROUTE_DIR=$(VIEWS_DIR) $(OPENROAD_RUN) flow/pin_order.tcl
 
 # Clock insertion delay at each corner, on the finished design and the views' parasitics
-# The pixel clock's targets hold at slow: a mean register insertion of at most 3.0 ns and a register skew of at most
+# Every corner is reported before a missed target fails the stage. The pixel clock's targets hold at slow: a mean register insertion of at most 3.0 ns and a register skew of at most
 # 0.44 ns.
 INSERTION_REPORT := $(ROUTE_BUILD)/reports/insertion.txt
 INSERTION_TARGETS := pix_clk 3.0 0.44
 insertion-report: $(VIEWS_DIR)/$(TOP).lef | $(KIT_MANIFEST)
 	@mkdir -p $(dir $(INSERTION_REPORT))
-	for corner in slow typ fast; do \
+	status=0; for corner in slow typ fast; do \
 		INSERTION_TARGETS="$(INSERTION_TARGETS)" INSERTION_TARGET_CORNER=slow \
 		INSERTION_CORNER=$$corner INSERTION_DB=$(FINAL_ODB) INSERTION_SPEF=$(VIEWS_DIR)/$(TOP)_$$corner.spef \
 			$(ROUTE_ENV) $(OPENROAD_RUN) flow/insertion_report.tcl >$(dir $(INSERTION_REPORT))insertion_$$corner.log 2>&1 \
-			|| { tail -n 20 $(dir $(INSERTION_REPORT))insertion_$$corner.log; exit 1; }; \
-	done
+			|| { tail -n 20 $(dir $(INSERTION_REPORT))insertion_$$corner.log; status=1; }; \
+	done; \
 	grep -h '^insertion:' $(dir $(INSERTION_REPORT))insertion_slow.log $(dir $(INSERTION_REPORT))insertion_typ.log \
-		$(dir $(INSERTION_REPORT))insertion_fast.log | awk '!/corner/ || !seen++' >$(INSERTION_REPORT)
-	cat $(INSERTION_REPORT)
+		$(dir $(INSERTION_REPORT))insertion_fast.log | awk '!/corner/ || !seen++' >$(INSERTION_REPORT); \
+	cat $(INSERTION_REPORT); exit $$status
 
 # Power by clock-network part, clock and unit
 # The activity is the sign-off workload's, by pin name, so the report runs after a sign-off run of the same netlist.

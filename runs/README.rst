@@ -174,6 +174,26 @@ what followed.
      - 0
      - 0 after the detailed route and both ECO rounds; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
      - 1,226,344 finished
+   * - 16
+     - 5d4270b, 1403cf9
+     - release 1.1's clock trees on run 15's placement, routing, two ECO rounds and the whole sign-off run: SIGNOFF
+       FAIL on hold, one SRAM output load and ``fab_clk`` port skew
+     - +0.121 at slow on sign-off's extraction
+     - 0
+     - -0.039 (fast)
+     - 0
+     - 0 after the detailed route and both ECO rounds
+     - not kept
+   * - 17
+     - 2efcb61, 67a7064
+     - rebuild from an empty build folder, far clock loads fed from nearer nets, three ECO rounds, the whole sign-off
+       run: SIGNOFF PASS; ``pix_clk`` register skew 0.675 ns against the project's 0.44
+     - +0.130 at slow on sign-off's extraction
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,170,531 finished
 
 Records
 -------
@@ -193,7 +213,9 @@ Records
   the clock-tree leaves, the two-round closure ECO and the whole sign-off run from an empty build folder
 - ``14_signoff.rst``: run 14, one cell Liberty for flow and sign-off, the sizing-first closure ECO, diodes on every
   gate of a failing net, and the clean rebuild that signs off
-- ``16_clock_power.rst``: run 16, where release 1.0.1's power went, the clock-tree trials, the release 1.1 tree
-  and its sign-off run with three misses
 - ``15_release.rst``: run 15, why release 1.0's timing models read better than the block, the models written with
   the sign-off derates and checked against the block, and the clean rebuild of release 1.0.1
+- ``16_clock_power.rst``: run 16, where release 1.0.1's power went, the clock-tree trials, the release 1.1 tree
+  and its sign-off run with three misses
+- ``17_release.rst``: run 17, the far clock loads fed nearer, the third ECO round, the clean rebuild that signs release
+  1.1 off, and where the ``pix_clk`` register skew comes from
