@@ -84,6 +84,10 @@ insertion report failed on the ``pix_clk`` register skew:
     insertion: slow  pix_clk  mean register insertion 2.827 ns, target at most 3.000 ns: met
     insertion: slow  pix_clk  register skew 0.675 ns, target at most 0.440 ns: MISSED
 
+With the records commit a6124cd checked out on this build, ``signoff run signoff/simancas_tvf.toml --release`` gave
+``SIGNOFF PASS simancas_tvf: 30 passed; not applicable: frozen, rebuilt, levels, faults``, the record of
+``runs/signoff.csv`` among the 30.
+
 ``make insertion-report`` stopped at its first corner then. It now reports all three before it fails (the typical
 and fast figures are in the integration notes). ``make port-report`` passed at all three corners, within 1 ps at
 every interface. The power report on the finished database reads 72.34 mW against sign-off's 72.53 mW.
