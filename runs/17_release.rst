@@ -170,6 +170,13 @@ database was compared with the estimate that the tree is balanced on.
 - A clock wire model fitted to that database (1.2 ohm and 0.19 fF per um in place of 2.49 and 0.145) brought the
   standard deviation only from 0.055 to 0.048 ns over both clocks' registers, so it was not taken further.
 
+- On the finished database with the slow extraction and no derates, a scratch script re-sized only the 49 lift cells
+  (``sg13g2_dlygate4sd3_1`` to ``sg13g2_buf_4``), each to the size that best kept its branch inside a 0.40 ns window
+  under the latest register outside every lift branch. It read 0.675 ns before and at best 0.588 ns after, and then
+  swung between 0.588 and 0.606 ns. 8,369 of the 8,823 registers sit below some lift cell, and a branch that holds
+  both early and late registers can't move as a whole, so sizes alone can't reach the target.
+
 So the estimate that the builder and the lift balance on, not the tree's structure, sets most of the routed spread.
-Balancing on extracted parasitics after the detailed route is the next step, with the lift step's reading order
-fixed; both are listed in ``signoff/pending``.
+Balancing on extracted parasitics after the detailed route, with new delay cells near the leaves rather than sizes
+of the existing ones, is the next step, with the lift step's reading order fixed; both are listed in
+``signoff/pending``.
