@@ -331,8 +331,9 @@ BIST
 The BIST port serves all ten macros through ``bist_sel``, on ``pix_clk``. Every ``bist_*`` input is registered at the
 port. Raise ``bist_en`` and wait for ``bist_ready``, which takes at most 110 cycles while the block drains its
 pipeline and switches the macros to test mode. A request is then taken on every rising edge, and read data appears on
-``bist_dout`` three edges after its request. Drop ``bist_en`` to leave, and ``bist_ready`` falls on the next edge.
-The frame that BIST interrupted is abandoned, and the streams must restart on a frame boundary.
+``bist_dout`` three edges after its request. Drop ``bist_en`` to leave. The interface document, section BIST, gives
+the edge on which ``bist_ready`` falls. The frame that BIST interrupted is abandoned, and the streams must restart on
+a frame boundary.
 
 Pass-through
 ------------

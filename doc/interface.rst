@@ -196,8 +196,8 @@ You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold t
 cycle. For a read, ``reg_rdata`` is valid in that cycle. For a write it is 0. You may lower ``reg_req`` in the cycle
 after the acknowledge, or present the next request there. The port never acknowledges in the cycle right after an
 acknowledge. An ordinary access is acknowledged 1 or 2 cycles after ``reg_req`` is first seen. A ``COMMIT`` write
-that meets a commit handshake in progress is acknowledged when that handshake ends, a few ``pix_clk`` and ``cfg_clk``
-cycles later.
+that meets a commit handshake in progress is acknowledged when that handshake ends, which at the rated clocks is at
+most 8 cycles after ``reg_req`` is first seen.
 
 ``reg_addr`` is a register number. Numbers that the table does not list read 0, and writes to them are acknowledged
 and have no effect.
@@ -279,14 +279,18 @@ and have no effect.
      - ``FRAME_COUNT``
      - read
      - 0
-     - [15:0] thermal frames completed since the pixel reset
+     - [15:0] thermal frames completed since the pixel reset. A frame counts once its search result is applied.
+       BIST abandons a frame unless the block has issued the two rows that it adds after the frame's last pixel by
+       the edge after the one that samples ``bist_en`` high. Such a frame's search ends during the BIST entry, and
+       the frame counts
 
 The identity homography is ``H0 = H4 = 0x00100000``, ``H8 = 0x10000000`` and 0 elsewhere. Holding registers read
 back what was written, masked to their fields (bits [2:0] of the width read 0). They act only through ``COMMIT``, which
 copies all of them at once into a committed set. The copy is legalised: the width is clamped to 16 to 1280, the height
 to 4 to 1024, and ``BAND_HI`` to ``BAND_LO`` to ``BAND_LO + 21``. ``STATUS`` bits are set by the pixel side, reported
 after each frame, and stay set until you write 1 to them. ``PARALLAX``, ``BEST_SCORE`` and ``FRAME_COUNT`` are
-updated after each frame's search, and read 0 while ``pix_clk`` is in reset.
+updated after each frame's search and at each BIST entry, which repeats the last completed frame's values. They read 0
+while ``pix_clk`` is in reset.
 
 Commit
 ~~~~~~
@@ -310,9 +314,10 @@ Frames and streams
 ------------------
 
 A thermal frame is the committed width *W* times height *H*. The block counts columns and rows itself.
-``thermal_sof`` must be 1 on the first pixel of a frame only, and ``thermal_eol`` on column *W* - 1 only. A mark in
-any other place sets ``THERMAL_FORMAT`` and is otherwise ignored. Pixels that arrive before a pixel with
-``thermal_sof`` are taken and dropped, and set ``THERMAL_FORMAT``.
+``thermal_sof`` must be 1 on the first pixel of a frame only, and ``thermal_eol`` on column *W* - 1 only. A missing or
+misplaced mark sets ``THERMAL_FORMAT`` and is otherwise ignored, except that a frame starts only at a pixel with
+``thermal_sof``. Pixels that arrive before a pixel with ``thermal_sof`` are taken and dropped, and set
+``THERMAL_FORMAT`` in the next frame's report, or in that of a BIST entry that comes first.
 
 The visible stream has no marks. Beat *b* of a row carries pixels 4\ *b* to 4\ *b* + 3, pixel 4\ *b* in bits [7:0].
 A row is *W* / 4 beats and a frame *H* rows, counted from the first beat that the block accepts after fusion is
@@ -329,7 +334,8 @@ warped with the parallax that frame *n* chose. The block passes one fused pixel 
 always valid and ``fused_ready`` always high, the fused pixels of a frame leave on consecutive cycles.
 
 With ``FUSE`` clear in a frame's set, the fused pixel is the thermal pixel, the visible stream is not taken for that
-frame (``visible_ready`` low) and the search does not run, so ``PARALLAX`` stays and ``BEST_SCORE`` reads 0.
+frame (``visible_ready`` low) and the search scores nothing, so ``PARALLAX`` stays, apart from a ``LOAD_PARALLAX`` of
+the frame's set, and ``BEST_SCORE`` reads 0.
 
 The fused output depends on a thermal row only once the visible rows that its warp can reach have arrived: row *t* is
 taken when visible rows up to ``clamp(t + BAND_HI + 1, 0, H - 1)`` are in the band. Warped coordinates outside
@@ -353,17 +359,23 @@ Every ``bist_*`` input is registered at the port. When ``bist_en`` rises, the bl
 pixels already issued finish (they still leave on the fused port), discards buffered visible words, any single
 visible beat, partial line-store words and up to two thermal pixels that were taken but not yet issued, keeps every
 macro idle for one cycle, switches all macros to test mode,
-keeps them idle for one more cycle and raises ``bist_ready``. This takes at most 110 ``pix_clk`` cycles. The
-interrupted frame is abandoned: its fused frame ends early, and ``BIST_ABORT`` is set.
+keeps them idle for one more cycle and raises ``bist_ready``. This takes at most 110 ``pix_clk`` cycles. Neither
+input accepts a transfer after the second rising edge after the one that samples ``bist_en`` high. When ``bist_en``
+rises, the visible source withdraws a beat that it is offering, the one exception to the hold rule, and restarts with
+the first beat of a frame.
+
+The interrupted frame is abandoned. Its fused output is a prefix of the frame, of a length that is free. A
+``LOAD_PARALLAX`` made at the start of the abandoned frame stands, and is not made again. ``BIST_ABORT`` is set at
+every BIST entry, also when no frame is in progress.
 
 While ``bist_ready`` is 1, a request is taken on every rising edge. ``bist_men`` with ``bist_wen`` writes ``bist_din``
 under the bit mask ``bist_bm`` to word ``bist_addr`` of the selected macro, and ``bist_men`` with ``bist_ren`` reads
 it. The data read by a request sampled at rising edge *n* is on ``bist_dout`` from edge *n* + 3 until the next read
 replaces it.
 
-When ``bist_en`` falls, ``bist_ready`` falls on the next edge, the macros return to functional mode with an idle cycle
-on each side of the change, and the band, line store and search are cleared. The thermal input restarts at the next
-pixel with ``thermal_sof`` and the visible input at its next beat, which must be the first of a frame.
+``bist_ready`` is low from the edge after the one that samples ``bist_en`` low. The macros then return to functional
+mode with an idle cycle on each side of the change, and the band, line store and search are cleared. The thermal
+input restarts at the next pixel with ``thermal_sof`` and the visible input at its next beat.
 
 Reset of one domain
 -------------------
@@ -376,7 +388,8 @@ Reset of one domain
      - what the other domains see
    * - ``pix_rst_n``
      - clears the pixel pipeline, band, line store, search, parallax (0), frame counters and both frame sets. The
-       pending set becomes the reset set with ``FUSE`` clear
+       pending set becomes the reset set with ``FUSE`` clear. With ``bist_en`` held high through the reset, BIST is
+       entered again after it
      - the register port keeps working. ``PARALLAX``, ``BEST_SCORE`` and ``FRAME_COUNT`` read 0. A ``COMMIT`` is
        recorded and acknowledged at once and is delivered when the pixel side leaves reset
    * - ``cfg_rst_n``

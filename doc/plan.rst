@@ -209,10 +209,10 @@ running sums ``U = H2 + x H0 + y H1``, ``V = H5 + x H3 + y H4`` and ``D = H8 + x
 They are evaluated with one add per pixel and one per row.
 
 The denominator is clamped into [0.5, 2) (``0x08000000`` to ``0x1FFFFFFF``), which sets ``RECIP_RANGE``. It is then
-normalised to a Q1.15 mantissa *m* in [1, 2) with an exponent *e* of 0 or 1. A 64-entry seed table indexed by
-``m[14:9]`` gives ``r0 = round(2^23 / (128 + 2i + 1))``, and two Newton-Raphson steps refine it, each truncating:
-``t = m r``, ``r = (r ((2^32 - t) >> 16)) >> 15``. The reciprocal is ``r2 << e`` in Q2.16. The worst error over all
-mantissas is given by the model's self-test.
+normalised, by truncation, to a Q1.15 mantissa *m* in [1, 2) with an exponent *e* of 0 or 1. A 64-entry seed table
+indexed by ``m[14:9]`` gives ``r0 = round(2^23 / (128 + 2i + 1))``, and two Newton-Raphson steps refine it, each
+truncating: ``t = m r``, ``r = (r ((2^32 - t) >> 16)) >> 15``. The reciprocal is ``r2 << e`` in Q2.16. The worst error
+over all mantissas is given by the model's self-test.
 
 The coordinates are ``u = ((U >>> 12) * recip + 2^19) >>> 20`` and likewise for *v*, in Q.4 visible pixels. The
 rounding matters: the truncating steps give ``recip(1.0) = 65535``, and without it the reset homography would
@@ -254,10 +254,11 @@ Search
 
 Each candidate (*dx*, *dy*) scores ``sum E_T(x, y) E_V(x + dx, y + dy)`` over the frame, where both rows and columns
 lie inside the image. *dx* runs from ``-SEARCH_WIDTH/2`` to ``SEARCH_WIDTH/2 - 1``. Even frames score *dy* in {0, +1}
-and odd frames *dy* in {-1, 0}, so a registered scene always has a zero vertical candidate. The search holds the
-current edge row *c* and the delayed row *d* = *c* - 1 of each image. *dy* = 0 pairs V(*d*) with T(*d*), *dy* = +1
-pairs V(*c*) with T(*d*), and *dy* = -1 pairs V(*d*) with T(*c*), so both vertical directions are formed. The largest
-score is 225 x 1280 x 1024 = 294,912,000, inside the 29-bit accumulator.
+and odd frames *dy* in {-1, 0}, so a registered scene always has a zero vertical candidate. Frames are numbered from 0
+at the pixel reset, and every frame that the thermal input starts takes a number, one that BIST abandons too. The
+search holds the current edge row *c* and the delayed row *d* = *c* - 1 of each image. *dy* = 0 pairs V(*d*) with
+T(*d*), *dy* = +1 pairs V(*c*) with T(*d*), and *dy* = -1 pairs V(*d*) with T(*c*), so both vertical directions are
+formed. The largest score is 225 x 1280 x 1024 = 294,912,000, inside the 29-bit accumulator.
 
 At frame end, with *S0* the score of (0, 0) and *best* the largest score, the parallax moves only when
 ``best > S0 + SEARCH_MARGIN``. It then moves by the first candidate in order (*dy*, then *dx*, ascending) that scores

@@ -26,7 +26,8 @@ logical bank is still ``{slot[0], word[0]}``, and each logical bank is split int
      - 0, 1, 2, 3
 
 The macro address is ``(slot >> 1) * 40 + (word >> 2)``. Twelve slot pairs of 40 words use 480 of the 512 words of
-each macro.
+each macro. Pixel 8\ *w* + *i* lies in bits [8\ *i* + 7:8\ *i*] of word *w*. *R* is 0 for the first visible row after a
+pixel reset or BIST.
 
 Why the read is still conflict-free
 -----------------------------------
