@@ -19,13 +19,17 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
        readback, configuration reset pulses of one pixel cycle swept across a commit with ``scan_mode`` set, a pixel
        reset pulse with ``scan_mode`` set
    * - ``commit``
-     - commits between frames, during a pixel reset, and between the visible and thermal start of one frame
+     - commits between frames, during a pixel reset, and between the visible and thermal start of one frame with
+       either input first, also to a set with ``FUSE`` clear
    * - ``bist``
      - entry mid-frame and with the band full, writes and reads of all ten macros, requests with ``bist_men`` low,
-       the frame after exit
+       the frame after exit, entry with the visible input a frame ahead and a new set and size after exit
    * - ``passthru``
      - the DMA stream with backpressure on both sides
-   * - ``band``, ``search``, ``sets``, ``warp``, ``fuse_off``
+   * - ``band``
+     - the design-review band cases (Design review), and bands of 21 rows at widths 64 and 16 with both inputs
+       always valid, where the fused pixels of a frame must leave on consecutive cycles
+   * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
 Results on the frozen RTL (``signoff run --only lock,design,bench,coverage,mutants`` with the bench of commit

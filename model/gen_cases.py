@@ -341,8 +341,70 @@ def case_fuse_off():
                 "BEST_SCORE 0. The odd frame 1 fuses and finds a planted shift of (2, -1).", frames, check)
 
 
+def case_band_rate():
+    texture = Texture(1313)
+    scene = still(texture, NO_WARP, seed=21)
+    frames = [
+        Frame(scene, setup(64, 32, fuse=1, band_rows=(-21, 0), gain=24, margin=1024, homography=NO_WARP)),
+        Frame(scene, setup(16, 32, band_rows=(-21, 0))),
+        Frame(scene, setup(64, 40, band_rows=(-10, 11))),
+    ]
+
+    def check(records):
+        bands = [(record[3].frame_set.band_lo, record[3].frame_set.band_hi) for record in records]
+        assert bands == [(-21, 0), (-21, 0), (-10, 11)], bands
+    return Case("band_rate", "Bands of 21 rows, -21..0 on frames 64 and 16 columns wide and -10..11 on a frame 64 "
+                "columns wide, with the identity homography. Sent with both inputs always valid, the fused pixels "
+                "of each frame must leave on consecutive cycles.", frames, check)
+
+
+def case_bist_ahead():
+    texture = Texture(1414)
+    scene = still(texture, NO_WARP, seed=22)
+    never = 0x1FFFFFFF
+    frames = [
+        Frame(scene, setup(40, 8, fuse=1, gain=64, margin=never)),
+        Frame(scene, setup(gain=160)),
+        Frame(scene, setup(48, 6, gain=220)),
+    ]
+
+    def check(records):
+        # The frame that BIST abandons is not run, so the readback must not depend on the parity of a frame.
+        for _, thermal, _, result in records:
+            other = tvf.search_scores(tvf.edge_map(thermal), tvf.edge_map(result.warped), result.frame_number + 1)
+            assert max(other.values()) == result.best_score == result.scores[(0, 0)], result.best_score
+        assert [record[3].frame_set.gain for record in records] == [64, 160, 220]
+    return Case("bist_ahead", "Frames of 40 x 8 with GAIN 64, then GAIN 160, then 48 x 6 with GAIN 220, each set "
+                "committed after a BIST session that stopped the visible input a frame ahead of the thermal input. "
+                "The scene is aligned and SEARCH_MARGIN is at its maximum, so the readback does not depend on the "
+                "parity of a frame.", frames, check)
+
+
+def case_thermal_first():
+    texture = Texture(1515)
+    scene = still(texture, NO_WARP, (1, 0), seed=23)
+    lean = Homography([["1.02", 0, "-0.5"], [0, "0.98", "0.25"], [0, 0, 1]])
+    frames = [
+        Frame(scene, setup(40, 8, fuse=1, band_rows=(-8, 3), gain=100, margin=512)),
+        Frame(scene, setup(fuse=1, load=1, band_rows=(-2, 1), gain=200, margin=64, homography=lean,
+                           pinit=(2, -1), parallax_limits=(-8, 8, -4, 4))),
+        Frame(scene),
+        Frame(scene, setup(fuse=0)),
+    ]
+
+    def check(records):
+        assert [record[3].frame_set.gain for record in records] == [100, 200, 200, 200]
+        assert [record[3].frame_set.fuse for record in records] == [1, 1, 1, 0]
+        assert records[1][3].warp_parallax == (2, -1)
+    return Case("thermal_first", "Frames of 40 x 8 whose thermal input starts before the visible input. Set A "
+                "(BAND -8..3, GAIN 100) is followed by set B, which differs in every field but FRAME_SIZE, and "
+                "then by a set with FUSE clear, each committed after the thermal input took the first pixel of "
+                "the frame before it.", frames, check)
+
+
 CASES = [case_workload, case_warp, case_divide, case_search_shift, case_search_static, case_search_flat,
-         case_search_limits, case_band_wide, case_band_negative, case_extent, case_odd_rows, case_sets, case_fuse_off]
+         case_search_limits, case_band_wide, case_band_negative, case_band_rate, case_extent, case_odd_rows, case_sets,
+         case_fuse_off, case_bist_ahead, case_thermal_first]
 
 
 def expect_parallax(records, expected):

@@ -855,6 +855,12 @@ module simancas_tvf_tb;
   longint capture_cfg_edge = 0;
   longint frame_first_edge [FRAME_CAP];
   longint frame_last_edge [FRAME_CAP];
+  longint fused_last_edge = 0;
+  int frame_mismatches [FRAME_CAP];
+  int frame_gaps [FRAME_CAP];
+  int frame_idle [FRAME_CAP];
+  int frame_first_gap [FRAME_CAP];
+  int frame_first_gap_pixel [FRAME_CAP];
   bit fused_stalled = 1'b0;
   logic [9:0] fused_stalled_item = '0;
 
@@ -890,6 +896,7 @@ module simancas_tvf_tb;
         expected = fused_mem[fused_next][9:0];
         if (item != expected) begin
           fused_mismatches++;
+          frame_mismatches[fused_frame]++;
           if (fused_mismatches <= 3) begin
             fail($sformatf("case %s %s: fused data %0d sof %0d eol %0d, model data %0d sof %0d eol %0d", case_name,
                            pixel_place(fused_next), item[7:0], item[9], item[8], expected[7:0], expected[9],
@@ -898,7 +905,15 @@ module simancas_tvf_tb;
         end
         if (fused_next == thermal_offset[fused_frame]) begin
           frame_first_edge[fused_frame] = pix_edges;
+        end else if (pix_edges != fused_last_edge + 1) begin
+          if (frame_gaps[fused_frame] == 0) begin
+            frame_first_gap[fused_frame] = int'(pix_edges - fused_last_edge - 1);
+            frame_first_gap_pixel[fused_frame] = fused_next;
+          end
+          frame_gaps[fused_frame]++;
+          frame_idle[fused_frame] += int'(pix_edges - fused_last_edge - 1);
         end
+        fused_last_edge = pix_edges;
         fused_next++;
         if (fused_next == thermal_offset[fused_frame + 1]) begin
           frame_last_edge[fused_frame] = pix_edges;
@@ -1240,6 +1255,7 @@ module simancas_tvf_tb;
   int thermal_delay [FRAME_CAP];
   int visible_delay [FRAME_CAP];
   bit visible_gate [FRAME_CAP];
+  bit thermal_first [FRAME_CAP];
   bit case_abort = 1'b0;
   bit case_finished = 1'b0;
   int early_commit_frame = -1;
@@ -1259,6 +1275,10 @@ module simancas_tvf_tb;
       visible_gate[f] = 1'b0;
       frame_first_edge[f] = 0;
       frame_last_edge[f] = 0;
+      frame_mismatches[f] = 0;
+      frame_gaps[f] = 0;
+      frame_idle[f] = 0;
+      thermal_first[f] = 1'b0;
     end
     case_abort = 1'b0;
     case_finished = 1'b0;
@@ -1365,6 +1385,9 @@ module simancas_tvf_tb;
         if (f > 0 && f - 1 == early_commit_frame) begin
           wait ((visible_next > visible_offset[f - 1] && thermal_next >= thermal_offset[f - 1]) || case_abort);
           note($sformatf("visible frame %0d has begun and its thermal frame is held: COMMIT of frame %0d now", f - 1, f));
+        end else if (f > 0 && thermal_first[f - 1]) begin
+          wait (thermal_next > thermal_offset[f - 1] || case_abort);
+          note($sformatf("thermal frame %0d has begun and its visible frame is held: COMMIT of frame %0d now", f - 1, f));
         end else begin
           wait ((thermal_next >= thermal_offset[f] && visible_next >= visible_offset[f]) || case_abort);
         end
@@ -1383,6 +1406,12 @@ module simancas_tvf_tb;
       if (f == early_commit_frame && f + 1 < frames) begin
         wait (setup_done[f + 1] || case_abort);
       end
+
+      // offer only the first pixel until the next set is committed
+      if (thermal_first[f] && f + 1 < frames) begin
+        thermal_limit = thermal_offset[f] + 1;
+        wait (setup_done[f + 1] || case_abort);
+      end
       if (thermal_delay[f] > 0) begin
         wait (thermal_next >= thermal_offset[f] || case_abort);
         if (frame_fuse[f]) begin
@@ -1399,7 +1428,8 @@ module simancas_tvf_tb;
 
   task automatic visible_release_process();
     for (int f = 0; f < frames; f++) begin
-      wait ((setup_done[f] && !visible_gate[f]) || case_abort);
+      wait ((setup_done[f] && !visible_gate[f] && (!thermal_first[f] || f + 1 >= frames || setup_done[f + 1]))
+            || case_abort);
       if (visible_delay[f] > 0 && frame_fuse[f]) begin
         wait ((thermal_next >= thermal_offset[f] && thermal_limit > thermal_offset[f]) || case_abort);
         repeat (visible_delay[f]) @(posedge pix_clk);
@@ -1417,6 +1447,18 @@ module simancas_tvf_tb;
     end
   endtask
 
+  task automatic check_case_pixels();
+    if (fused_mismatches > 0) begin
+      fail($sformatf("case %s: %0d fused pixels differ from the model", case_name, fused_mismatches));
+      for (int f = 0; f < frames; f++) begin
+        if (frame_mismatches[f] > 0) begin
+          note($sformatf("case %s frame %0d: %0d of %0d fused pixels differ", case_name, f, frame_mismatches[f],
+                         frame_pixels(f)));
+        end
+      end
+    end
+  endtask
+
   task automatic run_case();
     progress_watch = 1'b1;
     fork
@@ -1427,9 +1469,7 @@ module simancas_tvf_tb;
     wait (case_abort || (fused_next >= thermal_offset[frames] && readback_last_frame >= frames - 1));
     if (!case_abort) begin
       repeat (40) @(posedge pix_clk);
-      if (fused_mismatches > 0) begin
-        fail($sformatf("case %s: %0d fused pixels differ from the model", case_name, fused_mismatches));
-      end
+      check_case_pixels();
       note($sformatf("case %s: all %0d frames checked", case_name, frames));
     end
     progress_watch = 1'b0;
@@ -2363,6 +2403,13 @@ module simancas_tvf_tb;
       fail("STATUS.THERMAL_FORMAT never set by the stray pixel before frame 0");
     end
     register_map_check();
+
+    // the thermal input starts the frame, then the next set is committed
+    start_case("thermal_first");
+    for (int f = 0; f + 1 < frames; f++) begin
+      thermal_first[f] = setup_count[f + 1] > 0;
+    end
+    run_case();
   endtask
 
   // BIST
@@ -2605,6 +2652,70 @@ module simancas_tvf_tb;
     if (!status_abort_seen) begin
       fail("STATUS.BIST_ABORT not set after the interrupted frame");
     end
+
+    bist_ahead();
+  endtask
+
+  // BIST while the visible input is a frame ahead, then a new set for the frame after it
+  task automatic bist_ahead();
+    int cycles;
+    start_case("bist_ahead");
+    status_expect_abort = 1'b1;
+    progress_watch = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      apply_setup(f);
+      setup_done[f] = 1'b1;
+      thermal_limit = thermal_offset[f + 1];
+      visible_limit = f + 1 < frames ? visible_offset[f + 1] + 12 : visible_offset[f + 1];
+      thermal_pause = 1'b0;
+      visible_pause = 1'b0;
+      if (f + 1 == frames) break;
+
+      // the visible input starts frame f + 1 while the thermal input is inside frame f
+      wait (visible_next > visible_offset[f + 1] || thermal_next >= thermal_offset[f + 1]);
+      if (visible_next <= visible_offset[f + 1]) begin
+        fail($sformatf("case %s: visible frame %0d did not start before thermal frame %0d ended", case_name, f + 1, f));
+      end else begin
+        note($sformatf("case %s: visible frame %0d started with thermal frame %0d at pixel %0d", case_name, f + 1, f,
+                       thermal_next - thermal_offset[f]));
+      end
+      wait (fused_frame > f && readback_last_frame >= f);
+
+      // enter BIST with the visible source offering, which drops its beat
+      note($sformatf("case %s: bist_en raised after frame %0d with %0d visible beats of frame %0d taken", case_name, f,
+                     visible_next - visible_offset[f + 1], f + 1));
+      visible_limit = visible_offset[f + 2];
+      @(posedge pix_clk);
+      #(pix_period * 0.1);
+      bist_en = 1'b1;
+      cycles = 0;
+      while (!bist_ready && cycles < BIST_ENTRY_BOUND) begin
+        @(posedge pix_clk);
+        cycles++;
+      end
+      if (!bist_ready) begin
+        fail($sformatf("bist_ready not up %0d cycles after bist_en", BIST_ENTRY_BOUND));
+        finish_run();
+      end
+      thermal_pause = 1'b1;
+      visible_pause = 1'b1;
+      pixel_inputs_blocked = 1'b1;
+      repeat (8) @(posedge pix_clk);
+      #(pix_period * 0.1);
+      bist_en = 1'b0;
+      bist_en_low_edge = pix_edges;
+      repeat (4) @(posedge pix_clk);
+      pixel_inputs_blocked = 1'b0;
+
+      // the visible source restarts at the first beat of the next frame
+      visible_next = visible_offset[f + 1];
+      visible_limit = visible_offset[f + 1];
+    end
+    wait (fused_next >= thermal_offset[frames] && readback_last_frame >= frames - 1);
+    repeat (40) @(posedge pix_clk);
+    check_case_pixels();
+    note($sformatf("case %s: all %0d frames checked", case_name, frames));
+    progress_watch = 1'b0;
   endtask
 
   // pass-through
@@ -2702,6 +2813,38 @@ module simancas_tvf_tb;
     if (!wide || !negative || !streamed || !full_width || !tall) begin
       fail($sformatf("band cases lack a band of 21 rows (%0d), a negative BAND_HI (%0d), back-to-back frames (%0d), a fused frame 1280 wide (%0d) or one over 256 rows (%0d)",
                      wide, negative, streamed, full_width, tall));
+    end
+
+    // widest bands with every stream always ready
+    note("case band_rate with both inputs always valid and fused_ready high");
+    run_plain_case("band_rate", 0);
+    check_fused_rate();
+  endtask
+
+  // BAND of frame `frame`, from the last write at or before it
+  function automatic logic [31:0] frame_band(input int frame);
+    logic [31:0] value;
+    value = holding_reset(REG_BAND);
+    for (int line = 0; setup_mem[line][47:40] != 8'hFF && int'(setup_mem[line][47:40]) <= frame; line++) begin
+      if (setup_address(line) == REG_BAND) value = setup_data(line);
+    end
+    return value;
+  endfunction
+
+  // every fused frame of the case left on consecutive cycles
+  task automatic check_fused_rate();
+    logic [31:0] band;
+    for (int f = 0; f < frames; f++) begin
+      band = frame_band(f);
+      if (frame_gaps[f] > 0) begin
+        fail($sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d): fused output idle for %0d cycles before %s, %0d gaps and %0d idle cycles in the frame",
+                       case_name, f, frame_width[f], frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]),
+                       frame_first_gap[f], pixel_place(frame_first_gap_pixel[f]), frame_gaps[f], frame_idle[f]));
+      end else begin
+        note($sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d): %0d fused pixels on consecutive cycles", case_name, f,
+                       frame_width[f], frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]),
+                       frame_pixels(f)));
+      end
     end
   endtask
 
