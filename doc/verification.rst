@@ -16,8 +16,9 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
      - random gaps on every input and output stream
    * - ``resets``
      - each reset alone in mid-traffic, an access in the first cycle after each, resets swept across a commit and a
-       readback, configuration reset pulses of one pixel cycle swept across a commit with ``scan_mode`` set, a pixel
-       reset pulse with ``scan_mode`` set
+       readback, pixel resets on the configuration edges of a commit and of a second ``COMMIT``'s wait (at the edge
+       and 1 ps before it), configuration reset pulses of one pixel cycle swept across a commit with ``scan_mode``
+       set, a pixel reset pulse with ``scan_mode`` set, a pixel reset low across exactly one edge in mid-frame
    * - ``commit``
      - commits between frames, during a pixel reset, and between the visible and thermal start of one frame with
        either input first, also to a set with ``FUSE`` clear

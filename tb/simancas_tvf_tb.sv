@@ -53,6 +53,15 @@ module simancas_tvf_tb;
   longint cfg_edges = 0;
   realtime cfg_edge_time = -1.0;
 
+  // Pixel reset timed by the configuration clock. Mode 1 asserts it at the instant of an edge, after the clock rises,
+  // and mode 2 asserts it 1 ps before the edge. It fires at a given edge or on the acknowledge of a given read.
+  int edge_reset_mode = 0;
+  longint edge_reset_edge = -1;
+  int edge_reset_reads = 0;
+  bit edge_reset_fired = 1'b0;
+  longint edge_reset_fired_edge = 0;
+  logic [31:0] edge_reset_rdata = '0;
+
   // resets, asserted right after time 0 so that every flop sees an edge
   logic pix_rst_n = 1'b1;
   logic fab_rst_n = 1'b1;
@@ -175,12 +184,21 @@ module simancas_tvf_tb;
   end
 
   initial begin
+    bit fire;
     #3.7;
     forever begin
-      #(cfg_period / 2.0);
+      if (edge_reset_mode == 2) begin
+        #(cfg_period / 2.0 - 0.001);
+        if (edge_reset_due(cfg_edges + 1)) pix_reset_at_edge(cfg_edges + 1);
+        #0.001;
+      end else begin
+        #(cfg_period / 2.0);
+      end
       cfg_edges++;
       cfg_edge_time = $realtime;
+      fire = edge_reset_mode == 1 && edge_reset_due(cfg_edges);
       cfg_clk = 1'b1;
+      if (fire) pix_reset_at_edge(cfg_edges);
       #(cfg_period / 2.0);
       cfg_clk = 1'b0;
     end
@@ -1107,6 +1125,26 @@ module simancas_tvf_tb;
     pix_release_edge = pix_edges;
   endtask
 
+  // edge reset hook, called by the configuration clock just before the edge that it names
+  function automatic bit edge_reset_due(input longint number);
+    if (edge_reset_mode == 0 || edge_reset_fired) return 1'b0;
+    if (edge_reset_edge >= 0) return number == edge_reset_edge;
+    if (!(reg_ack && reg_in_flight && !reg_we)) return 1'b0;
+    if (edge_reset_reads > 0) begin
+      edge_reset_reads--;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic pix_reset_at_edge(input longint number);
+    pix_rst_n = 1'b0;
+    on_pix_reset();
+    edge_reset_fired = 1'b1;
+    edge_reset_fired_edge = number;
+    edge_reset_rdata = reg_rdata;
+  endtask
+
   task automatic assert_cfg_reset();
     #(cfg_period * 0.3);
     cfg_rst_n = 1'b0;
@@ -1713,6 +1751,39 @@ module simancas_tvf_tb;
     check_reset_values("after the configuration reset");
   endtask
 
+  // pix_rst_n low across exactly one rising edge in mid-frame, then the case again from a new COMMIT
+  task automatic one_edge_pixel_reset();
+    note("pix_rst_n low across exactly one pix_clk edge in the middle of a fused frame");
+    readback_enable = 1'b0;
+    clear_case_state();
+    fused_mode = 2;
+    fused_capture.delete();
+    thermal_limit = thermal_offset[1];
+    visible_limit = visible_offset[1];
+    wait_thermal_at(frame_pixels(0) / 2);
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    pix_rst_n = 1'b0;
+    on_pix_reset();
+    fused_mode = 3;
+    thermal_pause = 1'b1;
+    visible_pause = 1'b1;
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    pix_rst_n = 1'b1;
+    pix_release_edge = pix_edges;
+    note($sformatf("pix_rst_n released with %0d thermal pixels taken and %0d fused out", thermal_next,
+                   fused_capture.size()));
+    repeat (20) @(posedge pix_clk);
+
+    note("case restarted after the one-edge pixel reset");
+    reg_write(REG_STATUS, 32'hF);
+    clear_case_state();
+    readback_last_count = 0;
+    readback_enable = 1'b1;
+    run_case();
+  endtask
+
   // a default frame after a pixel reset: FUSE=0 at 1280 wide, so the rows pass through unchanged
   task automatic default_frame_check();
     int count;
@@ -1957,6 +2028,140 @@ module simancas_tvf_tb;
       applied = target;
     end
     note($sformatf("pixel reset across COMMIT: %0d of 14 commits were re-run after the reset", reran));
+  endtask
+
+  // Pixel resets on the configuration edge that acknowledges a COMMIT read, or 1 ps before it. That read was sampled
+  // one edge earlier. If it shows the commit pending, the request can have been taken at the reset edge at the
+  // latest, so the commit is still carried and must stay pending through the reset.
+  task automatic sweep_edge_reset_commit(inout int applied);
+    int got;
+    int target;
+    int carried;
+    int reads;
+    longint ack_edge;
+    string timing;
+    logic [31:0] value;
+    logic [31:0] pending;
+    readback_enable = 1'b0;
+    while (reg_busy) begin
+      @(posedge cfg_clk);
+    end
+    carried = 0;
+    for (int mode = 1; mode <= 2; mode++) begin
+      timing = mode == 1 ? "at" : "1 ps before";
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int read = 0; read < 4; read++) begin
+          target = 1 - applied;
+          reg_write(REG_CTRL, 32'h0);
+          reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[target], geometry_height[target]));
+          edge_reset_fired = 1'b0;
+          edge_reset_edge = -1;
+          edge_reset_reads = read;
+          edge_reset_mode = mode;
+          reg_commit();
+          ack_edge = cfg_edges;
+
+          // read COMMIT back to back, from the cycle after the acknowledge or one cycle later
+          if (phase == 1) begin
+            #(cfg_period * 0.5);
+          end
+          reads = 0;
+          while (!edge_reset_fired && reads < 16) begin
+            reg_read(REG_COMMIT, value);
+            reads++;
+          end
+          edge_reset_mode = 0;
+          if (!edge_reset_fired) begin
+            fail($sformatf("no COMMIT read acknowledged for the pixel reset after %0d reads", reads));
+            finish_run();
+          end
+
+          // still pending in the reset, and run again after it
+          repeat (6) @(posedge cfg_clk);
+          reg_read(REG_COMMIT, pending);
+          note($sformatf("pixel reset %s configuration edge %0d after the COMMIT acknowledge: read there shows %0d, COMMIT in the reset %0d",
+                         timing, edge_reset_fired_edge - ack_edge, edge_reset_rdata[0], pending[0]));
+          if (edge_reset_rdata[0]) begin
+            carried++;
+            if (!pending[0]) begin
+              fail($sformatf("pixel reset %s configuration edge %0d after the COMMIT acknowledge, with the commit still carried: COMMIT reads 0 in the reset, so the commit is lost",
+                             timing, edge_reset_fired_edge - ack_edge));
+            end
+          end
+          release_pix_reset();
+          if (pending[0]) begin
+            wait_commit_idle();
+            repeat (16) @(posedge pix_clk);
+          end else begin
+            commit_geometry(target);
+          end
+          bench_frame(target, got);
+          if (got != target) begin
+            fail($sformatf("pixel reset %s configuration edge %0d after the COMMIT acknowledge (pending in the reset: %0d): next frame did not use the committed set",
+                           timing, edge_reset_fired_edge - ack_edge, pending[0]));
+          end
+          applied = target;
+        end
+      end
+    end
+    note($sformatf("pixel resets on configuration edges: %0d of 16 met the commit still carried", carried));
+    if (carried == 0) begin
+      fail("no pixel reset of the edge sweep met a commit still carried");
+    end
+    readback_last_count = 0;
+    readback_enable = 1'b1;
+  endtask
+
+  // A second COMMIT waits for the first handshake. A pixel reset on each configuration edge of that wait, or 1 ps
+  // before it, must leave the second COMMIT's values to be delivered.
+  task automatic sweep_edge_reset_second_commit(inout int applied);
+    int got;
+    int target;
+    int cycles;
+    string timing;
+    logic [31:0] pending;
+    readback_enable = 1'b0;
+    while (reg_busy) begin
+      @(posedge cfg_clk);
+    end
+    for (int mode = 1; mode <= 2; mode++) begin
+      timing = mode == 1 ? "at" : "1 ps before";
+      for (int offset = 2; offset <= 9; offset++) begin
+        target = 1 - applied;
+        reg_write(REG_CTRL, 32'h0);
+        reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[applied], geometry_height[applied]));
+        reg_commit();
+        edge_reset_fired = 1'b0;
+        edge_reset_edge = cfg_edges + offset;
+        edge_reset_mode = mode;
+        reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[target], geometry_height[target]));
+        reg_commit();
+        cycles = 0;
+        while (!edge_reset_fired && cycles < 20) begin
+          @(posedge cfg_clk);
+          cycles++;
+        end
+        edge_reset_mode = 0;
+        repeat (6) @(posedge cfg_clk);
+        reg_read(REG_COMMIT, pending);
+        release_pix_reset();
+        if (pending[0]) begin
+          wait_commit_idle();
+          repeat (16) @(posedge pix_clk);
+          bench_frame(target, got);
+          if (got != target) begin
+            fail($sformatf("pixel reset %s configuration edge %0d after the first of two COMMITs: the frame did not use the second COMMIT's set",
+                           timing, offset));
+          end
+        end else begin
+          commit_geometry(target);
+        end
+        applied = target;
+      end
+    end
+    note("pixel resets on the configuration edges of a second COMMIT's wait: every pending commit delivered the second set");
+    readback_last_count = 0;
+    readback_enable = 1'b1;
   endtask
 
   // a configuration reset of one pixel cycle, across one pixel edge
@@ -2204,6 +2409,7 @@ module simancas_tvf_tb;
     readback_last_count = 0;
     run_case();
     dma_drain("resets");
+    one_edge_pixel_reset();
 
     // reset sweeps with unfused frames of two sizes
     note("reset sweeps with unfused 16x4 and 24x6 frames");
@@ -2223,6 +2429,8 @@ module simancas_tvf_tb;
     sweep_reset_readback(1'b0, applied);
     sweep_reset_readback(1'b1, applied);
     sweep_pix_reset_commit(applied);
+    sweep_edge_reset_commit(applied);
+    sweep_edge_reset_second_commit(applied);
     sweep_scan_cfg_reset_commit(applied);
     scan_mode_resets();
     fused_mode = 3;
