@@ -53,6 +53,15 @@ module simancas_tvf_tb;
   longint cfg_edges = 0;
   realtime cfg_edge_time = -1.0;
 
+  // Pixel reset timed by the configuration clock. Mode 1 asserts it at the instant of an edge, after the clock rises,
+  // and mode 2 asserts it 1 ps before the edge. It fires at a given edge or on the acknowledge of a given read.
+  int edge_reset_mode = 0;
+  longint edge_reset_edge = -1;
+  int edge_reset_reads = 0;
+  bit edge_reset_fired = 1'b0;
+  longint edge_reset_fired_edge = 0;
+  logic [31:0] edge_reset_rdata = '0;
+
   // resets, asserted right after time 0 so that every flop sees an edge
   logic pix_rst_n = 1'b1;
   logic fab_rst_n = 1'b1;
@@ -175,12 +184,21 @@ module simancas_tvf_tb;
   end
 
   initial begin
+    bit fire;
     #3.7;
     forever begin
-      #(cfg_period / 2.0);
+      if (edge_reset_mode == 2) begin
+        #(cfg_period / 2.0 - 0.001);
+        if (edge_reset_due(cfg_edges + 1)) pix_reset_at_edge(cfg_edges + 1);
+        #0.001;
+      end else begin
+        #(cfg_period / 2.0);
+      end
       cfg_edges++;
       cfg_edge_time = $realtime;
+      fire = edge_reset_mode == 1 && edge_reset_due(cfg_edges);
       cfg_clk = 1'b1;
+      if (fire) pix_reset_at_edge(cfg_edges);
       #(cfg_period / 2.0);
       cfg_clk = 1'b0;
     end
@@ -855,6 +873,12 @@ module simancas_tvf_tb;
   longint capture_cfg_edge = 0;
   longint frame_first_edge [FRAME_CAP];
   longint frame_last_edge [FRAME_CAP];
+  longint fused_last_edge = 0;
+  int frame_mismatches [FRAME_CAP];
+  int frame_gaps [FRAME_CAP];
+  int frame_idle [FRAME_CAP];
+  int frame_first_gap [FRAME_CAP];
+  int frame_first_gap_pixel [FRAME_CAP];
   bit fused_stalled = 1'b0;
   logic [9:0] fused_stalled_item = '0;
 
@@ -890,6 +914,7 @@ module simancas_tvf_tb;
         expected = fused_mem[fused_next][9:0];
         if (item != expected) begin
           fused_mismatches++;
+          frame_mismatches[fused_frame]++;
           if (fused_mismatches <= 3) begin
             fail($sformatf("case %s %s: fused data %0d sof %0d eol %0d, model data %0d sof %0d eol %0d", case_name,
                            pixel_place(fused_next), item[7:0], item[9], item[8], expected[7:0], expected[9],
@@ -898,7 +923,15 @@ module simancas_tvf_tb;
         end
         if (fused_next == thermal_offset[fused_frame]) begin
           frame_first_edge[fused_frame] = pix_edges;
+        end else if (pix_edges != fused_last_edge + 1) begin
+          if (frame_gaps[fused_frame] == 0) begin
+            frame_first_gap[fused_frame] = int'(pix_edges - fused_last_edge - 1);
+            frame_first_gap_pixel[fused_frame] = fused_next;
+          end
+          frame_gaps[fused_frame]++;
+          frame_idle[fused_frame] += int'(pix_edges - fused_last_edge - 1);
         end
+        fused_last_edge = pix_edges;
         fused_next++;
         if (fused_next == thermal_offset[fused_frame + 1]) begin
           frame_last_edge[fused_frame] = pix_edges;
@@ -1092,6 +1125,26 @@ module simancas_tvf_tb;
     pix_release_edge = pix_edges;
   endtask
 
+  // edge reset hook, called by the configuration clock just before the edge that it names
+  function automatic bit edge_reset_due(input longint number);
+    if (edge_reset_mode == 0 || edge_reset_fired) return 1'b0;
+    if (edge_reset_edge >= 0) return number == edge_reset_edge;
+    if (!(reg_ack && reg_in_flight && !reg_we)) return 1'b0;
+    if (edge_reset_reads > 0) begin
+      edge_reset_reads--;
+      return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic pix_reset_at_edge(input longint number);
+    pix_rst_n = 1'b0;
+    on_pix_reset();
+    edge_reset_fired = 1'b1;
+    edge_reset_fired_edge = number;
+    edge_reset_rdata = reg_rdata;
+  endtask
+
   task automatic assert_cfg_reset();
     #(cfg_period * 0.3);
     cfg_rst_n = 1'b0;
@@ -1240,6 +1293,7 @@ module simancas_tvf_tb;
   int thermal_delay [FRAME_CAP];
   int visible_delay [FRAME_CAP];
   bit visible_gate [FRAME_CAP];
+  bit thermal_first [FRAME_CAP];
   bit case_abort = 1'b0;
   bit case_finished = 1'b0;
   int early_commit_frame = -1;
@@ -1259,6 +1313,10 @@ module simancas_tvf_tb;
       visible_gate[f] = 1'b0;
       frame_first_edge[f] = 0;
       frame_last_edge[f] = 0;
+      frame_mismatches[f] = 0;
+      frame_gaps[f] = 0;
+      frame_idle[f] = 0;
+      thermal_first[f] = 1'b0;
     end
     case_abort = 1'b0;
     case_finished = 1'b0;
@@ -1365,6 +1423,9 @@ module simancas_tvf_tb;
         if (f > 0 && f - 1 == early_commit_frame) begin
           wait ((visible_next > visible_offset[f - 1] && thermal_next >= thermal_offset[f - 1]) || case_abort);
           note($sformatf("visible frame %0d has begun and its thermal frame is held: COMMIT of frame %0d now", f - 1, f));
+        end else if (f > 0 && thermal_first[f - 1]) begin
+          wait (thermal_next > thermal_offset[f - 1] || case_abort);
+          note($sformatf("thermal frame %0d has begun and its visible frame is held: COMMIT of frame %0d now", f - 1, f));
         end else begin
           wait ((thermal_next >= thermal_offset[f] && visible_next >= visible_offset[f]) || case_abort);
         end
@@ -1383,6 +1444,12 @@ module simancas_tvf_tb;
       if (f == early_commit_frame && f + 1 < frames) begin
         wait (setup_done[f + 1] || case_abort);
       end
+
+      // offer only the first pixel until the next set is committed
+      if (thermal_first[f] && f + 1 < frames) begin
+        thermal_limit = thermal_offset[f] + 1;
+        wait (setup_done[f + 1] || case_abort);
+      end
       if (thermal_delay[f] > 0) begin
         wait (thermal_next >= thermal_offset[f] || case_abort);
         if (frame_fuse[f]) begin
@@ -1399,7 +1466,8 @@ module simancas_tvf_tb;
 
   task automatic visible_release_process();
     for (int f = 0; f < frames; f++) begin
-      wait ((setup_done[f] && !visible_gate[f]) || case_abort);
+      wait ((setup_done[f] && !visible_gate[f] && (!thermal_first[f] || f + 1 >= frames || setup_done[f + 1]))
+            || case_abort);
       if (visible_delay[f] > 0 && frame_fuse[f]) begin
         wait ((thermal_next >= thermal_offset[f] && thermal_limit > thermal_offset[f]) || case_abort);
         repeat (visible_delay[f]) @(posedge pix_clk);
@@ -1417,6 +1485,18 @@ module simancas_tvf_tb;
     end
   endtask
 
+  task automatic check_case_pixels();
+    if (fused_mismatches > 0) begin
+      fail($sformatf("case %s: %0d fused pixels differ from the model", case_name, fused_mismatches));
+      for (int f = 0; f < frames; f++) begin
+        if (frame_mismatches[f] > 0) begin
+          note($sformatf("case %s frame %0d: %0d of %0d fused pixels differ", case_name, f, frame_mismatches[f],
+                         frame_pixels(f)));
+        end
+      end
+    end
+  endtask
+
   task automatic run_case();
     progress_watch = 1'b1;
     fork
@@ -1427,9 +1507,7 @@ module simancas_tvf_tb;
     wait (case_abort || (fused_next >= thermal_offset[frames] && readback_last_frame >= frames - 1));
     if (!case_abort) begin
       repeat (40) @(posedge pix_clk);
-      if (fused_mismatches > 0) begin
-        fail($sformatf("case %s: %0d fused pixels differ from the model", case_name, fused_mismatches));
-      end
+      check_case_pixels();
       note($sformatf("case %s: all %0d frames checked", case_name, frames));
     end
     progress_watch = 1'b0;
@@ -1671,6 +1749,39 @@ module simancas_tvf_tb;
       fail($sformatf("FRAME_COUNT reads %0d after the configuration reset, as before it", count));
     end
     check_reset_values("after the configuration reset");
+  endtask
+
+  // pix_rst_n low across exactly one rising edge in mid-frame, then the case again from a new COMMIT
+  task automatic one_edge_pixel_reset();
+    note("pix_rst_n low across exactly one pix_clk edge in the middle of a fused frame");
+    readback_enable = 1'b0;
+    clear_case_state();
+    fused_mode = 2;
+    fused_capture.delete();
+    thermal_limit = thermal_offset[1];
+    visible_limit = visible_offset[1];
+    wait_thermal_at(frame_pixels(0) / 2);
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    pix_rst_n = 1'b0;
+    on_pix_reset();
+    fused_mode = 3;
+    thermal_pause = 1'b1;
+    visible_pause = 1'b1;
+    @(posedge pix_clk);
+    #(pix_period * 0.3);
+    pix_rst_n = 1'b1;
+    pix_release_edge = pix_edges;
+    note($sformatf("pix_rst_n released with %0d thermal pixels taken and %0d fused out", thermal_next,
+                   fused_capture.size()));
+    repeat (20) @(posedge pix_clk);
+
+    note("case restarted after the one-edge pixel reset");
+    reg_write(REG_STATUS, 32'hF);
+    clear_case_state();
+    readback_last_count = 0;
+    readback_enable = 1'b1;
+    run_case();
   endtask
 
   // a default frame after a pixel reset: FUSE=0 at 1280 wide, so the rows pass through unchanged
@@ -1919,6 +2030,140 @@ module simancas_tvf_tb;
     note($sformatf("pixel reset across COMMIT: %0d of 14 commits were re-run after the reset", reran));
   endtask
 
+  // Pixel resets on the configuration edge that acknowledges a COMMIT read, or 1 ps before it. That read was sampled
+  // one edge earlier. If it shows the commit pending, the request can have been taken at the reset edge at the
+  // latest, so the commit is still carried and must stay pending through the reset.
+  task automatic sweep_edge_reset_commit(inout int applied);
+    int got;
+    int target;
+    int carried;
+    int reads;
+    longint ack_edge;
+    string timing;
+    logic [31:0] value;
+    logic [31:0] pending;
+    readback_enable = 1'b0;
+    while (reg_busy) begin
+      @(posedge cfg_clk);
+    end
+    carried = 0;
+    for (int mode = 1; mode <= 2; mode++) begin
+      timing = mode == 1 ? "at" : "1 ps before";
+      for (int phase = 0; phase < 2; phase++) begin
+        for (int read = 0; read < 4; read++) begin
+          target = 1 - applied;
+          reg_write(REG_CTRL, 32'h0);
+          reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[target], geometry_height[target]));
+          edge_reset_fired = 1'b0;
+          edge_reset_edge = -1;
+          edge_reset_reads = read;
+          edge_reset_mode = mode;
+          reg_commit();
+          ack_edge = cfg_edges;
+
+          // read COMMIT back to back, from the cycle after the acknowledge or one cycle later
+          if (phase == 1) begin
+            #(cfg_period * 0.5);
+          end
+          reads = 0;
+          while (!edge_reset_fired && reads < 16) begin
+            reg_read(REG_COMMIT, value);
+            reads++;
+          end
+          edge_reset_mode = 0;
+          if (!edge_reset_fired) begin
+            fail($sformatf("no COMMIT read acknowledged for the pixel reset after %0d reads", reads));
+            finish_run();
+          end
+
+          // still pending in the reset, and run again after it
+          repeat (6) @(posedge cfg_clk);
+          reg_read(REG_COMMIT, pending);
+          note($sformatf("pixel reset %s configuration edge %0d after the COMMIT acknowledge: read there shows %0d, COMMIT in the reset %0d",
+                         timing, edge_reset_fired_edge - ack_edge, edge_reset_rdata[0], pending[0]));
+          if (edge_reset_rdata[0]) begin
+            carried++;
+            if (!pending[0]) begin
+              fail($sformatf("pixel reset %s configuration edge %0d after the COMMIT acknowledge, with the commit still carried: COMMIT reads 0 in the reset, so the commit is lost",
+                             timing, edge_reset_fired_edge - ack_edge));
+            end
+          end
+          release_pix_reset();
+          if (pending[0]) begin
+            wait_commit_idle();
+            repeat (16) @(posedge pix_clk);
+          end else begin
+            commit_geometry(target);
+          end
+          bench_frame(target, got);
+          if (got != target) begin
+            fail($sformatf("pixel reset %s configuration edge %0d after the COMMIT acknowledge (pending in the reset: %0d): next frame did not use the committed set",
+                           timing, edge_reset_fired_edge - ack_edge, pending[0]));
+          end
+          applied = target;
+        end
+      end
+    end
+    note($sformatf("pixel resets on configuration edges: %0d of 16 met the commit still carried", carried));
+    if (carried == 0) begin
+      fail("no pixel reset of the edge sweep met a commit still carried");
+    end
+    readback_last_count = 0;
+    readback_enable = 1'b1;
+  endtask
+
+  // A second COMMIT waits for the first handshake. A pixel reset on each configuration edge of that wait, or 1 ps
+  // before it, must leave the second COMMIT's values to be delivered.
+  task automatic sweep_edge_reset_second_commit(inout int applied);
+    int got;
+    int target;
+    int cycles;
+    string timing;
+    logic [31:0] pending;
+    readback_enable = 1'b0;
+    while (reg_busy) begin
+      @(posedge cfg_clk);
+    end
+    for (int mode = 1; mode <= 2; mode++) begin
+      timing = mode == 1 ? "at" : "1 ps before";
+      for (int offset = 2; offset <= 9; offset++) begin
+        target = 1 - applied;
+        reg_write(REG_CTRL, 32'h0);
+        reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[applied], geometry_height[applied]));
+        reg_commit();
+        edge_reset_fired = 1'b0;
+        edge_reset_edge = cfg_edges + offset;
+        edge_reset_mode = mode;
+        reg_write(REG_FRAME_SIZE, frame_size_word(geometry_width[target], geometry_height[target]));
+        reg_commit();
+        cycles = 0;
+        while (!edge_reset_fired && cycles < 20) begin
+          @(posedge cfg_clk);
+          cycles++;
+        end
+        edge_reset_mode = 0;
+        repeat (6) @(posedge cfg_clk);
+        reg_read(REG_COMMIT, pending);
+        release_pix_reset();
+        if (pending[0]) begin
+          wait_commit_idle();
+          repeat (16) @(posedge pix_clk);
+          bench_frame(target, got);
+          if (got != target) begin
+            fail($sformatf("pixel reset %s configuration edge %0d after the first of two COMMITs: the frame did not use the second COMMIT's set",
+                           timing, offset));
+          end
+        end else begin
+          commit_geometry(target);
+        end
+        applied = target;
+      end
+    end
+    note("pixel resets on the configuration edges of a second COMMIT's wait: every pending commit delivered the second set");
+    readback_last_count = 0;
+    readback_enable = 1'b1;
+  endtask
+
   // a configuration reset of one pixel cycle, across one pixel edge
   task automatic pulse_cfg_reset_short();
     @(posedge pix_clk);
@@ -2164,6 +2409,7 @@ module simancas_tvf_tb;
     readback_last_count = 0;
     run_case();
     dma_drain("resets");
+    one_edge_pixel_reset();
 
     // reset sweeps with unfused frames of two sizes
     note("reset sweeps with unfused 16x4 and 24x6 frames");
@@ -2183,6 +2429,8 @@ module simancas_tvf_tb;
     sweep_reset_readback(1'b0, applied);
     sweep_reset_readback(1'b1, applied);
     sweep_pix_reset_commit(applied);
+    sweep_edge_reset_commit(applied);
+    sweep_edge_reset_second_commit(applied);
     sweep_scan_cfg_reset_commit(applied);
     scan_mode_resets();
     fused_mode = 3;
@@ -2363,6 +2611,13 @@ module simancas_tvf_tb;
       fail("STATUS.THERMAL_FORMAT never set by the stray pixel before frame 0");
     end
     register_map_check();
+
+    // the thermal input starts the frame, then the next set is committed
+    start_case("thermal_first");
+    for (int f = 0; f + 1 < frames; f++) begin
+      thermal_first[f] = setup_count[f + 1] > 0;
+    end
+    run_case();
   endtask
 
   // BIST
@@ -2605,6 +2860,70 @@ module simancas_tvf_tb;
     if (!status_abort_seen) begin
       fail("STATUS.BIST_ABORT not set after the interrupted frame");
     end
+
+    bist_ahead();
+  endtask
+
+  // BIST while the visible input is a frame ahead, then a new set for the frame after it
+  task automatic bist_ahead();
+    int cycles;
+    start_case("bist_ahead");
+    status_expect_abort = 1'b1;
+    progress_watch = 1'b1;
+    for (int f = 0; f < frames; f++) begin
+      apply_setup(f);
+      setup_done[f] = 1'b1;
+      thermal_limit = thermal_offset[f + 1];
+      visible_limit = f + 1 < frames ? visible_offset[f + 1] + 12 : visible_offset[f + 1];
+      thermal_pause = 1'b0;
+      visible_pause = 1'b0;
+      if (f + 1 == frames) break;
+
+      // the visible input starts frame f + 1 while the thermal input is inside frame f
+      wait (visible_next > visible_offset[f + 1] || thermal_next >= thermal_offset[f + 1]);
+      if (visible_next <= visible_offset[f + 1]) begin
+        fail($sformatf("case %s: visible frame %0d did not start before thermal frame %0d ended", case_name, f + 1, f));
+      end else begin
+        note($sformatf("case %s: visible frame %0d started with thermal frame %0d at pixel %0d", case_name, f + 1, f,
+                       thermal_next - thermal_offset[f]));
+      end
+      wait (fused_frame > f && readback_last_frame >= f);
+
+      // enter BIST with the visible source offering, which drops its beat
+      note($sformatf("case %s: bist_en raised after frame %0d with %0d visible beats of frame %0d taken", case_name, f,
+                     visible_next - visible_offset[f + 1], f + 1));
+      visible_limit = visible_offset[f + 2];
+      @(posedge pix_clk);
+      #(pix_period * 0.1);
+      bist_en = 1'b1;
+      cycles = 0;
+      while (!bist_ready && cycles < BIST_ENTRY_BOUND) begin
+        @(posedge pix_clk);
+        cycles++;
+      end
+      if (!bist_ready) begin
+        fail($sformatf("bist_ready not up %0d cycles after bist_en", BIST_ENTRY_BOUND));
+        finish_run();
+      end
+      thermal_pause = 1'b1;
+      visible_pause = 1'b1;
+      pixel_inputs_blocked = 1'b1;
+      repeat (8) @(posedge pix_clk);
+      #(pix_period * 0.1);
+      bist_en = 1'b0;
+      bist_en_low_edge = pix_edges;
+      repeat (4) @(posedge pix_clk);
+      pixel_inputs_blocked = 1'b0;
+
+      // the visible source restarts at the first beat of the next frame
+      visible_next = visible_offset[f + 1];
+      visible_limit = visible_offset[f + 1];
+    end
+    wait (fused_next >= thermal_offset[frames] && readback_last_frame >= frames - 1);
+    repeat (40) @(posedge pix_clk);
+    check_case_pixels();
+    note($sformatf("case %s: all %0d frames checked", case_name, frames));
+    progress_watch = 1'b0;
   endtask
 
   // pass-through
@@ -2702,6 +3021,38 @@ module simancas_tvf_tb;
     if (!wide || !negative || !streamed || !full_width || !tall) begin
       fail($sformatf("band cases lack a band of 21 rows (%0d), a negative BAND_HI (%0d), back-to-back frames (%0d), a fused frame 1280 wide (%0d) or one over 256 rows (%0d)",
                      wide, negative, streamed, full_width, tall));
+    end
+
+    // widest bands with every stream always ready
+    note("case band_rate with both inputs always valid and fused_ready high");
+    run_plain_case("band_rate", 0);
+    check_fused_rate();
+  endtask
+
+  // BAND of frame `frame`, from the last write at or before it
+  function automatic logic [31:0] frame_band(input int frame);
+    logic [31:0] value;
+    value = holding_reset(REG_BAND);
+    for (int line = 0; setup_mem[line][47:40] != 8'hFF && int'(setup_mem[line][47:40]) <= frame; line++) begin
+      if (setup_address(line) == REG_BAND) value = setup_data(line);
+    end
+    return value;
+  endfunction
+
+  // every fused frame of the case left on consecutive cycles
+  task automatic check_fused_rate();
+    logic [31:0] band;
+    for (int f = 0; f < frames; f++) begin
+      band = frame_band(f);
+      if (frame_gaps[f] > 0) begin
+        fail($sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d): fused output idle for %0d cycles before %s, %0d gaps and %0d idle cycles in the frame",
+                       case_name, f, frame_width[f], frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]),
+                       frame_first_gap[f], pixel_place(frame_first_gap_pixel[f]), frame_gaps[f], frame_idle[f]));
+      end else begin
+        note($sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d): %0d fused pixels on consecutive cycles", case_name, f,
+                       frame_width[f], frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]),
+                       frame_pixels(f)));
+      end
     end
   endtask
 
