@@ -42,6 +42,8 @@ module tvf_cfg_sync
   logic        cfg_link_rst_n;
   logic        pix_link_rst_n;
   logic        commit_req;
+  logic        commit_req_next;
+  logic        commit_req_link;
   logic        commit_wait;
   logic        commit_ack_sync;
   logic        commit_start;
@@ -62,6 +64,8 @@ module tvf_cfg_sync
   logic [15:0] next_frame_count;
   logic [3:0]  next_status;
   logic        report_req;
+  logic        report_req_next;
+  logic        report_req_link;
   logic        report_wait;
   logic        report_ack_sync;
   logic        report_start;
@@ -108,11 +112,15 @@ module tvf_cfg_sync
     end
   end
 
-  // Clear each request flop while the receiving side is in reset. The receiver's synchroniser is then never left
-  // holding a request from before its reset while the held data changes.
+  // Each request has two copies. The link copy feeds only the receiver's synchroniser and is cleared at once while
+  // the receiver is in reset, so that synchroniser never holds a request from before its reset while the held data
+  // changes. Every decision on the sending side uses the other copy, which the registered alive flag clears.
   assign cfg_link_rst_n = cfg_rst_n & pix_alive_async;
   assign pix_link_rst_n = pix_rst_n & cfg_alive_async;
-  assign report_rst_n = cfg_link_rst_n;
+
+  // In scan_mode, where the reset synchronisers are bypassed, a pixel reset shorter than a configuration cycle is
+  // never registered, so it clears the readback registers directly, as it clears every other register.
+  assign report_rst_n = scan_mode ? cfg_link_rst_n : cfg_rst_n;
 
   // commit, configuration side
   assign commit_start = commit_pending & pix_alive & ~commit_req & ~commit_wait & ~commit_ack_sync;
@@ -121,13 +129,28 @@ module tvf_cfg_sync
   assign commit_busy = commit_req | commit_wait;
 
   // raise and drop the request
+  always_comb begin
+    commit_req_next = commit_req;
+    if (commit_start) begin
+      commit_req_next = 1'b1;
+    end else if (commit_ack_sync || !pix_alive) begin
+      commit_req_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge cfg_clk or negedge cfg_rst_n) begin
+    if (!cfg_rst_n) begin
+      commit_req <= 1'b0;
+    end else begin
+      commit_req <= commit_req_next;
+    end
+  end
+
   always_ff @(posedge cfg_clk or negedge cfg_link_rst_n) begin
     if (!cfg_link_rst_n) begin
-      commit_req <= 1'b0;
-    end else if (commit_start) begin
-      commit_req <= 1'b1;
-    end else if (commit_ack_sync || !pix_alive) begin
-      commit_req <= 1'b0;
+      commit_req_link <= 1'b0;
+    end else begin
+      commit_req_link <= commit_req_next;
     end
   end
 
@@ -153,7 +176,7 @@ module tvf_cfg_sync
   tvf_sync u_commit_req_sync (
     .clk(pix_clk),
     .rst_n(pix_rst_n),
-    .d(commit_req),
+    .d(commit_req_link),
     .q(commit_req_sync)
   );
 
@@ -288,13 +311,28 @@ module tvf_cfg_sync
   end
 
   // raise and drop the request
+  always_comb begin
+    report_req_next = report_req;
+    if (report_start) begin
+      report_req_next = 1'b1;
+    end else if (report_ack_sync || !cfg_alive) begin
+      report_req_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge pix_clk or negedge pix_rst_n) begin
+    if (!pix_rst_n) begin
+      report_req <= 1'b0;
+    end else begin
+      report_req <= report_req_next;
+    end
+  end
+
   always_ff @(posedge pix_clk or negedge pix_link_rst_n) begin
     if (!pix_link_rst_n) begin
-      report_req <= 1'b0;
-    end else if (report_start) begin
-      report_req <= 1'b1;
-    end else if (report_ack_sync || !cfg_alive) begin
-      report_req <= 1'b0;
+      report_req_link <= 1'b0;
+    end else begin
+      report_req_link <= report_req_next;
     end
   end
 
@@ -320,7 +358,7 @@ module tvf_cfg_sync
   tvf_sync u_report_req_sync (
     .clk(cfg_clk),
     .rst_n(cfg_rst_n),
-    .d(report_req),
+    .d(report_req_link),
     .q(report_req_sync)
   );
 

@@ -61,7 +61,11 @@ module tvf_input
   input  logic        row_written
 );
 
-  localparam int RETIRE_DELAY = WARP_LATENCY + 2;
+  // A row's last fetch reads the macros WARP_LATENCY cycles after its issue. A word of the row that takes its slot
+  // reaches the macros at least nine cycles after the release: four band control registers, the visible ready,
+  // port and pairing registers, and the write pick. Releasing WARP_LATENCY - 6 cycles after the last issue keeps
+  // two cycles in hand.
+  localparam int RETIRE_DELAY = WARP_LATENCY - 6;
 
   typedef enum logic [1:0] {
     SEEK,
@@ -89,8 +93,9 @@ module tvf_input
   logic              vis_parity;
   logic              start_parity;
   logic              vis_ahead;
-  logic              pre_latched;
+  logic              set_taken;
   logic              pending_fuse;
+  logic              next_fuse;
   logic              thermal_latch;
   logic              visible_latch;
 
@@ -179,13 +184,9 @@ module tvf_input
     taken.fresh = pending_valid & (fresh | pending_new);
   end
 
-  // the set that frame nt starts with
+  // The set of frame nt, taken before its thermal start
   always_comb begin
-    if (!vis_ahead) begin
-      load_parallax = taken.load_parallax & taken.fresh;
-      pinit_x = taken.pinit_x;
-      pinit_y = taken.pinit_y;
-    end else if (next_parity) begin
+    if (next_parity) begin
       load_parallax = set1.load_parallax & set1.fresh;
       pinit_x = set1.pinit_x;
       pinit_y = set1.pinit_y;
@@ -195,8 +196,12 @@ module tvf_input
       pinit_y = set0.pinit_y;
     end
   end
-  assign thermal_latch = start & ~vis_ahead;
-  assign visible_latch = vis_in & accept_start & ~pre_latched;
+
+  // Frame nt takes the pending set when the thermal port accepts its first pixel with thermal_sof or the visible
+  // port its first beat, whichever comes first. Both may come in one cycle, and then store the same set.
+  assign thermal_latch = thermal_push & thermal_sof & ~port_in_frame & ~set_taken;
+  assign visible_latch = vis_in & accept_start & ~set_taken;
+  assign next_fuse = set_taken ? (next_parity ? set1.fuse : set0.fuse) : pending_fuse;
 
   for (genvar p = 0; p < 2; p++) begin : g_set
     assign set_load[p] = (thermal_latch | visible_latch) & (next_parity == 1'(p));
@@ -230,7 +235,8 @@ module tvf_input
   assign vis_height = vis_parity ? set1.height : set0.height;
 
   // Frame k takes its set from whichever side starts it first. The visible side may start frame nt only, so
-  // both sides write S[nt & 1], and at most one of them in a cycle.
+  // both sides write S[nt & 1]. BIST abandons a frame that has taken its set but not started its thermal
+  // issue, so the next frame takes the pending set again, and a LOAD_PARALLAX not yet made stays owed.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 1'b0;
@@ -238,20 +244,28 @@ module tvf_input
       frame_parity <= 1'b0;
       start_parity <= 1'b0;
       vis_ahead <= 1'b0;
-      pre_latched <= 1'b0;
+      set_taken <= 1'b0;
     end else begin
-      fresh <= ~(thermal_latch | visible_latch) & (fresh | pending_new);
       if (bist_clear) begin
+        fresh <= fresh | pending_new | (set_taken & (next_parity ? set1.fresh : set0.fresh));
         vis_ahead <= 1'b0;
-        pre_latched <= pre_latched | vis_ahead;
-      end else if (start) begin
-        next_parity <= ~next_parity;
-        frame_parity <= next_parity;
-        vis_ahead <= 1'b0;
-      end else if (vis_in && accept_start) begin
-        start_parity <= next_parity;
-        vis_ahead <= 1'b1;
-        pre_latched <= 1'b0;
+        set_taken <= 1'b0;
+      end else begin
+        fresh <= ~(thermal_latch | visible_latch) & (fresh | pending_new);
+        if (start) begin
+          next_parity <= ~next_parity;
+          frame_parity <= next_parity;
+          vis_ahead <= 1'b0;
+          set_taken <= 1'b0;
+        end else begin
+          if (thermal_latch || visible_latch) begin
+            set_taken <= 1'b1;
+          end
+          if (vis_in && accept_start) begin
+            start_parity <= next_parity;
+            vis_ahead <= 1'b1;
+          end
+        end
       end
     end
   end
@@ -351,7 +365,7 @@ module tvf_input
   assign {head_sof, head_eol, head_data} = thermal_fifo[thermal_rptr];
   assign row_end = x == width_last;
 
-  assign start = (state == SEEK) & head_valid & head_sof & ~bist_hold & (vis_ahead | ~(pre_latched | pending_fuse));
+  assign start = (state == SEEK) & head_valid & head_sof & ~bist_hold & (vis_ahead | ~next_fuse);
   assign drop = (state == SEEK) & head_valid & ~head_sof & ~bist_hold;
   assign issue_pixel = (state == ACTIVE) & head_valid & ~bist_hold & (~frame_fuse | th_admit)
                        & ((y == 11'd0) | credit_ok);
@@ -433,7 +447,7 @@ module tvf_input
 
   assign issue_base_slot = base_slot[tok_parity];
 
-  // Release a row to the band once its last fetch has passed the macros.
+  // release a row to the band
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       retire_line <= '0;
@@ -538,7 +552,7 @@ module tvf_input
   assign next_row_at[0] = 1'b0;
   assign next_row_at[1] = beat_row_end;
   assign next_row_at[2] = beat_row_end | (vis_in_frame & (vis_beat == beats_last - 9'd1));
-  assign start_ok = ~vis_ahead & (pre_latched | pending_fuse);
+  assign start_ok = ~vis_ahead & next_fuse;
 
   for (genvar k = 0; k < 3; k++) begin : g_ahead
     assign ready_at[k] = (next_row_at[k] ? vis_next_ok : vis_row_ok) & (~start_at[k] | start_ok);
@@ -554,7 +568,7 @@ module tvf_input
       start_pending_q <= 1'b0;
     end else begin
       ready_q <= ~bist_hold & (vis_in ? (ready_accept & room_accept) : (ready_hold & room_hold));
-      start_pending_q <= ~pre_latched & (vis_in ? (port_valid ? start_at[2] : start_at[1]) : accept_start);
+      start_pending_q <= ~set_taken & (vis_in ? (port_valid ? start_at[2] : start_at[1]) : accept_start);
     end
   end
 
@@ -586,7 +600,6 @@ module tvf_input
 
   // The checks sample the reset in their disable condition.
   // verilator lint_off SYNCASYNCNET
-  assert property (@(posedge clk) disable iff (!rst_n) !(thermal_latch && visible_latch));
   assert property (@(posedge clk) disable iff (!rst_n) !vis_in || !port_keep);
   assert property (@(posedge clk) disable iff (!rst_n) !(start && vis_in && accept_start));
   assert property (@(posedge clk) disable iff (!rst_n) !$past(wr_valid && !wr_ready && !bist_hold) || wr_valid);

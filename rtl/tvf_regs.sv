@@ -21,9 +21,9 @@ module tvf_regs
   input  logic        commit_taken,
   input  logic        commit_retry,
   input  logic        pix_alive,
+  input  logic        report_rst_n,
 
   // frame report
-  input  logic        report_rst_n,
   input  logic        report_update,
   input  logic [7:0]  report_parallax_x,
   input  logic [7:0]  report_parallax_y,
@@ -272,9 +272,14 @@ module tvf_regs
     end
   end
 
-  // Hold the readback registers in reset with the pixel side, so that they read 0 as soon as its reset asserts.
+  // Clear the readback registers while the pixel side is in reset
   always_ff @(posedge clk or negedge report_rst_n) begin
     if (!report_rst_n) begin
+      parallax_x <= '0;
+      parallax_y <= '0;
+      best_score <= '0;
+      frame_count <= '0;
+    end else if (!pix_alive) begin
       parallax_x <= '0;
       parallax_y <= '0;
       best_score <= '0;

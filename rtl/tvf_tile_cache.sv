@@ -63,6 +63,12 @@ module tvf_tile_cache
   } select_t;
 
   typedef struct packed {
+    logic [4:0] slot;
+    logic [7:0] index;
+    logic       last;
+  } tag_t;
+
+  typedef struct packed {
     logic       valid;
     logic       odd0;
     logic       odd1;
@@ -73,24 +79,30 @@ module tvf_tile_cache
   } assemble_t;
 
   logic [DEPTH-1:0][63:0] buffer_word;
-  logic [DEPTH-1:0][13:0] buffer_tag;
+  tag_t [DEPTH-1:0]    buffer_tag;
   logic [DEPTH-1:0]    buffer_clk;
   logic [DEPTH-1:0]    buffer_load;
+  logic [DEPTH-1:0]    buffer_shift;
   logic [1:0]          head;
   logic [1:0]          tail;
   logic [2:0]          count;
-  logic [63:0]         head_word;
   logic                push;
   logic                write_fire;
-  logic [1:0]          second;
-  logic [4:0]          second_slot;
-  logic [7:0]          second_index;
-  logic                second_last;
+  logic                write_valid;
+  logic [1:0]          write_offset;
+  logic [1:0]          write_entry;
   logic [MACROS-1:0]   write_macro;
   logic [8:0]          write_address;
   logic                write_last;
-  logic [MACROS-1:0]   incoming_macro;
-  logic [MACROS-1:0]   second_macro;
+  logic [4:0]          write_slot;
+  logic [BAND_ROWS-1:0] open_slots;
+  tag_t [DEPTH-1:0]    queue_tag;
+  tag_t [DEPTH-1:0]    next_tag;
+  logic [2:0]          next_count;
+  logic [DEPTH-1:0]    next_free;
+  logic                choice_valid;
+  logic [1:0]          choice_offset;
+  tag_t                choice_tag;
 
   logic [3:0][2:0]     fetch_macro;
   logic [3:0][8:0]     fetch_address;
@@ -123,27 +135,37 @@ module tvf_tile_cache
   assign push = wr_valid & wr_ready;
   assign wr_ready = count != 3'(DEPTH);
   assign wr_busy = count != 3'd0;
-  assign head_word = buffer_word[head];
-  assign second = head + 2'd1;
-  assign {second_slot, second_index, second_last} = buffer_tag[second];
+  assign write_entry = head + write_offset;
 
+  // A word written out of order closes its gap by moving every older word up one entry, so the entries stay
+  // contiguous from head to tail.
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
-    assign buffer_load[i] = push & (tail == 2'(i));
+    localparam logic [1:0] ENTRY = 2'(i);
+    localparam logic [1:0] BEFORE = 2'(i + DEPTH - 1);
+
+    logic [1:0] offset;
+    logic [63:0] word;
+    tag_t tag;
+
+    assign offset = ENTRY - head;
+    assign buffer_load[i] = push & (tail == ENTRY);
+    assign buffer_shift[i] = write_fire & (offset != 2'd0) & (offset <= write_offset);
 
     tvf_clock_gate u_gate (
       .clk(clk),
-      .enable(buffer_load[i]),
+      .enable(buffer_load[i] | buffer_shift[i]),
       .test_enable(scan_en),
       .gclk(buffer_clk[i])
     );
-
-    logic [63:0] word;
-    logic [13:0] tag;
 
     always_ff @(posedge buffer_clk[i] or negedge rst_n) begin
       if (!rst_n) begin
         word <= '0;
         tag <= '0;
+      end else if (buffer_shift[i]) begin
+        word <= buffer_word[BEFORE];
+        tag <= buffer_tag[BEFORE];
+        tag.last <= buffer_tag[BEFORE].last | (write_last & (offset == write_offset));
       end else begin
         word <= wr_word;
         tag <= {wr_slot, wr_index, wr_last};
@@ -152,6 +174,7 @@ module tvf_tile_cache
 
     assign buffer_word[i] = word;
     assign buffer_tag[i] = tag;
+    assign queue_tag[i] = buffer_tag[2'(head + ENTRY)];
   end
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -170,7 +193,71 @@ module tvf_tile_cache
       if (write_fire) begin
         head <= head + 2'd1;
       end
-      count <= count + 3'(push) - 3'(write_fire);
+      count <= next_count;
+    end
+  end
+
+  // Queue as it stands after this cycle's write and push, oldest first
+  assign next_count = count + 3'(push) - 3'(write_fire);
+
+  always_comb begin
+    for (int i = 0; i < DEPTH; i++) begin
+      if (write_fire && 2'(i) >= write_offset && i < DEPTH - 1) begin
+        next_tag[i] = queue_tag[i + 1];
+      end else begin
+        next_tag[i] = queue_tag[i];
+      end
+      if (write_fire && 3'(i) + 3'd1 == 3'(write_offset)) begin
+        next_tag[i].last = queue_tag[i].last | write_last;
+      end
+      if (push && 3'(i) == next_count - 3'd1) begin
+        next_tag[i] = {wr_slot, wr_index, wr_last};
+      end
+    end
+  end
+
+  // Choose the next word to write as the oldest one whose macro this cycle's fetch leaves free. The fetch stays on
+  // one word column for several cycles, so the choice seldom meets a read, and the enables see only registers and
+  // the fetch decode. A row's last word that goes before older words hands its flag to the word just older than
+  // it, so row_written rises when the flag leaves the oldest entry, after the whole row. A flag never overtakes
+  // another, so each entry holds at most one.
+  always_comb begin
+    logic older_last;
+    older_last = 1'b0;
+    for (int i = 0; i < DEPTH; i++) begin
+      logic [MACROS-1:0] macro;
+      macro = MACROS'(1) << {next_tag[i].slot[0], next_tag[i].index[1:0]};
+      next_free[i] = 3'(i) < next_count && (macro & read_hit) == '0 && !(next_tag[i].last && older_last);
+      older_last = older_last | next_tag[i].last;
+    end
+    choice_valid = next_count != 3'd0;
+    choice_offset = '0;
+    for (int i = DEPTH - 1; i >= 0; i--) begin
+      if (next_free[i]) begin
+        choice_offset = 2'(i);
+      end
+    end
+    choice_tag = next_tag[choice_offset];
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      write_offset <= '0;
+      write_macro <= '0;
+      write_address <= '0;
+      write_last <= 1'b0;
+      write_slot <= '0;
+    end else if (flush) begin
+      write_valid <= 1'b0;
+      write_offset <= '0;
+    end else begin
+      write_valid <= choice_valid;
+      write_offset <= choice_offset;
+      write_macro <= MACROS'(1) << {choice_tag.slot[0], choice_tag.index[1:0]};
+      write_address <= macro_address(choice_tag.slot[4:1], choice_tag.index[7:2]);
+      write_last <= choice_tag.last;
+      write_slot <= choice_tag.slot;
     end
   end
 
@@ -198,29 +285,8 @@ module tvf_tile_cache
     end
   end
 
-  // Keep the head word's macro, address and last flag in registers, so that a read only has to be compared
-  // with them. The next head is the entry behind it, or the word arriving now when the buffer runs empty.
-  assign incoming_macro = MACROS'(1) << {wr_slot[0], wr_index[1:0]};
-  assign second_macro = MACROS'(1) << {second_slot[0], second_index[1:0]};
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_macro <= '0;
-      write_address <= '0;
-      write_last <= 1'b0;
-    end else if (write_fire && count != 3'd1) begin
-      write_macro <= second_macro;
-      write_address <= macro_address(second_slot[4:1], second_index[7:2]);
-      write_last <= second_last;
-    end else if (push && (count == 3'd0 || write_fire)) begin
-      write_macro <= incoming_macro;
-      write_address <= macro_address(wr_slot[4:1], wr_index[7:2]);
-      write_last <= wr_last;
-    end
-  end
-
-  // write the head word where no read is
-  assign write_fire = wr_busy & ((write_macro & read_hit) == '0) & ~bist_quiet & ~bist_mode & ~flush;
+  // write the chosen word where no read is
+  assign write_fire = write_valid & ((write_macro & read_hit) == '0) & ~bist_quiet & ~bist_mode & ~flush;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
@@ -231,14 +297,14 @@ module tvf_tile_cache
   end
 
   // BIST data and mask share the functional nets
-  assign din = bist_mode ? bist_din : head_word;
+  assign din = bist_mode ? bist_din : buffer_word[write_entry];
   assign bm = bist_mode ? bist_bm : '1;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_written <= 1'b0;
     end else begin
-      row_written <= write_fire & write_last;
+      row_written <= write_fire & write_last & (write_offset == 2'd0);
     end
   end
 
@@ -353,14 +419,32 @@ module tvf_tile_cache
   // The checks sample the reset in their disable condition.
   // verilator lint_off SYNCASYNCNET
 
-  // fixed read latency
-  assert property (@(posedge clk) disable iff (!rst_n) px_valid == $past(rd_valid, CACHE_LATENCY));
+  // Compare with the fetch of CACHE_LATENCY edges ago only if the reset was high at each of those edges, because a
+  // reset as short as one edge clears the fetches in flight.
   assert property (@(posedge clk) disable iff (!rst_n)
-                   !px_valid || (px_fx == $past(rd_fx, CACHE_LATENCY) && px_fy == $past(rd_fy, CACHE_LATENCY)));
+                   !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, CACHE_LATENCY))
+                   || px_valid == $past(rd_valid, CACHE_LATENCY));
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   !($past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, CACHE_LATENCY))
+                   || !px_valid || (px_fx == $past(rd_fx, CACHE_LATENCY) && px_fy == $past(rd_fy, CACHE_LATENCY)));
 
   // one word per macro and fetch
   assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || rd_x1 == rd_x0 || rd_x1 == rd_x0 + 11'd1);
   assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || rd_slot1 == rd_slot0 || rd_slot0[0] != rd_slot1[0]);
+
+  // Track the slots whose new row is partly in the macros, for the check below
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      open_slots <= '0;
+    end else if (flush) begin
+      open_slots <= '0;
+    end else if (write_fire) begin
+      open_slots[write_slot] <= ~(write_last & (write_offset == 2'd0));
+    end
+  end
+
+  // never read a slot once its next row has begun to overwrite it
+  assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || !(open_slots[rd_slot0] || open_slots[rd_slot1]));
 
   // never write a macro that is read
   assert property (@(posedge clk) disable iff (!rst_n) (wen & read_hit) == '0);
