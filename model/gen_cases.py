@@ -346,16 +346,34 @@ def case_band_rate():
     scene = still(texture, NO_WARP, seed=21)
     frames = [
         Frame(scene, setup(64, 32, fuse=1, band_rows=(-21, 0), gain=24, margin=1024, homography=NO_WARP)),
-        Frame(scene, setup(16, 32, band_rows=(-21, 0))),
+        Frame(scene, setup(32, 32, band_rows=(-21, 0))),
+        Frame(scene, setup(16, 32, band_rows=(-20, 0))),
         Frame(scene, setup(64, 40, band_rows=(-10, 11))),
     ]
 
     def check(records):
         bands = [(record[3].frame_set.band_lo, record[3].frame_set.band_hi) for record in records]
-        assert bands == [(-21, 0), (-21, 0), (-10, 11)], bands
-    return Case("band_rate", "Bands of 21 rows, -21..0 on frames 64 and 16 columns wide and -10..11 on a frame 64 "
-                "columns wide, with the identity homography. Sent with both inputs always valid, the fused pixels "
-                "of each frame must leave on consecutive cycles.", frames, check)
+        assert bands == [(-21, 0), (-21, 0), (-20, 0), (-10, 11)], bands
+    return Case("band_rate", "Bands of 21 rows, -21..0 on frames 64 and 32 columns wide and -10..11 on a frame 64 "
+                "columns wide, and a band of 20 rows on a frame 16 columns wide, with the identity homography. Sent "
+                "with both inputs always valid, the fused pixels of each frame must leave on consecutive cycles.",
+                frames, check)
+
+
+def case_band_rate_narrow():
+    texture = Texture(1616)
+    scene = still(texture, NO_WARP, seed=24)
+    frames = [
+        Frame(scene, setup(16, 32, fuse=1, band_rows=(-21, 0), gain=24, margin=1024, homography=NO_WARP)),
+        Frame(scene, setup(24, 32, band_rows=(-21, 0))),
+    ]
+
+    def check(records):
+        bands = [(record[3].frame_set.band_lo, record[3].frame_set.band_hi) for record in records]
+        assert bands == [(-21, 0), (-21, 0)], bands
+    return Case("band_rate_narrow", "Bands of 21 rows on frames 16 and 24 columns wide, with the identity homography. "
+                "Sent with both inputs always valid, the fused pixels of each frame must leave on consecutive cycles.",
+                frames, check)
 
 
 def case_bist_ahead():
@@ -403,7 +421,8 @@ def case_thermal_first():
 
 
 CASES = [case_workload, case_warp, case_divide, case_search_shift, case_search_static, case_search_flat,
-         case_search_limits, case_band_wide, case_band_negative, case_band_rate, case_extent, case_odd_rows, case_sets,
+         case_search_limits, case_band_wide, case_band_negative, case_band_rate, case_band_rate_narrow,
+         case_extent, case_odd_rows, case_sets,
          case_fuse_off, case_bist_ahead, case_thermal_first]
 
 

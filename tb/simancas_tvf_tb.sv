@@ -3029,6 +3029,13 @@ module simancas_tvf_tb;
     check_fused_rate();
   endtask
 
+  // widest band at the narrowest widths
+  task automatic test_band_narrow();
+    note("case band_rate_narrow with both inputs always valid and fused_ready high");
+    run_plain_case("band_rate_narrow", 0);
+    check_fused_rate();
+  endtask
+
   // BAND of frame `frame`, from the last write at or before it
   function automatic logic [31:0] frame_band(input int frame);
     logic [31:0] value;
@@ -3210,6 +3217,7 @@ module simancas_tvf_tb;
       "bist": test_bist();
       "passthru": test_passthru();
       "band": test_band();
+      "band_narrow": test_band_narrow();
       "search": test_search();
       "sets": test_sets();
       "warp": test_warp();
