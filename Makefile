@@ -20,11 +20,11 @@ FINAL_NETLIST ?= build/final/$(TOP).v
 VIEWS_LEF ?= build/views/$(TOP).lef
 
 # List the checks
-CI_CHECKS := ci-function ci-withdrawn ci-early check-floorplan
-SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views insertion-report latency-report port-report power-report
+CI_CHECKS := ci-function ci-withdrawn reset-crossings ci-early check-floorplan
+SIGNOFF_CHECKS := signoff-full check-withdrawn check-withdrawn-views reset-crossings insertion-report latency-report port-report power-report
 
 .DELETE_ON_ERROR:
-.PHONY: FORCE all kit synth early-synth check-withdrawn check-withdrawn-views ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images
+.PHONY: FORCE all kit synth early-synth check-withdrawn check-withdrawn-views reset-crossings ci ci-function ci-withdrawn ci-early signoff signoff-full clean doc-images
 
 all: synth
 
@@ -96,6 +96,14 @@ PROJECT_FILES = $(filter-out flow/check_withdrawn.tcl,$(wildcard $(shell git ls-
 
 check-withdrawn: $(SYNTH_NETLIST)
 	@tclsh flow/check_withdrawn.tcl $(PROJECT_FILES) $(SYNTH_NETLIST) $(wildcard $(PLACED_ODB) $(FINAL_ODB) $(FINAL_GDS))
+
+# Hold the registers that the other side's reset clears to feeding only a synchronizer, which sign-off's crossings
+# check does not judge
+reset-crossings: $(SYNTH_NETLIST) | $(KIT_MANIFEST)
+	@mkdir -p build/checks
+	RESET_NETLIST=$(SYNTH_NETLIST) RESET_SDC=$(SDC) sta -no_init -no_splash -exit flow/reset_crossings.tcl \
+		>build/checks/reset_crossings.log 2>&1; status=$$?; grep '^reset_crossings:' build/checks/reset_crossings.log; \
+		grep -q '^reset_crossings: PASS' build/checks/reset_crossings.log && test $$status -eq 0
 
 # Check the built views
 check-withdrawn-views: $(FINAL_ODB) $(FINAL_GDS) $(VIEWS_LEF)
