@@ -2723,6 +2723,21 @@ module simancas_tvf_tb;
     end
   endtask
 
+  // raise bist_en after a pixel edge and wait for bist_ready, failing the run past the bound
+  task automatic raise_bist(output int cycles);
+    @(posedge pix_clk);
+    #(pix_period * 0.1);
+    bist_en = 1'b1;
+    cycles = 0;
+    while (!bist_ready && cycles < BIST_ENTRY_BOUND) begin
+      @(posedge pix_clk);
+      cycles++;
+    end
+    if (!bist_ready) begin
+      fail($sformatf("bist_ready not up %0d cycles after bist_en", BIST_ENTRY_BOUND));
+      finish_run();
+    end
+  endtask
   // raise bist_en in frame `frame`, test the macros, leave, and restart at the next frame
   task automatic bist_session(input int frame, input bit full, input bit pulses);
     int cycles;
@@ -2738,18 +2753,7 @@ module simancas_tvf_tb;
     status_unsure = 1'b1;
     fused_realign_frame = frame;
 
-    @(posedge pix_clk);
-    #(pix_period * 0.1);
-    bist_en = 1'b1;
-    cycles = 0;
-    while (!bist_ready && cycles < BIST_ENTRY_BOUND) begin
-      @(posedge pix_clk);
-      cycles++;
-    end
-    if (!bist_ready) begin
-      fail($sformatf("bist_ready not up %0d cycles after bist_en", BIST_ENTRY_BOUND));
-      finish_run();
-    end
+    raise_bist(cycles);
     note($sformatf("bist_ready after %0d cycles", cycles));
     taken = thermal_next - thermal_offset[frame];
     pixel_inputs_blocked = 1'b1;
@@ -2893,18 +2897,7 @@ module simancas_tvf_tb;
       note($sformatf("case %s: bist_en raised after frame %0d with %0d visible beats of frame %0d taken", case_name, f,
                      visible_next - visible_offset[f + 1], f + 1));
       visible_limit = visible_offset[f + 2];
-      @(posedge pix_clk);
-      #(pix_period * 0.1);
-      bist_en = 1'b1;
-      cycles = 0;
-      while (!bist_ready && cycles < BIST_ENTRY_BOUND) begin
-        @(posedge pix_clk);
-        cycles++;
-      end
-      if (!bist_ready) begin
-        fail($sformatf("bist_ready not up %0d cycles after bist_en", BIST_ENTRY_BOUND));
-        finish_run();
-      end
+      raise_bist(cycles);
       thermal_pause = 1'b1;
       visible_pause = 1'b1;
       pixel_inputs_blocked = 1'b1;
