@@ -289,8 +289,9 @@ back what was written, masked to their fields (bits [2:0] of the width read 0). 
 copies all of them at once into a committed set. The copy is legalised: the width is clamped to 16 to 1280, the height
 to 4 to 1024, and ``BAND_HI`` to ``BAND_LO`` to ``BAND_LO + 21``. ``STATUS`` bits are set by the pixel side, reported
 after each frame, and stay set until you write 1 to them. ``PARALLAX``, ``BEST_SCORE`` and ``FRAME_COUNT`` are
-updated after each frame's search and at each BIST entry, which repeats the last completed frame's values. They read 0
-while ``pix_clk`` is in reset.
+updated after each frame's search and at each BIST entry, which repeats the last completed frame's values. A pixel reset
+clears them on the second ``cfg_clk`` edge after ``pix_rst_n`` is asserted, so a read taken on the third edge or later
+returns 0 until the next report.
 
 Commit
 ~~~~~~

@@ -302,11 +302,14 @@ placer keeps in that bank's half of a pin channel. Only the two bytes that the b
 word for the BIST read leave it, 80 nets against 128 read-register bits before the restructuring that the first
 placement called for (runs, run 3).
 
-Reads always win the macros. Visible beats are paired into words in a write buffer of four words, and a word is
-written to its macro in any cycle in which that macro is not read. A fetch reads at most four of the eight macros,
-and moves to a new word every eight pixels, so a waiting word finds its macro free within a few cycles. A row becomes
-readable only when its last word is in the macro. So the latency is 4 cycles in every case, and an assertion in the
-RTL holds it.
+Reads always win the macros. Visible beats are paired into words in a write buffer of four words. In each cycle the
+buffer picks the word that it will write in the next cycle: the oldest one whose macro the current fetch leaves
+free. The word is written if its macro is still not read in that cycle. A fetch reads both row parities of one or
+two word columns and moves to a new column every eight pixels, so the words behind a blocked one go first, and the
+buffer writes up to one word per cycle against one arriving every two. A row's last word that is written ahead of
+older words hands its last-word flag to the next older one, so a row becomes readable only when every word of it is
+in its macro. So the latency is 4 cycles in every case, and an assertion in the RTL holds it; another holds that no
+slot is read once the next row has begun to overwrite it.
 
 Band admission
 ~~~~~~~~~~~~~~
@@ -321,6 +324,16 @@ flight, that is ``t + BAND_HI + 2 - 24 < t + BAND_LO``. That gives ``BAND_HI - B
 ``BAND`` register. The same bound lets the first ``BAND_HI + 2`` rows of frame *k* + 1 be written while the last rows
 of frame *k* are read, so back-to-back frames neither stall nor deadlock. Clamping both targets into the frame keeps a
 negative ``BAND_HI`` from admitting row 0 before any visible row exists.
+
+The bound counts rows, not cycles. Row ``t + BAND_HI + 1`` must also be written before row *t* + 1 is due, and its
+words reach the macros only while the fetch reads other word columns. At 32 columns and more the fetch leaves each
+column in time, and the bench's ``band`` run sees no idle cycle with ``BAND`` -21..0 at widths 32 and 64. At 16
+columns a frame has two word columns, and a word can be written only while the fetch reads the other one, so with
+``BAND`` -21..0 the last word of the row that row *t* + 1 needs lands after row *t* ends; at 24 columns, with three,
+it lands one cycle late. ``make band-rate-narrow``
+sends ``BAND`` -21..0 at 16 x 32 and 24 x 32: at commit e5f01bd the fused output is idle for 4 gaps of 9 cycles at
+width 16 and 8 gaps of 1 cycle at width 24, against the interface's rule of consecutive cycles. This stays open as
+a listed miss; ``BAND`` -20..0 at width 16 shows no gap.
 
 Line store
 ~~~~~~~~~~
@@ -442,9 +455,10 @@ applied), so the size was accepted rather than cut by dropping function. The loc
 RTL freeze
 ----------
 
-The RTL is frozen at commit ada2961, the last change to ``rtl/``, ``tb/`` and ``design.json``. The bench passes its
-12 runs there, with 100% of lines and branches covered (one excluded default) and 26 of 30 mutants killed. From
-here on an RTL change needs a reason from a report, a review finding or a failing test, and the change names it.
+The RTL was frozen at commit ada2961, where the bench passed its 12 runs with 100% of lines and branches covered
+(one excluded default) and 26 of 30 mutants killed. Since then an RTL change needs a reason from a report, a review
+finding or a failing test, and this table names each. "Before" is the RTL of release 1.1 (ae15abf), "after" commit
+a3b2166.
 
 .. list-table::
    :header-rows: 1
@@ -459,3 +473,35 @@ here on an RTL change needs a reason from a report, a review finding or a failin
      - ``tests/equivalence/run.sh`` proves ``tvf_warp``, with the reciprocal inside it, equivalent to its RTL at
        ada2961 (Yosys ``equiv_make``, ``equiv_simple`` and ``equiv_induct``, 1,954 matched signals). It fails on a
        prefix adder with one wrong propagate term (150 signals unproven).
+   * - ``tvf_tile_cache``: the write buffer writes its oldest word whose macro the fetch leaves free, chosen a cycle
+       ahead, and a last-word flag that goes ahead of older words passes to the next older one. ``tvf_input``
+       retires a row ``WARP_LATENCY`` - 6 cycles after its last issue instead of ``WARP_LATENCY`` + 2, since the
+       fetch reads a row at most 13 cycles after its issue and a released slot is written 9 cycles later at the
+       earliest; a new assertion holds that no slot is read once its next row has begun to overwrite it
+     - failing test: with ``BAND`` -21..0 at 64 x 32 the fused output stopped for 17 cycles before every other row
+       from row 21, because words waited at the head of the buffer until the fetch left their macro
+     - case ``band_rate`` in the ``band`` run (``BAND`` -21..0 at 64 x 32 and 32 x 32, -20..0 at 16 x 32, -10..11
+       at 64 x 40) fails before and passes after. ``make band-rate-narrow`` (16 and 24 columns) still fails, a listed
+       miss (Band admission). The new assertion fails on a scratch copy whose retire delay is 1 cycle.
+   * - ``tvf_input``: BIST exit clears the taken set and the visible lead and restores the delivered set
+     - failing test: after BIST with the visible input a frame ahead, the next frame kept the set latched for the
+       abandoned frame, and a new ``FRAME_SIZE`` stopped both streams
+     - case ``bist_ahead`` in the ``bist`` run: before, the frame after BIST has the old gain and the second new size
+       hangs; after, it passes
+   * - ``tvf_input``: a frame takes its set when the thermal port accepts the pixel with ``thermal_sof``, if the
+       visible input has not started the frame
+     - failing test: a frame that the thermal input started first took the set pending when the visible input started
+     - case ``thermal_first`` in the ``commit`` run fails before (the frame uses the later set) and passes after
+   * - ``tvf_cfg_sync`` and ``tvf_regs``: each request has a copy that the other side's reset clears asynchronously and
+       that feeds only the other side's synchronizer, and a copy that the decisions use, cleared synchronously; the
+       readback registers clear synchronously when the pixel side is not alive
+     - review finding: ``commit_req``, ``report_req`` and the readback registers were cleared at once by the other
+       side's reset and fed decisions on their own clock in the same cycle, so a reset near an edge could lose a
+       commit or load part of a set
+     - ``make reset-crossings`` on the synthesized netlist: before, 63 findings (``commit_req`` with 451 loads,
+       ``report_req`` with 72 and 61 readback register bits); after, the two request copies each feed only their
+       synchronizer. The ``resets`` run sweeps pixel resets onto the configuration edges of a commit and of a second
+       ``COMMIT``'s wait; it passes before and after, since a zero-delay simulation cannot show the race.
+   * - ``tvf_tile_cache``: the latency assertions check only after reset has been released for their whole window
+     - failing test: a pixel reset low across exactly one edge fired the latency assertion after its release
+     - ``one_edge_pixel_reset`` in the ``resets`` run fails before (assertion) and passes after

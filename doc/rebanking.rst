@@ -41,10 +41,10 @@ macro.
 Writes and BIST
 ---------------
 
-Reads always win the macros. Visible beats are paired into 64-bit words in a write buffer of four words, and a word
-is written to its macro in any cycle in which that macro is not read. A fetch reads at most four of the eight macros
-and moves to a new word every eight pixels, so a waiting word finds its macro free within a few cycles. A row becomes
-readable only when its last word is in its macro, so a fetch never waits for a write.
+Reads always win the macros. Visible beats are paired into 64-bit words in a write buffer of four words, which
+writes its oldest word whose macro the fetch leaves free, at most one a cycle. The buffer picks that word a cycle
+ahead, so the macro enables see only registers and the fetch decode. A row becomes readable only when all of its words
+are in their macros, so a fetch never waits for a write.
 
 BIST drives each macro's test enable, address and access pins (``A_BIST_EN``, ``A_BIST_ADDR`` and the like), while
 its write data and mask share the functional data and mask nets. ``bist_sel`` values 0 to 7 select C0 to C7, the same

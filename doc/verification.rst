@@ -28,24 +28,28 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``passthru``
      - the DMA stream with backpressure on both sides
    * - ``band``
-     - the design-review band cases (Design review), and bands of 21 rows at widths 64 and 16 with both inputs
-       always valid, where the fused pixels of a frame must leave on consecutive cycles
+     - the design-review band cases (Design review), and with both inputs always valid ``BAND`` -21..0 at 64 x 32 and
+       32 x 32, -20..0 at 16 x 32 and -10..11 at 64 x 40, where the fused pixels of a frame must leave on consecutive
+       cycles
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
-Results on the frozen RTL (``signoff run --only lock,design,bench,coverage,mutants`` with the bench of commit
-99dcef9): every run passes in 12.5 s of wall time together, mutants catch 26 of 30 over all modules and 18 of 20 in
-control logic, and the runs cover 100% of the RTL's lines and branches. One branch is excluded: the default of
-``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever holds its enumerated
-codes. The score over all modules sits exactly on the bar, so an RTL change that brings a new survivor into that
-draw fails it.
+Results at commit e5f01bd (``signoff run --only lock,design,bench,coverage,mutants -j 6``): every run passes, with
+17.6 s of simulation over the runs together; the runs cover 100% of the RTL's lines and branches, with one branch
+excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever
+holds its enumerated codes. Mutants catch 27 of 30 over all modules and 18 of 20 in control logic, one above the bar in
+each draw.
+
+The bench run ``tests/bench/run.sh +test=band_narrow`` (``make band-rate-narrow``, outside sign-off's list) sends
+``BAND`` -21..0 at 16 x 32 and 24 x 32 with both inputs always valid, and fails: at that commit the 16-column frame
+has 4 gaps of 9 idle cycles and the 24-column frame 8 gaps of 1. It stays in as a listed miss (Plan, Band admission).
 
 Surviving mutants
 -----------------
 
-Six mutants of the default draw survive. None of them changes a port or a register in functional operation, where
-``scan_mode`` and ``scan_en`` are 0 and every reset is released through its synchronizer. The tool's proof did not
-finish on them, so each was worked through by hand.
+Five mutants of the default draw survive. None of them changes a port or a register in functional operation, where
+``scan_mode`` and ``scan_en`` are 0 and every reset is released through its synchronizer, except mutant 30, which
+changes only when a cache word is written. The tool's proof did not finish on them, so each was worked through by hand.
 
 .. list-table::
    :header-rows: 1
@@ -53,35 +57,32 @@ finish on them, so each was worked through by hand.
    * - mutant
      - change
      - why no test sees it
-   * - 6
-     - ``report_req`` never reset (``tvf_cfg_sync``)
-     - Its synchronous clear acts within two pixel edges of either reset, while the configuration side stays in reset
-       for two configuration edges. Only a configuration pulse in ``scan_mode`` that misses every pixel edge keeps
-       the request, and the interface document does not say whether a report in flight then survives.
+   * - 7
+     - ``held_status`` never reset (``tvf_cfg_sync``)
+     - It is loaded at every report start, before the request rises, and a pixel reset clears the request at the same
+       time as it would clear the status.
    * - 14
      - clock of the L0 edge-row nibble-2 gate inverted (``tvf_line_store``)
      - The register loads on the falling edge instead of the next rising edge. Its enable and data come from
        registers, so it takes the same value, and the nibble is read only in later cycles. Zero-delay simulation
        cannot tell the two apart.
-   * - 29, 102
-     - flush tokens taken as issued in the delay read and the byte loads (``tvf_line_store``)
-     - They touch only the delay words of the row after the last, which the next frame reads as the row above its row
-       0. That row emits nothing, and its words are written again before row 2 reads them.
    * - 30
-     - ``held_status`` never reset (``tvf_cfg_sync``)
-     - It is loaded at every report start, before the request rises, and a pixel reset clears the request at the same
-       time as it would clear the status.
+     - the write choice of the tile cache sees macro 7 as free while the fetch reads it (``tvf_tile_cache``)
+     - The chosen word then waits until the fetch leaves that macro, and younger words wait behind it. It delays
+       writes of the odd-slot words of column 3 only; the written data and the order of rows are unchanged. A copy
+       of ``band_rate_narrow`` with frames of 32, 40, 48 and 56 columns at ``BAND`` -21..0 and 64 columns at -10..11
+       left the fused pixels on consecutive cycles with the mutant as without it, so no fused-rate check reaches it;
+       it shows only in when ``visible_ready`` falls, which the interface document does not fix. This is a weakness
+       of the bench.
    * - 94
      - ``report_frame_count`` loaded in every cycle, not only at capture (``tvf_cfg_sync``)
-     - The held count cannot change between capture and update while the pixel side is alive, and a pixel reset holds
-       the readback registers in reset. Only a pixel pulse in ``scan_mode`` shorter than a configuration cycle
-       separates the two. There the unmutated design keeps the count from before the reset, against the interface
-       document, so no check of that case can pass.
-
-``commit_clean`` stuck at 1 (mutant 106) survived the earlier bench. It is redundant with the pixel side's view of
-the configuration reset only while the synchronizer delay outlasts the handshake. The ``resets`` run now sets
-``scan_mode`` and sweeps a configuration reset of one pixel cycle across a ``COMMIT``, and a pulse that lands before
-the commit is delivered must leave the old set in force, which catches it.
+     - The readback registers load the captured count only at the update, and the held count cannot change between
+       capture and update while the pixel side is alive. A pixel reset in between clears ``report_clean``, so no
+       update follows, and clears the readback registers.
+   * - 103
+     - flush tokens taken as issued in the byte loads (``tvf_line_store``)
+     - They touch only the delay words of the row after the last, which the next frame reads as the row above its row
+       0. That row emits nothing, and its words are written again before row 2 reads them.
 
 Own checks
 ----------
@@ -110,3 +111,9 @@ Own checks
    * - cases equal to the model
      - ``make cases-check``
      - a committed status file edited by hand
+   * - registers that the other side's reset clears feed only a handshake synchronizer (functional mode)
+     - ``make reset-crossings``
+     - the synthesized netlist of release 1.1's RTL (63 findings)
+   * - fused rate at the narrowest widths, a listed miss
+     - ``make band-rate-narrow``
+     - fails at e5f01bd (the cause is in Plan, Band admission)
