@@ -5,7 +5,7 @@ Simancas-TVF takes a thermal luminance stream and a visible luma stream that the
 thermal field of view, and returns one fused luminance stream of the thermal geometry. It also carries the video DMA's
 144-bit stream across the block on its own clock, and gives the chip's memory test controller one BIST port to all ten
 SRAM macros. This document gives what you see at the ports and registers, with every number that a testbench needs.
-The arithmetic of the fused pixel and of the search is in the plan (doc/plan.rst, sections Arithmetic and Search).
+The arithmetic of the fused pixel and of the search is in the Simancas-TVF plan, sections Arithmetic and Search.
 
 Clocks and resets
 -----------------
