@@ -54,16 +54,17 @@ set row_height [um [$site getHeight]]
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [um [$sram getWidth]]
 set macro_height [um [$sram getHeight]]
-set utilization 0.52
-set aspect 1.2
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-set width [expr {sqrt($core_area / $aspect)}]
-set height [expr {$width * $aspect}]
+# The outline is fixed: the core of 4,030 sites by 614 rows (1934.40 x 2320.92 um) is the size at which the netlist
+# frozen in the plan filled 52% of it with height / width 1.2, and chip integration holds the block's outline and
+# pins. A later netlist raises the utilization instead of moving the pins; past 55% the stage stops.
+set width [expr {4030 * $site_width}]
+set height [expr {614 * $row_height}]
+set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
+if {$utilization > 0.55} {
+    error [format "floorplan: the netlist fills %.1f%% of the fixed core, over 55%%" [expr {100.0 * $utilization}]]
+}
 
-# Round the core size
 # The die keeps eight sites and one row around the core, so that the edge rows' rails and vias stay inside it.
-set width [expr {$site_width * round($width / $site_width)}]
-set height [expr {$row_height * round($height / $row_height)}]
 set core_x [expr {8 * $site_width}]
 set core_y $row_height
 set die_width [expr {$width + 2 * $core_x}]
