@@ -54,10 +54,10 @@ set row_height [um [$site getHeight]]
 set sram [[ord::get_db] findMaster $sram_master]
 set macro_width [um [$sram getWidth]]
 set macro_height [um [$sram getHeight]]
-# The outline is fixed: the core of 4,030 sites by 614 rows (1934.40 x 2320.92 um) is the size at which the netlist
+# The outline is fixed: the core of 4,031 sites by 614 rows (1934.88 x 2320.92 um) is the size at which the netlist
 # frozen in the plan filled 52% of it with height / width 1.2, and chip integration holds the block's outline and
 # pins. A later netlist raises the utilization instead of moving the pins; past 55% the stage stops.
-set width [expr {4030 * $site_width}]
+set width [expr {4031 * $site_width}]
 set height [expr {614 * $row_height}]
 set utilization [expr {($cell_area + $macro_area) / ($width * $height)}]
 if {$utilization > 0.55} {
