@@ -346,8 +346,10 @@ Floorplan
 ---------
 
 Each macro is 784.48 x 191.34 um with its signal pins on Metal2 along one long edge and its supply pins on Metal4.
-The core is sized from the synthesized netlist: (standard-cell area + macro area) / core area = 52%, with
-height / width = 1.2. The macros alone are 1.50 mm2.
+The core is 1934.88 x 2320.92 um (4,031 sites by 614 rows), the size at which the frozen netlist's standard cells
+and macros filled 52% of it with height / width = 1.2; the outline and pins stay fixed, so a later netlist raises
+the utilization (52.2% with the netlist of commit a3b2166), and the floorplan stage stops past 55%. The macros alone
+are 1.50 mm2.
 
 .. list-table::
    :header-rows: 1

@@ -1,22 +1,15 @@
-# Reset-domain crossings of the commit and readback handshakes, in functional mode
-#
-# Each side of the handshakes learns of the other side's reset through a two-flop reset synchronizer, whose output
-# falls at once, at any time against the receiving clock. A register that such an output clears asynchronously may
-# feed only the first stage of a synchronizer into the other clock domain; any other load would take a decision on
-# the receiving clock from a value that changed without that clock. The check fails when such a register feeds
-# anything else, when no register is cleared that way, or when a named synchronizer is missing.
-#
-# Reads RESET_NETLIST (a netlist of the block) with the typical Liberty and the SDC in functional mode, so that
-# case analysis holds scan_mode at 0.
+# Reset-domain crossings of the handshakes
 
 source [file join [file dirname [info script]] kit.tcl]
 fconfigure stdout -buffering line
 
-# the reset synchronizers that carry one side's reset into the other clock domain
+# Each side learns of the other side's reset through a two-flop synchronizer whose output falls at any time against
+# its clock. A register that this output clears may feed only a handshake synchronizer's first stage, because any
+# other load would decide on its clock from a value that changed without it.
 set alive_registers {u_cfg_sync.u_pix_in_cfg.release_stage[1]_reg u_cfg_sync.u_cfg_in_pix.release_stage[1]_reg}
-# the only loads that a register cleared by them may have: first stages of the handshake synchronizers
 set capture_pattern {u_cfg_sync.u_*_sync.capture_reg}
 
+# Read the netlist in functional mode, with scan_mode held at 0
 foreach lib [kit_liberty typ] {
     read_liberty $lib
 }
@@ -32,7 +25,7 @@ proc fail {text} {
     incr ::failures
 }
 
-# Registers whose asynchronous clear or set an alive output reaches
+# Find the registers that an alive output clears
 set cleared {}
 foreach name $alive_registers {
     set register [get_cells -quiet $name]
@@ -53,7 +46,7 @@ if {![dict size $cleared]} {
     fail "no register is cleared by a reset synchronizer of the other side"
 }
 
-# Each such register may feed only first stages of the handshake synchronizers
+# Check their loads
 dict for {register source} $cleared {
     set outputs [get_pins -of_objects [get_cells $register] -filter "direction == output"]
     set loads [get_fanout -from $outputs -endpoints_only -flat -trace_arcs enabled]
