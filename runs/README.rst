@@ -194,6 +194,16 @@ what followed.
      - 0
      - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
      - 1,170,531 finished
+   * - 18
+     - 61b2dd8 (RTL a3b2166)
+     - the RTL repairs from an empty build folder, release 1.1's outline kept, three ECO rounds, the whole sign-off
+       run: SIGNOFF PASS; ``pix_clk`` register skew 0.599 ns against the project's 0.44
+     - +0.143 at slow on sign-off's extraction
+     - 0
+     - +0.051 (fast)
+     - 0
+     - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,183,666 finished
 
 Records
 -------
@@ -219,3 +229,5 @@ Records
   and its sign-off run with three misses
 - ``17_release.rst``: run 17, the far clock loads fed nearer, the third ECO round, the clean rebuild that signs release
   1.1 off, and where the ``pix_clk`` register skew comes from
+- ``18_rtl_repairs.rst``: run 18, the RTL repairs laid out, the core size held at release 1.1's outline, and the
+  sign-off run
