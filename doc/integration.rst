@@ -3,7 +3,7 @@ Simancas-TVF integration notes
 
 You place ``simancas_tvf`` as one hardened block of 1942.56 x 2328.48 um. These notes give what the chip top must
 provide and what it gets. The ports and registers are in the interface document, and the floorplan and clocking in
-the plan. Every figure below comes from run 17 (commit 67a7064), the clean ``make signoff`` of release 1.1, unless
+the plan. Every figure below comes from run 18 (commit 61b2dd8), the ``make signoff`` of the RTL repairs, unless
 another run is named. Release 1.1 keeps release 1.0.1's outline, pins, macros and power grid, and rebuilds the clock
 trees and everything after them.
 
@@ -43,9 +43,9 @@ reads each view back: OpenROAD reads the abstract and the six timing models over
 abstract's size and ports, and OpenSTA links the netlist to the kit's cells, reads the slow parasitics and fails on
 any net left without them. ``make check-withdrawn-views`` searches every view for the withdrawn 1024 x 64 macro.
 
-The pin-order table first landed at commit 742765a, written from run 13's database, and the databases of runs 14, 15
-and 17 match it pin for pin. No table was committed with the first full pass (run 10), and the part of the floorplan script that places the
-pins has not changed in function since before that run.
+The pin-order table first landed at commit 742765a, written from run 13's database, and the databases of runs 14, 15,
+17 and 18 match it pin for pin. No table was committed with the first full pass (run 10), and the part of the
+floorplan script that places the pins has not changed in function since before that run.
 
 Timing models
 -------------
@@ -72,7 +72,8 @@ sign-off constraints and parasitics, with the ``sg13g2_buf_4`` driver that sign-
 ``flow/model_arcs.py`` writes the measured values into the models, less the delay of that driver into each model pin,
 which your timer counts itself (``flow/model_drive.tcl`` times it). Measured without derates at slow, the input arcs
 and insertion ranges equal ``write_timing_model``'s own values to 0.1 ps, and the stage fails if they differ by more
-than 2 ps. ``write_timing_model``'s clock-to-output tables read up to 51 ps early at 10 fF, for the port wire.
+than 2 ps. In run 15, ``write_timing_model``'s clock-to-output tables read up to 51 ps early at 10 fF, for the port
+wire.
 
 Timing models against the block
 -------------------------------
@@ -83,7 +84,7 @@ constraints: the same clocks and uncertainty, ``sg13g2_buf_4`` drivers, 10 fF lo
 reference register's clock arrival, late for setup and early for hold, as sign-off counts it. The views stage fails
 where a model reads better than the block by more than 5 ps. The worst slack of each interface at slow, in ns:
 
-.. list-table:: Slow corner, run 17
+.. list-table:: Slow corner, run 18
    :header-rows: 1
 
    * - interface
@@ -94,61 +95,61 @@ where a model reads better than the block by more than 5 ps. The worst slack of 
      - model hold
    * - ``thermal_*`` in
      - 11
-     - 0.130
-     - 0.130
-     - 0.508
-     - 0.508
+     - 0.239
+     - 0.238
+     - 0.632
+     - 0.632
    * - ``visible_*`` in
      - 33
-     - 0.177
-     - 0.177
-     - 0.666
-     - 0.666
+     - 0.187
+     - 0.187
+     - 0.522
+     - 0.522
    * - ``fused_*`` out
      - 11
-     - 3.383
-     - 3.383
-     - 0.529
-     - 0.529
+     - 3.434
+     - 3.434
+     - 0.477
+     - 0.477
    * - ``dma_in_*`` in
      - 145
-     - 0.219
-     - 0.219
-     - 0.261
-     - 0.261
+     - 0.207
+     - 0.207
+     - 0.291
+     - 0.291
    * - ``dma_out_*`` out
      - 145
-     - 2.290
-     - 2.291
-     - 0.433
-     - 0.433
+     - 2.266
+     - 2.267
+     - 0.403
+     - 0.402
    * - ``bist_*`` in
      - 145
-     - 0.467
-     - 0.467
-     - 0.459
-     - 0.459
+     - 0.216
+     - 0.216
+     - 0.561
+     - 0.561
    * - ``bist_*`` out
      - 65
-     - 2.583
-     - 2.583
-     - 0.465
-     - 0.465
+     - 2.932
+     - 2.932
+     - 0.418
+     - 0.418
    * - ``reg_*`` in
      - 42
-     - 13.713
-     - 13.713
-     - 0.431
-     - 0.431
+     - 15.156
+     - 15.156
+     - 0.485
+     - 0.485
    * - ``reg_*`` out
      - 33
-     - 22.101
-     - 22.101
-     - 0.378
-     - 0.378
+     - 21.904
+     - 21.904
+     - 0.390
+     - 0.390
 
 The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``), at
-run 17 as at run 15.
+run 18 as at runs 15 and 17.
 
 The models of release 1.0 (run 14) read ``pix_clk`` input setup up to 0.37 ns better than the block. One path shows
 why, ``thermal_valid`` rising to ``u_input.port_x_last_reg`` at slow. The block's slack is 0.584 ns, and release
@@ -195,7 +196,7 @@ Clocks
 against the block's insertion delay, which ``make insertion-report`` gives at each corner without OCV derates, from
 the clock port to the register and SRAM clock pins:
 
-.. list-table:: Insertion delay (ns), run 17
+.. list-table:: Insertion delay (ns), run 18
    :header-rows: 1
 
    * - clock
@@ -204,29 +205,29 @@ the clock port to the register and SRAM clock pins:
      - typical min / mean / max
      - fast min / mean / max
    * - ``pix_clk``
-     - 8,823 registers
-     - 2.452 / 2.827 / 3.126
-     - 1.533 / 1.759 / 1.945
-     - 1.008 / 1.161 / 1.296
+     - 8,819 registers
+     - 2.625 / 2.892 / 3.223
+     - 1.622 / 1.795 / 2.047
+     - 1.051 / 1.185 / 1.388
    * - ``pix_clk``
      - 10 SRAMs (20 clock pins)
-     - 1.974 / 2.140 / 2.366
-     - 1.236 / 1.343 / 1.491
-     - 0.824 / 0.898 / 1.002
+     - 2.108 / 2.296 / 2.513
+     - 1.318 / 1.447 / 1.620
+     - 0.880 / 0.971 / 1.109
    * - ``fab_clk``
      - 584 registers
-     - 1.277 / 1.340 / 1.483
-     - 0.813 / 0.849 / 0.923
-     - 0.551 / 0.571 / 0.606
+     - 1.153 / 1.324 / 1.417
+     - 0.739 / 0.840 / 0.900
+     - 0.506 / 0.569 / 0.609
    * - ``cfg_clk``
-     - 997 registers
-     - 0.991 / 1.194 / 1.289
-     - 0.618 / 0.740 / 0.797
-     - 0.410 / 0.484 / 0.517
+     - 998 registers
+     - 1.149 / 1.197 / 1.267
+     - 0.712 / 0.741 / 0.781
+     - 0.467 / 0.481 / 0.501
 
-The SRAMs are clocked about 0.7 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
+The SRAMs are clocked about 0.6 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
 period. Release 1.0.1 (run 15) reached the ``pix_clk`` registers at 3.352 / 3.620 / 3.801 ns at slow, so a top
-balanced to release 1.0.1 must take about 0.8 ns out of its ``pix_clk`` path to this block.
+balanced to release 1.0.1 must take about 0.7 ns out of its ``pix_clk`` path to this block.
 
 Port budgets
 ------------
@@ -271,8 +272,8 @@ minimum input and output delay is 0 in every case.
      - 16.0
      - 16.0
 
-The mean arrival that the budgets count from, with the block's OCV derates, is 2.803 ns for ``pix_clk``, 1.331 ns
-for ``fab_clk`` and 1.181 ns for ``cfg_clk`` at slow, and 1.146, 0.564 and 0.476 ns at fast. The reset ports have no
+The mean arrival that the budgets count from, with the block's OCV derates, is 2.869 ns for ``pix_clk``, 1.314 ns
+for ``fab_clk`` and 1.184 ns for ``cfg_clk`` at slow, and 1.171, 0.561 and 0.474 ns at fast. The reset ports have no
 budget. They are bounded by a maximum delay of 8.5 ns, because they are synchronized inside the block.
 
 Supplies
@@ -285,9 +286,9 @@ whose straps must cross the stripes and connect to them with vias.
 The block's static IR drop was measured from feed points where horizontal TopMetal2 straps cross the stripes. The
 straps are assumed to alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap every 200 um, the
 first ``VDD`` strap 100 um and the first ``VSS`` strap 200 um above the core's bottom edge. With that grid the block
-drops 0.96 mV (0.080%) on ``VDD`` and 0.94 mV (0.078%) on ``VSS`` on the sustained workload at typical, which leaves the rest of the
-3% budget per rail to the chip's straps, bumps and package. A strap pitch wider than 200 um gives a larger drop inside
-the block.
+drops 0.88 mV (0.074%) on ``VDD`` and 1.00 mV (0.083%) on ``VSS`` on the sustained workload at typical, which leaves
+the rest of the 3% budget per rail to the chip's straps, bumps and package. A strap pitch wider than 200 um gives a
+larger drop inside the block.
 
 Resets
 ------
@@ -320,7 +321,7 @@ so they need no lockup latch:
      - 584
    * - 9
      - ``cfg_clk``
-     - 997
+     - 998
 
 ``make scan-shift`` shifts a pattern through every chain of the final netlist. In functional operation
 ``scan_mode`` and ``scan_en`` must be 0.
