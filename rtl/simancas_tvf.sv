@@ -141,6 +141,7 @@ module simancas_tvf
   logic            wr_last;
   logic            wr_ready;
   logic            row_written;
+  logic [2:0]      write_room;
   // The sequencer drains by a fixed count, so the write buffer state is not needed.
   // verilator lint_off UNUSEDSIGNAL
   logic            wr_busy;
@@ -351,7 +352,8 @@ module simancas_tvf
     .wr_index(wr_index),
     .wr_last(wr_last),
     .wr_ready(wr_ready),
-    .row_written(row_written)
+    .row_written(row_written),
+    .write_room(write_room)
   );
 
   // select each frame's set by parity
@@ -406,6 +408,7 @@ module simancas_tvf
     .wr_last(wr_last),
     .wr_ready(wr_ready),
     .flush(bist_flush),
+    .write_room(write_room),
     .bist_mode(bist_mode),
     .bist_quiet(bist_quiet),
     .bist_men(macro_men[7:0]),

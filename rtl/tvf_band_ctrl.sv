@@ -22,6 +22,7 @@ module tvf_band_ctrl
 
   // cache
   input  logic                  row_written,
+  output logic [2:0]            write_room,
 
   // thermal side
   input  logic [10:0]           th_row,
@@ -53,6 +54,8 @@ module tvf_band_ctrl
   logic [10:0]      needed_offset_q;
   row_t             needed_base_q;
   row_t             oldest_needed;
+  row_t             write_limit;
+  row_t             room;
   row_t             lead;
   logic             row_ok_0;
   logic             row_ok_1;
@@ -182,19 +185,31 @@ module tvf_band_ctrl
       needed_offset_q <= '0;
       needed_base_q <= '0;
       oldest_needed <= '0;
+      write_limit <= '0;
     end else begin
       empty_q <= ~head_valid;
       needed_offset_q <= needed_offset;
       needed_base_q <= head_base;
       oldest_needed <= needed_base_q + {2'd0, needed_offset_q};
+      write_limit <= needed_base_q + {2'd0, needed_offset_q} + ROW_BITS'(BAND_ROWS);
     end
   end
 
-  // Row R may be written once R - 24 is older than the oldest row needed.
+  // Row R may be written once R - 24 is older than the oldest row needed, that is while R is below write_limit.
+  // The cache counts each row as it writes its last word, so it is told how many rows past those written so far
+  // (row_written included) are below the limit, saturated at 7.
+  assign room = write_limit - complete_rows - ROW_BITS'(row_written);
+  assign write_room = empty_q ? 3'd7
+                    : $signed(room) <= 13'sd0 ? 3'd0
+                    : $signed(room) >= 13'sd7 ? 3'd7
+                    : room[2:0];
+
+  // The visible input may take row R one row before it may be written: its words wait in the cache's write buffer
+  // until write_room lets them in, so the visible beats are off the path from a release to the next admission.
   assign lead = next_row - oldest_needed;
-  assign row_ok_0 = empty_q | ($signed(lead) <= 13'sd23);
-  assign row_ok_1 = empty_q | ($signed(lead) <= 13'sd22);
-  assign row_ok_2 = empty_q | ($signed(lead) <= 13'sd21);
+  assign row_ok_0 = empty_q | ($signed(lead) <= 13'sd24);
+  assign row_ok_1 = empty_q | ($signed(lead) <= 13'sd23);
+  assign row_ok_2 = empty_q | ($signed(lead) <= 13'sd22);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -212,12 +227,13 @@ module tvf_band_ctrl
     end
   end
 
-  // Thermal row t needs rows up to base + clamp(t + BAND_HI + 1) complete, one row ahead for the row change.
+  // Thermal row t needs rows up to base + clamp(t + BAND_HI + 1) complete, one row ahead for the row change. A row
+  // counts from the cycle in which row_written announces it.
   assign reach_row = $signed({2'd0, th_row}) + ROW_BITS'($signed(head_hi)) + 13'sd1;
   assign reach_next = reach_row + 13'sd1;
   assign target_row = clamp_row(reach_row, head_height);
   assign target_next = clamp_row(reach_next, head_height);
-  assign done_rows = complete_rows - head_base;
+  assign done_rows = complete_rows + ROW_BITS'(row_written) - head_base;
   assign admit_row = head_valid && ($signed(done_rows) > $signed({2'd0, target_row}));
   assign admit_next = head_valid && ($signed(done_rows) > $signed({2'd0, target_next}));
 

@@ -58,14 +58,15 @@ module tvf_input
   output logic [7:0]  wr_index,
   output logic        wr_last,
   input  logic        wr_ready,
-  input  logic        row_written
+  input  logic        row_written,
+  output logic [2:0]  write_room
 );
 
-  // A row's last fetch reads the macros WARP_LATENCY cycles after its issue. A word of the row that takes its slot
-  // reaches the macros at least nine cycles after the release: four band control registers, the visible ready,
-  // port and pairing registers, and the write pick. Releasing WARP_LATENCY - 6 cycles after the last issue keeps
-  // two cycles in hand.
-  localparam int RETIRE_DELAY = WARP_LATENCY - 6;
+  // A row's last fetch reads the macros WARP_LATENCY + 1 cycles after its issue. A word of the row that takes its slot
+  // reaches the macros at least four cycles after the release: three band control registers and the write pick.
+  // Releasing WARP_LATENCY - 3 cycles after the last issue lets that word go in no earlier than the cycle of the last
+  // fetch, and then only into a macro that the fetch leaves free, since the cache writes no macro that is read.
+  localparam int RETIRE_DELAY = WARP_LATENCY - 3;
 
   typedef enum logic [1:0] {
     SEEK,
@@ -592,6 +593,7 @@ module tvf_input
     .vis_slot(vis_slot),
     .base_slot(base_slot),
     .row_written(row_written),
+    .write_room(write_room),
     .th_row(y),
     .th_advance(issue_pixel & row_end),
     .th_retire(retire_line[RETIRE_DELAY-1]),

@@ -23,6 +23,7 @@ module tvf_tile_cache
   input  logic             wr_last,
   output logic             wr_ready,
   input  logic             flush,
+  input  logic [2:0]       write_room,
 
   // memory test
   input  logic             bist_mode,
@@ -88,6 +89,7 @@ module tvf_tile_cache
   logic [2:0]          count;
   logic                push;
   logic                write_fire;
+  logic                row_done;
   logic                write_valid;
   logic [1:0]          write_offset;
   logic [1:0]          write_entry;
@@ -216,6 +218,10 @@ module tvf_tile_cache
     end
   end
 
+  // A word may go in only while its row is below band control's write limit: the entry's row lies as many rows past
+  // the rows written so far as there are last flags older than it, plus one if this cycle's write ends a row.
+  assign row_done = write_fire & write_last & (write_offset == 2'd0);
+
   // Choose the next word to write as the oldest one whose macro this cycle's fetch leaves free. The fetch stays on
   // one word column for several cycles, so the choice seldom meets a read, and the enables see only registers and
   // the fetch decode. A row's last word that goes before older words hands its flag to the word just older than
@@ -223,14 +229,18 @@ module tvf_tile_cache
   // another, so each entry holds at most one.
   always_comb begin
     logic older_last;
+    logic [2:0] rows_ahead;
     older_last = 1'b0;
+    rows_ahead = 3'(row_done);
     for (int i = 0; i < DEPTH; i++) begin
       logic [MACROS-1:0] macro;
       macro = MACROS'(1) << {next_tag[i].slot[0], next_tag[i].index[1:0]};
-      next_free[i] = 3'(i) < next_count && (macro & read_hit) == '0 && !(next_tag[i].last && older_last);
+      next_free[i] = 3'(i) < next_count && (macro & read_hit) == '0 && !(next_tag[i].last && older_last)
+                     && rows_ahead < write_room;
       older_last = older_last | next_tag[i].last;
+      rows_ahead = rows_ahead + 3'(next_tag[i].last);
     end
-    choice_valid = next_count != 3'd0;
+    choice_valid = next_count != 3'd0 && 3'(row_done) < write_room;
     choice_offset = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (next_free[i]) begin
@@ -304,7 +314,7 @@ module tvf_tile_cache
     if (!rst_n) begin
       row_written <= 1'b0;
     end else begin
-      row_written <= write_fire & write_last & (write_offset == 2'd0);
+      row_written <= row_done;
     end
   end
 
