@@ -308,8 +308,9 @@ free. The word is written if its macro is still not read in that cycle. A fetch 
 two word columns and moves to a new column every eight pixels, so the words behind a blocked one go first, and the
 buffer writes up to one word per cycle against one arriving every two. A row's last word that is written ahead of
 older words hands its last-word flag to the next older one, so a row becomes readable only when every word of it is
-in its macro. So the latency is 4 cycles in every case, and an assertion in the RTL holds it; another holds that no
-slot is read once the next row has begun to overwrite it.
+in its macro. A word also waits until band control lets its row be written (Band admission). So the latency is 4
+cycles in every case, and an assertion in the RTL holds it; another holds that no slot is read once the next row has
+begun to overwrite it.
 
 Band admission
 ~~~~~~~~~~~~~~
@@ -317,7 +318,8 @@ Band admission
 Band control counts visible rows with a running row number *R* that does not restart at a frame boundary. Frame *k*
 starts at running row *B(k)*. Thermal row *t* is admitted when running rows up to ``B(k) + hi(t)`` are complete.
 Visible row *R* may be written once ``R - 24`` is older than the oldest row still needed,
-``B(k) + lo(t_old)``, where *t_old* is the oldest thermal row in flight or waiting.
+``B(k) + lo(t_old)``, where *t_old* is the oldest thermal row in flight or waiting. The visible input may take row
+*R* one row earlier: its words wait in the cache's write buffer until band control's write limit lets them in.
 
 Row *t* + 1 can start without a stall only if row ``t + BAND_HI + 2`` can be written while row *t* is still in
 flight, that is ``t + BAND_HI + 2 - 24 < t + BAND_LO``. That gives ``BAND_HI - BAND_LO <= 21``, the legal range of the
@@ -325,15 +327,17 @@ flight, that is ``t + BAND_HI + 2 - 24 < t + BAND_LO``. That gives ``BAND_HI - B
 of frame *k* are read, so back-to-back frames neither stall nor deadlock. Clamping both targets into the frame keeps a
 negative ``BAND_HI`` from admitting row 0 before any visible row exists.
 
-The bound counts rows, not cycles. Row ``t + BAND_HI + 1`` must also be written before row *t* + 1 is due, and its
-words reach the macros only while the fetch reads other word columns. At 32 columns and more the fetch leaves each
-column in time, and the bench's ``band`` run sees no idle cycle with ``BAND`` -21..0 at widths 32 and 64. At 16
-columns a frame has two word columns, and a word can be written only while the fetch reads the other one, so with
-``BAND`` -21..0 the last word of the row that row *t* + 1 needs lands after row *t* ends; at 24 columns, with three,
-it lands one cycle late. ``make band-rate-narrow``
-sends ``BAND`` -21..0 at 16 x 32 and 24 x 32: at commit e5f01bd the fused output is idle for 4 gaps of 9 cycles at
-width 16 and 8 gaps of 1 cycle at width 24, against the interface's rule of consecutive cycles. This stays open as
-a listed miss; ``BAND`` -20..0 at width 16 shows no gap.
+The bound counts rows, not cycles. At ``BAND_HI - BAND_LO = 21``, row ``t + BAND_HI + 2`` may be written only once
+row *t* - 1 is released, and it must be complete when row *t* + 1 is due, one row time later. A row is released
+``WARP_LATENCY`` - 3 cycles after its last issue. Three band control registers and the write pick then let the first
+word of the reused slot in no earlier than the cycle of that slot's last fetch, the fetch coming ``WARP_LATENCY`` + 1
+cycles after the issue, and only into a macro that the fetch leaves free. Since the visible input took the row a row
+ahead, its words are already in the buffer, and a row counts for admission from the ``row_written`` pulse after its
+last word. A word still reaches its macro only while the fetch reads another word column, which at 16 columns is
+the other of two. ``make band-rate-narrow`` sends ``BAND`` -21..0 at 16 x 32 and 24 x 32, and the bench's ``band``
+run sends it at 32 x 32 and 64 x 32; at commit c34a6e4 the fused output leaves on consecutive cycles in all four.
+A release one cycle earlier fires the slot-overwrite assertion in the ``band`` run, and one cycle later leaves 4 gaps
+of 8 cycles at 16 columns, so the 16-column frame has no cycle in hand.
 
 Line store
 ~~~~~~~~~~
@@ -460,7 +464,7 @@ RTL freeze
 The RTL was frozen at commit ada2961, where the bench passed its 12 runs with 100% of lines and branches covered
 (one excluded default) and 26 of 30 mutants killed. Since then an RTL change needs a reason from a report, a review
 finding or a failing test, and this table names each. "Before" is the RTL of release 1.1 (ae15abf), "after" commit
-a3b2166.
+a3b2166, except in the last row, whose before is a3b2166 and after c34a6e4.
 
 .. list-table::
    :header-rows: 1
@@ -483,8 +487,8 @@ a3b2166.
      - failing test: with ``BAND`` -21..0 at 64 x 32 the fused output stopped for 17 cycles before every other row
        from row 21, because words waited at the head of the buffer until the fetch left their macro
      - case ``band_rate`` in the ``band`` run (``BAND`` -21..0 at 64 x 32 and 32 x 32, -20..0 at 16 x 32, -10..11
-       at 64 x 40) fails before and passes after. ``make band-rate-narrow`` (16 and 24 columns) still fails, a listed
-       miss (Band admission). The new assertion fails on a scratch copy whose retire delay is 1 cycle.
+       at 64 x 40) fails before and passes after. The 16- and 24-column frames are the last row's. The new assertion
+       fails on a scratch copy whose retire delay is 1 cycle.
    * - ``tvf_input``: BIST exit clears the taken set and the visible lead and restores the delivered set
      - failing test: after BIST with the visible input a frame ahead, the next frame kept the set latched for the
        abandoned frame, and a new ``FRAME_SIZE`` stopped both streams
@@ -507,3 +511,11 @@ a3b2166.
    * - ``tvf_tile_cache``: the latency assertions check only after reset has been released for their whole window
      - failing test: a pixel reset low across exactly one edge fired the latency assertion after its release
      - ``one_edge_pixel_reset`` in the ``resets`` run fails before (assertion) and passes after
+   * - ``tvf_band_ctrl``, ``tvf_tile_cache`` and ``tvf_input``: the visible input takes a row one row before it may
+       be written, and the write pick holds each word until band control's write limit passes its row; rows release
+       ``WARP_LATENCY`` - 3 cycles after their last issue, and admission counts a row from its ``row_written`` pulse
+     - failing test: with ``BAND`` -21..0 the fused output was idle for 4 gaps of 9 cycles at 16 x 32 and 8 gaps of 1
+       cycle at 24 x 32, because the visible ready, port and pairing registers lay between a release and the next
+       admission, which at these widths is shorter than that path
+     - ``make band-rate-narrow`` fails before and passes after; the twelve bench runs pass after. A release at
+       ``WARP_LATENCY`` - 4 fires the slot-overwrite assertion in the ``band`` run

@@ -3,7 +3,7 @@ Simancas-TVF verification
 
 The top-level testbench, ``tb/simancas_tvf_tb.sv``, was written from the interface document and checks the fused
 stream and the readbacks against the reference model's cases in ``tests/cases``. Sign-off runs it on the RTL in
-twelve runs (``design.json``), and ``make ci`` runs it with mutants.
+thirteen runs (``design.json``), and ``make ci`` runs it with mutants.
 
 .. list-table::
    :header-rows: 1
@@ -31,6 +31,8 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
      - the design-review band cases (Design review), and with both inputs always valid ``BAND`` -21..0 at 64 x 32 and
        32 x 32, -20..0 at 16 x 32 and -10..11 at 64 x 40, where the fused pixels of a frame must leave on consecutive
        cycles
+   * - ``band_narrow``
+     - the same rule with ``BAND`` -21..0 at 16 x 32 and 24 x 32, the narrowest widths
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
@@ -39,10 +41,6 @@ Results at commit e5f01bd (``signoff run --only lock,design,bench,coverage,mutan
 excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever
 holds its enumerated codes. Mutants catch 27 of 30 over all modules and 18 of 20 in control logic, one above the bar in
 each draw.
-
-The bench run ``tests/bench/run.sh +test=band_narrow`` (``make band-rate-narrow``, outside sign-off's list) sends
-``BAND`` -21..0 at 16 x 32 and 24 x 32 with both inputs always valid, and fails: at that commit the 16-column frame
-has 4 gaps of 9 idle cycles and the 24-column frame 8 gaps of 1. It stays in as a listed miss (Plan, Band admission).
 
 Surviving mutants
 -----------------
@@ -114,6 +112,3 @@ Own checks
    * - registers that the other side's reset clears feed only a handshake synchronizer (functional mode)
      - ``make reset-crossings``
      - the synthesized netlist of release 1.1's RTL (63 findings)
-   * - fused rate at the narrowest widths, a listed miss
-     - ``make band-rate-narrow``
-     - fails at e5f01bd (the cause is in Plan, Band admission)

@@ -1,6 +1,6 @@
 # Four-state and scan shift simulations
 
-.PHONY: fourstate scan-shift rtl-equivalence band-rate-narrow
+.PHONY: fourstate scan-shift rtl-equivalence
 
 # Check for x after reset
 fourstate:
@@ -19,9 +19,3 @@ SIGNOFF_CHECKS += fourstate scan-shift
 # Prove warp equivalence
 rtl-equivalence:
 	tests/equivalence/run.sh
-
-# Widest band at the narrowest widths, a listed miss
-band-rate-narrow:
-	tests/bench/run.sh +test=band_narrow
-
-SIGNOFF_CHECKS += band-rate-narrow
