@@ -323,7 +323,8 @@ misplaced mark sets ``THERMAL_FORMAT`` and is otherwise ignored, except that a f
 The visible stream has no marks. Beat *b* of a row carries pixels 4\ *b* to 4\ *b* + 3, pixel 4\ *b* in bits [7:0].
 A row is *W* / 4 beats and a frame *H* rows, counted from the first beat that the block accepts after fusion is
 enabled, after a pixel reset and after BIST ends. The visible ISP must therefore start on a frame boundary at those
-times. The visible side can run at most one frame ahead of the thermal side and up to the capacity of the 24-row band.
+times. The visible side can run at most one frame ahead of the thermal side and up to the capacity of the 24-row band,
+and then by up to four words of the next row, which wait in the cache's write buffer.
 
 The fused stream has the thermal geometry. ``fused_sof`` marks pixel (0, 0) and ``fused_eol`` the last pixel of every
 row. A fused row leaves while the next thermal row enters, so the output runs one row behind the input. The last

@@ -334,8 +334,9 @@ word of the reused slot in no earlier than the cycle of that slot's last fetch, 
 cycles after the issue, and only into a macro that the fetch leaves free. Since the visible input took the row a row
 ahead, its words are already in the buffer, and a row counts for admission from the ``row_written`` pulse after its
 last word. A word still reaches its macro only while the fetch reads another word column, which at 16 columns is
-the other of two. ``make band-rate-narrow`` sends ``BAND`` -21..0 at 16 x 32 and 24 x 32, and the bench's ``band``
-run sends it at 32 x 32 and 64 x 32; at commit c34a6e4 the fused output leaves on consecutive cycles in all four.
+the other of two. The bench's ``band`` run sends ``BAND`` -21..0 at 16, 24, 32 and 64 columns (cases
+``band_rate_narrow`` and ``band_rate``), and from commit c34a6e4 the fused output leaves on consecutive cycles in
+all four.
 A release one cycle earlier fires the slot-overwrite assertion in the ``band`` run, and one cycle later leaves 4 gaps
 of 8 cycles at 16 columns, so the 16-column frame has no cycle in hand.
 
@@ -517,5 +518,5 @@ a3b2166, except in the last row, whose before is a3b2166 and after c34a6e4.
      - failing test: with ``BAND`` -21..0 the fused output was idle for 4 gaps of 9 cycles at 16 x 32 and 8 gaps of 1
        cycle at 24 x 32, because the visible ready, port and pairing registers lay between a release and the next
        admission, which at these widths is shorter than that path
-     - ``make band-rate-narrow`` fails before and passes after; the twelve bench runs pass after. A release at
-       ``WARP_LATENCY`` - 4 fires the slot-overwrite assertion in the ``band`` run
+     - case ``band_rate_narrow``, now in the ``band`` run, fails before and passes after; the twelve bench runs pass
+       after. A release at ``WARP_LATENCY`` - 4 fires the slot-overwrite assertion in the ``band`` run

@@ -3,7 +3,7 @@ Simancas-TVF verification
 
 The top-level testbench, ``tb/simancas_tvf_tb.sv``, was written from the interface document and checks the fused
 stream and the readbacks against the reference model's cases in ``tests/cases``. Sign-off runs it on the RTL in
-thirteen runs (``design.json``), and ``make ci`` runs it with mutants.
+twelve runs (``design.json``), and ``make ci`` runs it with mutants.
 
 .. list-table::
    :header-rows: 1
@@ -29,10 +29,8 @@ thirteen runs (``design.json``), and ``make ci`` runs it with mutants.
      - the DMA stream with backpressure on both sides
    * - ``band``
      - the design-review band cases (Design review), and with both inputs always valid ``BAND`` -21..0 at 64 x 32 and
-       32 x 32, -20..0 at 16 x 32 and -10..11 at 64 x 40, where the fused pixels of a frame must leave on consecutive
-       cycles
-   * - ``band_narrow``
-     - the same rule with ``BAND`` -21..0 at 16 x 32 and 24 x 32, the narrowest widths
+       32 x 32, -20..0 at 16 x 32, -10..11 at 64 x 40, and -21..0 at 16 x 32 and 24 x 32 (``band_rate_narrow``,
+       also alone as ``+test=band_narrow``), where the fused pixels of a frame must leave on consecutive cycles
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 

@@ -3016,10 +3016,11 @@ module simancas_tvf_tb;
                      wide, negative, streamed, full_width, tall));
     end
 
-    // widest bands with every stream always ready
+    // widest bands with every stream always ready, the narrowest widths among them
     note("case band_rate with both inputs always valid and fused_ready high");
     run_plain_case("band_rate", 0);
     check_fused_rate();
+    test_band_narrow();
   endtask
 
   // widest band at the narrowest widths
