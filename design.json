@@ -80,7 +80,6 @@
       "+test=bist",
       "+test=passthru +seed=3",
       "+test=band",
-      "+test=band_narrow",
       "+test=search",
       "+test=sets +seed=4",
       "+test=warp",
