@@ -34,18 +34,19 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
-Results at commit e5f01bd (``signoff run --only lock,design,bench,coverage,mutants -j 6``): every run passes, with
-17.6 s of simulation over the runs together; the runs cover 100% of the RTL's lines and branches, with one branch
+Results at commit 6e2d641 (``signoff run --only lock,design,bench,coverage,mutants``): every run passes, with
+18.3 s of simulation over the runs together; the runs cover 100% of the RTL's lines and branches, with one branch
 excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever
-holds its enumerated codes. Mutants catch 27 of 30 over all modules and 18 of 20 in control logic, one above the bar in
-each draw.
+holds its enumerated codes. Mutants catch 28 of 30 over all modules and 18 of 20 in control logic; one more in each
+draw is proved equivalent.
 
 Surviving mutants
 -----------------
 
-Five mutants of the default draw survive. None of them changes a port or a register in functional operation, where
-``scan_mode`` and ``scan_en`` are 0 and every reset is released through its synchronizer, except mutant 30, which
-changes only when a cache word is written. The tool's proof did not finish on them, so each was worked through by hand.
+Four mutants of the default draw survive. None of them changes a port or a register in functional operation, where
+``scan_mode`` and ``scan_en`` are 0 and every reset is released through its synchronizer. The tool's proof did not
+finish on them, so the table gives the reason for each from the RTL. The last row is a mutant of an earlier draw that
+the present draw leaves out; applied to a scratch copy of 6e2d641's RTL, it passes all twelve runs.
 
 .. list-table::
    :header-rows: 1
@@ -62,14 +63,6 @@ changes only when a cache word is written. The tool's proof did not finish on th
      - The register loads on the falling edge instead of the next rising edge. Its enable and data come from
        registers, so it takes the same value, and the nibble is read only in later cycles. Zero-delay simulation
        cannot tell the two apart.
-   * - 30
-     - the write choice of the tile cache sees macro 7 as free while the fetch reads it (``tvf_tile_cache``)
-     - The chosen word then waits until the fetch leaves that macro, and younger words wait behind it. It delays
-       writes of the odd-slot words of column 3 only; the written data and the order of rows are unchanged. A copy
-       of ``band_rate_narrow`` with frames of 32, 40, 48 and 56 columns at ``BAND`` -21..0 and 64 columns at -10..11
-       left the fused pixels on consecutive cycles with the mutant as without it, so no fused-rate check reaches it;
-       it shows only in when ``visible_ready`` falls, which the interface document does not fix. This is a weakness
-       of the bench.
    * - 94
      - ``report_frame_count`` loaded in every cycle, not only at capture (``tvf_cfg_sync``)
      - The readback registers load the captured count only at the update, and the held count cannot change between
@@ -79,6 +72,12 @@ changes only when a cache word is written. The tool's proof did not finish on th
      - flush tokens taken as issued in the byte loads (``tvf_line_store``)
      - They touch only the delay words of the row after the last, which the next frame reads as the row above its row
        0. That row emits nothing, and its words are written again before row 2 reads them.
+   * - earlier draw's 30
+     - the write choice of the tile cache sees macro 7 as free while the fetch reads it (``tvf_tile_cache``)
+     - The chosen word then waits until the fetch leaves that macro, and younger words wait behind it. It delays
+       writes of the odd-slot words of column 3 only, which frames under 32 columns do not have; the written data
+       and the order of rows are unchanged. No fused-rate check of the twelve runs reaches it; it shows only in
+       when ``visible_ready`` falls, which the interface document does not fix. This is a weakness of the bench.
 
 Own checks
 ----------
