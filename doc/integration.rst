@@ -3,7 +3,7 @@ Simancas-TVF integration notes
 
 You place ``simancas_tvf`` as one hardened block of 1942.56 x 2328.48 um. These notes give what the chip top must
 provide and what it gets. The ports and registers are in the interface document, and the floorplan and clocking in
-the plan. Every figure below comes from run 18 (commit 61b2dd8), the ``make signoff`` of the RTL repairs, unless
+the plan. Every figure below comes from run 19 (commit c34a6e4), the ``make signoff`` of the narrow-band mend, unless
 another run is named. Release 1.1 keeps release 1.0.1's outline, pins, macros and power grid, and rebuilds the clock
 trees and everything after them.
 
@@ -84,7 +84,7 @@ constraints: the same clocks and uncertainty, ``sg13g2_buf_4`` drivers, 10 fF lo
 reference register's clock arrival, late for setup and early for hold, as sign-off counts it. The views stage fails
 where a model reads better than the block by more than 5 ps. The worst slack of each interface at slow, in ns:
 
-.. list-table:: Slow corner, run 18
+.. list-table:: Slow corner, run 19
    :header-rows: 1
 
    * - interface
@@ -95,61 +95,61 @@ where a model reads better than the block by more than 5 ps. The worst slack of 
      - model hold
    * - ``thermal_*`` in
      - 11
-     - 0.239
-     - 0.238
-     - 0.632
-     - 0.632
+     - 0.402
+     - 0.402
+     - 0.537
+     - 0.537
    * - ``visible_*`` in
      - 33
-     - 0.187
-     - 0.187
-     - 0.522
-     - 0.522
+     - 0.420
+     - 0.420
+     - 0.608
+     - 0.608
    * - ``fused_*`` out
      - 11
-     - 3.434
-     - 3.434
-     - 0.477
-     - 0.477
+     - 3.186
+     - 3.186
+     - 0.582
+     - 0.582
    * - ``dma_in_*`` in
      - 145
-     - 0.207
-     - 0.207
-     - 0.291
-     - 0.291
+     - 0.212
+     - 0.212
+     - 0.301
+     - 0.301
    * - ``dma_out_*`` out
      - 145
-     - 2.266
-     - 2.267
-     - 0.403
-     - 0.402
+     - 2.132
+     - 2.133
+     - 0.416
+     - 0.415
    * - ``bist_*`` in
      - 145
-     - 0.216
-     - 0.216
-     - 0.561
-     - 0.561
+     - 0.582
+     - 0.582
+     - 0.429
+     - 0.429
    * - ``bist_*`` out
      - 65
-     - 2.932
-     - 2.932
-     - 0.418
-     - 0.418
+     - 2.231
+     - 2.231
+     - 0.557
+     - 0.557
    * - ``reg_*`` in
      - 42
-     - 15.156
-     - 15.156
-     - 0.485
-     - 0.485
+     - 15.706
+     - 15.706
+     - 0.400
+     - 0.400
    * - ``reg_*`` out
      - 33
-     - 21.904
-     - 21.904
-     - 0.390
-     - 0.390
+     - 22.030
+     - 22.030
+     - 0.429
+     - 0.429
 
 The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``), at
-run 18 as at runs 15 and 17.
+run 19 as at runs 15, 17 and 18.
 
 The models of release 1.0 (run 14) read ``pix_clk`` input setup up to 0.37 ns better than the block. One path shows
 why, ``thermal_valid`` rising to ``u_input.port_x_last_reg`` at slow. The block's slack is 0.584 ns, and release
@@ -196,7 +196,7 @@ Clocks
 against the block's insertion delay, which ``make insertion-report`` gives at each corner without OCV derates, from
 the clock port to the register and SRAM clock pins:
 
-.. list-table:: Insertion delay (ns), run 18
+.. list-table:: Insertion delay (ns), run 19
    :header-rows: 1
 
    * - clock
@@ -205,27 +205,27 @@ the clock port to the register and SRAM clock pins:
      - typical min / mean / max
      - fast min / mean / max
    * - ``pix_clk``
-     - 8,819 registers
-     - 2.625 / 2.892 / 3.223
-     - 1.622 / 1.795 / 2.047
-     - 1.051 / 1.185 / 1.388
+     - 8,832 registers
+     - 2.537 / 2.818 / 3.042
+     - 1.577 / 1.750 / 1.941
+     - 1.040 / 1.152 / 1.316
    * - ``pix_clk``
      - 10 SRAMs (20 clock pins)
-     - 2.108 / 2.296 / 2.513
-     - 1.318 / 1.447 / 1.620
-     - 0.880 / 0.971 / 1.109
+     - 2.041 / 2.275 / 2.429
+     - 1.279 / 1.445 / 1.541
+     - 0.853 / 0.974 / 1.047
    * - ``fab_clk``
      - 584 registers
-     - 1.153 / 1.324 / 1.417
-     - 0.739 / 0.840 / 0.900
-     - 0.506 / 0.569 / 0.609
+     - 1.310 / 1.362 / 1.542
+     - 0.839 / 0.877 / 0.990
+     - 0.570 / 0.600 / 0.675
    * - ``cfg_clk``
      - 998 registers
-     - 1.149 / 1.197 / 1.267
-     - 0.712 / 0.741 / 0.781
-     - 0.467 / 0.481 / 0.501
+     - 0.985 / 1.191 / 1.306
+     - 0.612 / 0.738 / 0.801
+     - 0.404 / 0.483 / 0.514
 
-The SRAMs are clocked about 0.6 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
+The SRAMs are clocked about 0.5 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
 period. Release 1.0.1 (run 15) reached the ``pix_clk`` registers at 3.352 / 3.620 / 3.801 ns at slow, so a top
 balanced to release 1.0.1 must take about 0.7 ns out of its ``pix_clk`` path to this block.
 
@@ -272,8 +272,8 @@ minimum input and output delay is 0 in every case.
      - 16.0
      - 16.0
 
-The mean arrival that the budgets count from, with the block's OCV derates, is 2.869 ns for ``pix_clk``, 1.314 ns
-for ``fab_clk`` and 1.184 ns for ``cfg_clk`` at slow, and 1.171, 0.561 and 0.474 ns at fast. The reset ports have no
+The mean arrival that the budgets count from, with the block's OCV derates, is 2.795 ns for ``pix_clk``, 1.353 ns
+for ``fab_clk`` and 1.179 ns for ``cfg_clk`` at slow, and 1.138, 0.593 and 0.475 ns at fast. The reset ports have no
 budget. They are bounded by a maximum delay of 8.5 ns, because they are synchronized inside the block.
 
 Supplies
@@ -286,7 +286,7 @@ whose straps must cross the stripes and connect to them with vias.
 The block's static IR drop was measured from feed points where horizontal TopMetal2 straps cross the stripes. The
 straps are assumed to alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap every 200 um, the
 first ``VDD`` strap 100 um and the first ``VSS`` strap 200 um above the core's bottom edge. With that grid the block
-drops 0.88 mV (0.074%) on ``VDD`` and 1.00 mV (0.083%) on ``VSS`` on the sustained workload at typical, which leaves
+drops 1.69 mV (0.141%) on ``VDD`` and 1.04 mV (0.087%) on ``VSS`` on the sustained workload at typical, which leaves
 the rest of the 3% budget per rail to the chip's straps, bumps and package. A strap pitch wider than 200 um gives a
 larger drop inside the block.
 

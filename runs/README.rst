@@ -231,3 +231,4 @@ Records
   1.1 off, and where the ``pix_clk`` register skew comes from
 - ``18_rtl_repairs.rst``: run 18, the RTL repairs laid out, the core size held at release 1.1's outline, and the
   sign-off run
+- ``19_narrow_band.rst``: run 19, the narrow-band mend laid out from an empty build folder, and the sign-off run
