@@ -73,6 +73,8 @@ module tvf_tile_cache_tb;
     .wr_last(wr_last),
     .wr_ready(wr_ready),
     .flush(1'b0),
+    // no band control here: the bench orders its own writes and reads, so every row may be written at once
+    .write_room(3'd7),
     .bist_mode(1'b0),
     .bist_quiet(1'b0),
     .bist_men(8'd0),
