@@ -117,4 +117,16 @@ insertion report failed on the ``pix_clk`` register skew:
 Both runs started from an empty folder with the same scripts; the differences in cells, power and the tree come from
 the RTL change and from the thread count of the stages up to the global route, which were not separated. The register
 skew is still the one missed target of the project's own, and ``signoff/pending`` keeps its row with this run's
-figure. Not done in this run: a ``--release`` sign-off run with the records commit checked out.
+figure.
+
+Release check
+-------------
+
+``signoff run signoff/simancas_tvf.toml --release`` on this build, with the records commit 25ab699 checked out:
+
+.. code-block:: text
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS simancas_tvf: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its DRC left out the kit's extra rules, as sign-off does at a release of over 10,000 cells.
