@@ -305,7 +305,8 @@ The pixel side applies a set per frame. Frame *k* takes the pending set at the m
 the visible input when it accepts the first beat of the frame, or the thermal input when it accepts the first pixel
 with ``thermal_sof``, whichever is first. Every unit then uses that set for the whole of frame *k*, so a frame never
 mixes two sets. A set that is taken for the first time and has ``LOAD_PARALLAX`` set loads ``PARALLAX_INIT`` into the
-running parallax at that frame's start.
+running parallax when the frame's first pixel is issued. The first pixel of a fused frame is not issued before the
+visible input has accepted the frame's first beat.
 
 If you commit while frames run, the commit is applied from the first frame that starts after the pending set arrived.
 To have a known frame take a set, commit before the visible and thermal data of that frame start and wait until
@@ -324,7 +325,7 @@ The visible stream has no marks. Beat *b* of a row carries pixels 4\ *b* to 4\ *
 A row is *W* / 4 beats and a frame *H* rows, counted from the first beat that the block accepts after fusion is
 enabled, after a pixel reset and after BIST ends. The visible ISP must therefore start on a frame boundary at those
 times. The visible side can run at most one frame ahead of the thermal side and up to the capacity of the 24-row band,
-and then by up to four words of the next row, which wait in the cache's write buffer.
+and then by up to 12 beats of the next row, which wait in the input registers and the cache's write buffer.
 
 The fused stream has the thermal geometry. ``fused_sof`` marks pixel (0, 0) and ``fused_eol`` the last pixel of every
 row. A fused row leaves while the next thermal row enters, so the output runs one row behind the input. The last
@@ -366,9 +367,11 @@ input accepts a transfer after the second rising edge after the one that samples
 rises, the visible source withdraws a beat that it is offering, the one exception to the hold rule, and restarts with
 the first beat of a frame.
 
-The interrupted frame is abandoned. Its fused output is a prefix of the frame, of a length that is free. A
-``LOAD_PARALLAX`` made at the start of the abandoned frame stands, and is not made again. ``BIST_ABORT`` is set at
-every BIST entry, also when no frame is in progress.
+The interrupted frame is abandoned. Its fused output is a prefix of the frame, of a length that is free. A frame that
+BIST abandons after its first pixel is issued keeps its number and its ``LOAD_PARALLAX``, which is not made again. A
+frame whose first pixel BIST discards takes no number and makes no ``LOAD_PARALLAX``, and the next frame takes the
+pending set as if that frame had not taken it. ``BIST_ABORT`` is set at every BIST entry, also when no frame is in
+progress.
 
 While ``bist_ready`` is 1, a request is taken on every rising edge. ``bist_men`` with ``bist_wen`` writes ``bist_din``
 under the bit mask ``bist_bm`` to word ``bist_addr`` of the selected macro, and ``bist_men`` with ``bist_ren`` reads

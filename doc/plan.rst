@@ -255,7 +255,7 @@ Search
 Each candidate (*dx*, *dy*) scores ``sum E_T(x, y) E_V(x + dx, y + dy)`` over the frame, where both rows and columns
 lie inside the image. *dx* runs from ``-SEARCH_WIDTH/2`` to ``SEARCH_WIDTH/2 - 1``. Even frames score *dy* in {0, +1}
 and odd frames *dy* in {-1, 0}, so a registered scene always has a zero vertical candidate. Frames are numbered from 0
-at the pixel reset, and every frame that the thermal input starts takes a number, one that BIST abandons too. The
+at the pixel reset, and every frame whose first pixel is issued takes a number, one that BIST abandons too. The
 search holds the current edge row *c* and the delayed row *d* = *c* - 1 of each image. *dy* = 0 pairs V(*d*) with
 T(*d*), *dy* = +1 pairs V(*c*) with T(*d*), and *dy* = -1 pairs V(*d*) with T(*c*), so both vertical directions are
 formed. The largest score is 225 x 1280 x 1024 = 294,912,000, inside the 29-bit accumulator.
