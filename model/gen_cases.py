@@ -376,6 +376,43 @@ def case_band_rate_narrow():
                 frames, check)
 
 
+def case_warp_rate():
+    texture = Texture(1717)
+    half = Homography([["0.5", 0, 0], [0, 1, 0], [0, 0, 1]])
+    quarter = Homography([["0.25", 0, 0], [0, 1, 0], [0, 0, 1]])
+    shear = Homography([[1, "0.5", 0], [0, 1, 0], [0, 0, 1]])
+
+    # one visible column, 100.5, for every pixel
+    # H0 = 0 makes the map singular, so the registers are written raw and the visible scene is left unwarped.
+    column = [0, 0, 0x06480000, 0, 0x00100000, 0, 0, 0, 0x10000000]
+
+    never = 0x1FFFFFFF
+    frames = [
+        Frame(still(texture, half, seed=25),
+              setup(16, 32, fuse=1, band_rows=(-21, 0), gain=16, margin=never, homography=half)),
+        Frame(still(texture, quarter, seed=26), setup(24, 32, band_rows=(-21, 0), homography=quarter)),
+        Frame(still(texture, quarter, seed=27), setup(32, 32, band_rows=(-21, 0))),
+        Frame(still(texture, quarter, seed=28), setup(32, 32, band_rows=(-8, 7))),
+        Frame(still(texture, shear, seed=29), setup(16, 32, band_rows=(-21, 0), homography=shear)),
+        Frame(still(texture, shear, seed=30), setup(24, 32)),
+        Frame(still(texture, NO_WARP, seed=31), setup(128, 32, band_rows=(-8, 7), homography=column)),
+    ]
+
+    def check(records):
+        bands = [(record[3].frame_set.band_lo, record[3].frame_set.band_hi) for record in records]
+        assert bands == [(-21, 0)] * 3 + [(-8, 7)] + [(-21, 0)] * 2 + [(-8, 7)], bands
+        sizes = [(record[3].frame_set.width, record[3].frame_set.height) for record in records]
+        assert sizes == [(16, 32), (24, 32), (32, 32), (32, 32), (16, 32), (24, 32), (128, 32)], sizes
+        terms = [record[3].frame_set.h[:3] for record in records]
+        assert terms == [(0x00080000, 0, 0)] + [(0x00040000, 0, 0)] * 3 + [(0x00100000, 0x00080000, 0)] * 2 \
+            + [(0, 0, 0x06480000)], terms
+        expect_parallax(records, [(0, 0)] * 7)
+    return Case("warp_rate", "Frames whose homography keeps the cache fetches of a thermal row on one or two word "
+                "columns, x / 2, x / 4 and a shear of y / 2 at widths 16 to 32 and the single column 100.5 at width "
+                "128, under bands of -21..0 and -8..7, sent with both inputs always valid so that the fused pixels of "
+                "each frame must leave on consecutive cycles.", frames, check)
+
+
 def case_bist_ahead():
     texture = Texture(1414)
     scene = still(texture, NO_WARP, seed=22)
@@ -422,7 +459,7 @@ def case_thermal_first():
 
 CASES = [case_workload, case_warp, case_divide, case_search_shift, case_search_static, case_search_flat,
          case_search_limits, case_band_wide, case_band_negative, case_band_rate, case_band_rate_narrow,
-         case_extent, case_odd_rows, case_sets,
+         case_warp_rate, case_extent, case_odd_rows, case_sets,
          case_fuse_off, case_bist_ahead, case_thermal_first]
 
 
