@@ -3021,12 +3021,20 @@ module simancas_tvf_tb;
     run_plain_case("band_rate", 0);
     check_fused_rate();
     test_band_narrow();
+    test_warp_rate();
   endtask
 
   // widest band at the narrowest widths
   task automatic test_band_narrow();
     note("case band_rate_narrow with both inputs always valid and fused_ready high");
     run_plain_case("band_rate_narrow", 0);
+    check_fused_rate();
+  endtask
+
+  // warps that hold the cache fetches on one or two word columns
+  task automatic test_warp_rate();
+    note("case warp_rate with both inputs always valid and fused_ready high");
+    run_plain_case("warp_rate", 0);
     check_fused_rate();
   endtask
 
@@ -3212,6 +3220,7 @@ module simancas_tvf_tb;
       "passthru": test_passthru();
       "band": test_band();
       "band_narrow": test_band_narrow();
+      "warp_rate": test_warp_rate();
       "search": test_search();
       "sets": test_sets();
       "warp": test_warp();
