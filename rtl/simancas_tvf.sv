@@ -151,6 +151,7 @@ module simancas_tvf
   logic [10:0]     addr_x1;
   logic [4:0]      addr_slot0;
   logic [4:0]      addr_slot1;
+  logic [3:0]      addr_reuse;
   // The cache takes slots, and the rows only serve the warp's own checks.
   // verilator lint_off UNUSEDSIGNAL
   logic [10:0]     addr_y0;
@@ -381,6 +382,7 @@ module simancas_tvf
     .addr_x1(addr_x1),
     .addr_slot0(addr_slot0),
     .addr_slot1(addr_slot1),
+    .addr_reuse(addr_reuse),
     .addr_y0(addr_y0),
     .addr_y1(addr_y1),
     .addr_fx(addr_fx),
@@ -399,6 +401,7 @@ module simancas_tvf
     .rd_x1(addr_x1),
     .rd_slot0(addr_slot0),
     .rd_slot1(addr_slot1),
+    .rd_reuse(addr_reuse),
     .rd_fx(addr_fx),
     .rd_fy(addr_fy),
     .wr_valid(wr_valid),

@@ -6,6 +6,7 @@ module tvf_cache_bank (
 
   // macros word[1] = 0 and 1
   input  logic [1:0]       read_start,
+  input  logic [1:0]       read_use,
   input  logic [1:0][63:0] dout,
 
   // pixel select of the fetch in the read registers
@@ -23,6 +24,7 @@ module tvf_cache_bank (
 );
 
   logic [1:0]       read_done;
+  logic             use_upper;
   logic [1:0]       read_clk;
   logic [1:0][63:0] read_data;
   logic             upper;
@@ -55,13 +57,15 @@ module tvf_cache_bank (
     end
   end
 
-  // Steer the bank mux by the macro that was read. A fetch reads the macro of its word[1] and a BIST read the
-  // selected macro, so one flop serves both modes.
+  // Steer the bank mux by the macro that the fetch uses, read or held. A fetch uses the macro of its word[1] and a
+  // BIST read the selected macro, so one pair of flops serves both modes.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
+      use_upper <= 1'b0;
       upper <= 1'b0;
     end else begin
-      upper <= read_done[1];
+      use_upper <= read_use[1];
+      upper <= use_upper;
     end
   end
 
@@ -83,6 +87,7 @@ module tvf_cache_bank (
 
   // one macro per bank and read
   assert property (@(posedge clk) disable iff (!rst_n) read_start != 2'b11);
+  assert property (@(posedge clk) disable iff (!rst_n) read_use != 2'b11);
 
   // verilator lint_on SYNCASYNCNET
 

@@ -12,6 +12,7 @@ module tvf_tile_cache
   input  logic [10:0]      rd_x1,
   input  logic [4:0]       rd_slot0,
   input  logic [4:0]       rd_slot1,
+  input  logic [3:0]       rd_reuse,
   input  logic [3:0]       rd_fx,
   input  logic [3:0]       rd_fy,
 
@@ -108,7 +109,10 @@ module tvf_tile_cache
 
   logic [3:0][2:0]     fetch_macro;
   logic [3:0][8:0]     fetch_address;
+  logic                served;
+  logic [3:0]          fresh;
   logic [MACROS-1:0]   read_hit;
+  logic [MACROS-1:0]   read_fresh;
   logic [MACROS-1:0][8:0] read_address;
 
   logic [MACROS-1:0]   men;
@@ -118,6 +122,9 @@ module tvf_tile_cache
   logic [63:0]         bm;
   logic [MACROS-1:0][63:0] dout;
   logic [MACROS-1:0]   read_start;
+  logic [MACROS-1:0]   read_use;
+  logic [MACROS-1:0]   held_valid;
+  logic [MACROS-1:0][8:0] held_address;
 
   select_t             select_1;
   select_t             select_2;
@@ -222,11 +229,11 @@ module tvf_tile_cache
   // the rows written so far as there are last flags older than it, plus one if this cycle's write ends a row.
   assign row_done = write_fire & write_last & (write_offset == 2'd0);
 
-  // Choose the next word to write as the oldest one whose macro this cycle's fetch leaves free. The fetch stays on
-  // one word column for several cycles, so the choice seldom meets a read, and the enables see only registers and
-  // the fetch decode. A row's last word that goes before older words hands its flag to the word just older than
-  // it, so row_written rises when the flag leaves the oldest entry, after the whole row. A flag never overtakes
-  // another, so each entry holds at most one.
+  // Choose the next word to write as the oldest one whose macro this cycle's fetch leaves free. A macro is busy only
+  // while the fetch reads a word there that the fetch before it did not, so the choice seldom meets a read, and the
+  // enables see only registers and the fetch decode. A row's last word that goes before older words hands its flag
+  // to the word just older than it, so row_written rises when the flag leaves the oldest entry, after the whole row.
+  // A flag never overtakes another, so each entry holds at most one.
   always_comb begin
     logic older_last;
     logic [2:0] rows_ahead;
@@ -235,7 +242,7 @@ module tvf_tile_cache
     for (int i = 0; i < DEPTH; i++) begin
       logic [MACROS-1:0] macro;
       macro = MACROS'(1) << {next_tag[i].slot[0], next_tag[i].index[1:0]};
-      next_free[i] = 3'(i) < next_count && (macro & read_hit) == '0 && !(next_tag[i].last && older_last)
+      next_free[i] = 3'(i) < next_count && (macro & read_fresh) == '0 && !(next_tag[i].last && older_last)
                      && rows_ahead < write_room;
       older_last = older_last | next_tag[i].last;
       rows_ahead = rows_ahead + 3'(next_tag[i].last);
@@ -281,28 +288,41 @@ module tvf_tile_cache
   assign fetch_address[2] = macro_address(rd_slot1[4:1], rd_x0[10:5]);
   assign fetch_address[3] = macro_address(rd_slot1[4:1], rd_x1[10:5]);
 
+  // A word that the fetch before read is still in its macro's read register, provided that fetch was served.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      served <= 1'b0;
+    end else begin
+      served <= rd_valid & ~bist_quiet & ~bist_mode & ~flush;
+    end
+  end
+
+  assign fresh = ~(rd_reuse & {4{served}});
+
   // Words of one fetch that share a macro are the same word, so the lowest match gives the address.
   always_comb begin
     read_hit = '0;
+    read_fresh = '0;
     read_address = '0;
     for (int m = 0; m < MACROS; m++) begin
       for (int f = 3; f >= 0; f--) begin
         if (rd_valid && fetch_macro[f] == 3'(m)) begin
           read_hit[m] = 1'b1;
+          read_fresh[m] = fresh[f];
           read_address[m] = fetch_address[f];
         end
       end
     end
   end
 
-  // write the chosen word where no read is
-  assign write_fire = write_valid & ((write_macro & read_hit) == '0) & ~bist_quiet & ~bist_mode & ~flush;
+  // write the chosen word where no fresh read is
+  assign write_fire = write_valid & ((write_macro & read_fresh) == '0) & ~bist_quiet & ~bist_mode & ~flush;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin
       wen[m] = write_fire & write_macro[m];
-      men[m] = ~bist_quiet & (read_hit[m] | wen[m]);
-      addr[m] = read_hit[m] ? read_address[m] : write_address;
+      men[m] = ~bist_quiet & (read_fresh[m] | wen[m]);
+      addr[m] = read_fresh[m] ? read_address[m] : write_address;
     end
   end
 
@@ -324,7 +344,7 @@ module tvf_tile_cache
       .clk(clk),
       .men(men[m]),
       .wen(wen[m]),
-      .ren(read_hit[m]),
+      .ren(read_fresh[m]),
       .addr(addr[m]),
       .din(din),
       .bm(bm),
@@ -336,7 +356,8 @@ module tvf_tile_cache
       .bist_addr(bist_addr)
     );
 
-    assign read_start[m] = bist_mode ? (bist_men[m] & bist_ren) : (men[m] & read_hit[m]);
+    assign read_start[m] = bist_mode ? (bist_men[m] & bist_ren) : (men[m] & read_fresh[m]);
+    assign read_use[m] = bist_mode ? (bist_men[m] & bist_ren) : read_hit[m];
   end
 
   // carry the pixel selects to the read registers
@@ -376,6 +397,7 @@ module tvf_tile_cache
       .rst_n(rst_n),
       .scan_en(scan_en),
       .read_start({read_start[UPPER], read_start[LOWER]}),
+      .read_use({read_use[UPPER], read_use[LOWER]}),
       .dout({dout[UPPER], dout[LOWER]}),
       .take_0(take_0[bank]),
       .take_1(take_1[bank]),
@@ -457,7 +479,29 @@ module tvf_tile_cache
   assert property (@(posedge clk) disable iff (!rst_n) !rd_valid || !(open_slots[rd_slot0] || open_slots[rd_slot1]));
 
   // never write a macro that is read
-  assert property (@(posedge clk) disable iff (!rst_n) (wen & read_hit) == '0);
+  assert property (@(posedge clk) disable iff (!rst_n) (wen & read_fresh) == '0);
+
+  // Track the word in each read register and drop it when a write or BIST reaches its address
+  for (genvar m = 0; m < MACROS; m++) begin : g_held
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        held_valid[m] <= 1'b0;
+        held_address[m] <= '0;
+      end else if (bist_mode) begin
+        held_valid[m] <= 1'b0;
+      end else if (men[m] && read_fresh[m]) begin
+        held_valid[m] <= 1'b1;
+        held_address[m] <= read_address[m];
+      end else if (wen[m] && write_address == held_address[m]) begin
+        held_valid[m] <= 1'b0;
+      end
+    end
+
+    // a skipped read finds its word in the read register
+    assert property (@(posedge clk) disable iff (!rst_n)
+                     !(read_hit[m] && !read_fresh[m] && !bist_quiet && !bist_mode)
+                     || (held_valid[m] && held_address[m] == read_address[m]));
+  end
 
   // verilator lint_on SYNCASYNCNET
 

@@ -21,6 +21,7 @@ module tvf_warp
   output logic [10:0]       addr_x1,
   output logic [4:0]        addr_slot0,
   output logic [4:0]        addr_slot1,
+  output logic [3:0]        addr_reuse,
   output logic [10:0]       addr_y0,
   output logic [10:0]       addr_y1,
   output logic [3:0]        addr_fx,
@@ -543,8 +544,15 @@ module tvf_warp
   logic last_row;
   logic [4:0] slot0;
   logic [4:0] slot1;
+  logic [10:0] x1_s11;
+  logic both_valid;
+  logic row0_seen;
+  logic row1_seen;
+  logic column0_seen;
+  logic column1_seen;
 
   assign last_column = x0_s11 == frame_width_last;
+  assign x1_s11 = last_column ? x0_s11 : x0_s11 + 11'd1;
   assign last_row = y0_s11 == band_high_s11;
   assign slot0 = row_slot(y0_s11, frame_base_slot);
 
@@ -558,6 +566,14 @@ module tvf_warp
     end
   end
 
+  // Flag each word of the fetch that the fetch just before it also read. The four words of a fetch are every pair of
+  // its two rows and two word columns, so a word was read before if its row and its column each were.
+  assign both_valid = valid_s11 & addr_valid;
+  assign row0_seen = slot0 == addr_slot0 || slot0 == addr_slot1;
+  assign row1_seen = slot1 == addr_slot0 || slot1 == addr_slot1;
+  assign column0_seen = x0_s11[10:3] == addr_x0[10:3] || x0_s11[10:3] == addr_x1[10:3];
+  assign column1_seen = x1_s11[10:3] == addr_x0[10:3] || x1_s11[10:3] == addr_x1[10:3];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       addr_valid <= 1'b0;
@@ -565,6 +581,7 @@ module tvf_warp
       addr_x1 <= '0;
       addr_slot0 <= '0;
       addr_slot1 <= '0;
+      addr_reuse <= '0;
       addr_y0 <= '0;
       addr_y1 <= '0;
       addr_fx <= '0;
@@ -574,9 +591,13 @@ module tvf_warp
     end else begin
       addr_valid <= valid_s11;
       addr_x0 <= x0_s11;
-      addr_x1 <= last_column ? x0_s11 : x0_s11 + 11'd1;
+      addr_x1 <= x1_s11;
       addr_slot0 <= slot0;
       addr_slot1 <= slot1;
+      addr_reuse[0] <= both_valid & row0_seen & column0_seen;
+      addr_reuse[1] <= both_valid & row0_seen & column1_seen;
+      addr_reuse[2] <= both_valid & row1_seen & column0_seen;
+      addr_reuse[3] <= both_valid & row1_seen & column1_seen;
       addr_y0 <= y0_s11;
       addr_y1 <= last_row ? y0_s11 : y0_s11 + 11'd1;
       addr_fx <= fx_s11;

@@ -5,6 +5,8 @@ freeze=${FREEZE_COMMIT:-ada2961}
 out=${EQUIVALENCE_DIR:-build/equivalence}
 gate_rtl=${GATE_RTL_DIR:-rtl}
 files="tvf_pkg.sv tvf_clock_gate.sv tvf_recip.sv tvf_warp.sv"
+# Outputs added after the freeze are left out of the proof
+added=${ADDED_OUTPUTS:-addr_reuse}
 here=$(pwd)
 
 # Take the frozen sources
@@ -14,7 +16,7 @@ for file in $files; do
     git show "$freeze:rtl/$file" >"$out/gold/$file"
     cp "$gate_rtl/$file" "$out/gate/$file"
 done
-echo "equivalence: gold is rtl/ at $freeze, gate is $gate_rtl"
+echo "equivalence: gold is rtl/ at $freeze, gate is $gate_rtl without the outputs $added"
 
 # Elaborate one side of tvf_warp
 side() {
@@ -25,6 +27,11 @@ side() {
     done
     echo
     echo "hierarchy -top tvf_warp"
+    if [ "$1" = gate ]; then
+        for port in $added; do
+            echo "delete -port tvf_warp/$port"
+        done
+    fi
     echo "proc"
     echo "flatten"
     echo "memory -nomap"
@@ -50,7 +57,7 @@ side() {
 echo "equivalence: proving tvf_warp"
 if yosys -q -l "$out/equiv.log" "$out/equiv.ys" >/dev/null 2>&1; then
     grep -A3 "Executing EQUIV_STATUS" "$out/equiv.log" | tail -n 3
-    echo "equivalence: PASS, tvf_warp and tvf_recip are equivalent to $freeze"
+    echo "equivalence: PASS, tvf_warp and tvf_recip are equivalent to $freeze on its outputs"
 else
     grep -A3 "Executing EQUIV_STATUS" "$out/equiv.log" | tail -n 3 || true
     tail -n 5 "$out/equiv.log"

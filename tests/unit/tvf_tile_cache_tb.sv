@@ -64,6 +64,8 @@ module tvf_tile_cache_tb;
     .rd_x1(rd_x1),
     .rd_slot0(rd_slot0),
     .rd_slot1(rd_slot1),
+    // every fetch reads its macros here; the top-level bench covers skipped reads
+    .rd_reuse(4'd0),
     .rd_fx(rd_fx),
     .rd_fy(rd_fy),
     .wr_valid(wr_valid),
