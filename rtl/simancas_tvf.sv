@@ -152,6 +152,9 @@ module simancas_tvf
   logic [4:0]      addr_slot0;
   logic [4:0]      addr_slot1;
   logic [3:0]      addr_reuse;
+  logic            next_valid;
+  logic [3:0][2:0] next_macro;
+  logic [3:0]      next_reuse;
   // The cache takes slots, and the rows only serve the warp's own checks.
   // verilator lint_off UNUSEDSIGNAL
   logic [10:0]     addr_y0;
@@ -383,6 +386,9 @@ module simancas_tvf
     .addr_slot0(addr_slot0),
     .addr_slot1(addr_slot1),
     .addr_reuse(addr_reuse),
+    .next_valid(next_valid),
+    .next_macro(next_macro),
+    .next_reuse(next_reuse),
     .addr_y0(addr_y0),
     .addr_y1(addr_y1),
     .addr_fx(addr_fx),
@@ -402,6 +408,9 @@ module simancas_tvf
     .rd_slot0(addr_slot0),
     .rd_slot1(addr_slot1),
     .rd_reuse(addr_reuse),
+    .next_valid(next_valid),
+    .next_macro(next_macro),
+    .next_reuse(next_reuse),
     .rd_fx(addr_fx),
     .rd_fy(addr_fy),
     .wr_valid(wr_valid),

@@ -13,6 +13,9 @@ module tvf_tile_cache
   input  logic [4:0]       rd_slot0,
   input  logic [4:0]       rd_slot1,
   input  logic [3:0]       rd_reuse,
+  input  logic             next_valid,
+  input  logic [3:0][2:0]  next_macro,
+  input  logic [3:0]       next_reuse,
   input  logic [3:0]       rd_fx,
   input  logic [3:0]       rd_fy,
 
@@ -67,6 +70,7 @@ module tvf_tile_cache
   typedef struct packed {
     logic [4:0] slot;
     logic [7:0] index;
+    logic [8:0] address;
     logic       last;
   } tag_t;
 
@@ -106,11 +110,14 @@ module tvf_tile_cache
   logic                choice_valid;
   logic [1:0]          choice_offset;
   tag_t                choice_tag;
+  tag_t                push_tag;
 
   logic [3:0][2:0]     fetch_macro;
   logic [3:0][8:0]     fetch_address;
   logic                served;
+  logic                served_next;
   logic [3:0]          fresh;
+  logic [MACROS-1:0]   next_fresh;
   logic [MACROS-1:0]   read_hit;
   logic [MACROS-1:0]   read_fresh;
   logic [MACROS-1:0][8:0] read_address;
@@ -142,6 +149,10 @@ module tvf_tile_cache
   // write buffer
 
   assign push = wr_valid & wr_ready;
+
+  // The macro address is formed on entry, to keep its adder out of the write pick.
+  assign push_tag = '{slot: wr_slot, index: wr_index, address: macro_address(wr_slot[4:1], wr_index[7:2]),
+                      last: wr_last};
   assign wr_ready = count != 3'(DEPTH);
   assign wr_busy = count != 3'd0;
   assign write_entry = head + write_offset;
@@ -177,7 +188,7 @@ module tvf_tile_cache
         tag.last <= buffer_tag[BEFORE].last | (write_last & (offset == write_offset));
       end else begin
         word <= wr_word;
-        tag <= {wr_slot, wr_index, wr_last};
+        tag <= push_tag;
       end
     end
 
@@ -220,7 +231,7 @@ module tvf_tile_cache
         next_tag[i].last = queue_tag[i].last | write_last;
       end
       if (push && 3'(i) == next_count - 3'd1) begin
-        next_tag[i] = {wr_slot, wr_index, wr_last};
+        next_tag[i] = push_tag;
       end
     end
   end
@@ -229,11 +240,11 @@ module tvf_tile_cache
   // the rows written so far as there are last flags older than it, plus one if this cycle's write ends a row.
   assign row_done = write_fire & write_last & (write_offset == 2'd0);
 
-  // Choose the next word to write as the oldest one whose macro this cycle's fetch leaves free. A macro is busy only
-  // while the fetch reads a word there that the fetch before it did not, so the choice seldom meets a read, and the
-  // enables see only registers and the fetch decode. A row's last word that goes before older words hands its flag
-  // to the word just older than it, so row_written rises when the flag leaves the oldest entry, after the whole row.
-  // A flag never overtakes another, so each entry holds at most one.
+  // Choose the next word to write as the oldest one whose macro the next fetch leaves free. The choice is exact, so
+  // the write needs no check against the fetch and the enables see only registers and the fetch decode. A row's last
+  // word that goes before older words hands its flag to the word just older than it, so row_written rises when the
+  // flag leaves the oldest entry, after the whole row. A flag never overtakes another, so each entry holds at most
+  // one.
   always_comb begin
     logic older_last;
     logic [2:0] rows_ahead;
@@ -242,12 +253,12 @@ module tvf_tile_cache
     for (int i = 0; i < DEPTH; i++) begin
       logic [MACROS-1:0] macro;
       macro = MACROS'(1) << {next_tag[i].slot[0], next_tag[i].index[1:0]};
-      next_free[i] = 3'(i) < next_count && (macro & read_fresh) == '0 && !(next_tag[i].last && older_last)
+      next_free[i] = 3'(i) < next_count && (macro & next_fresh) == '0 && !(next_tag[i].last && older_last)
                      && rows_ahead < write_room;
       older_last = older_last | next_tag[i].last;
       rows_ahead = rows_ahead + 3'(next_tag[i].last);
     end
-    choice_valid = next_count != 3'd0 && 3'(row_done) < write_room;
+    choice_valid = next_free != '0;
     choice_offset = '0;
     for (int i = DEPTH - 1; i >= 0; i--) begin
       if (next_free[i]) begin
@@ -272,7 +283,7 @@ module tvf_tile_cache
       write_valid <= choice_valid;
       write_offset <= choice_offset;
       write_macro <= MACROS'(1) << {choice_tag.slot[0], choice_tag.index[1:0]};
-      write_address <= macro_address(choice_tag.slot[4:1], choice_tag.index[7:2]);
+      write_address <= choice_tag.address;
       write_last <= choice_tag.last;
       write_slot <= choice_tag.slot;
     end
@@ -289,15 +300,27 @@ module tvf_tile_cache
   assign fetch_address[3] = macro_address(rd_slot1[4:1], rd_x1[10:5]);
 
   // A word that the fetch before read is still in its macro's read register, provided that fetch was served.
+  assign served_next = rd_valid & ~bist_quiet & ~bist_mode & ~flush;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       served <= 1'b0;
     end else begin
-      served <= rd_valid & ~bist_quiet & ~bist_mode & ~flush;
+      served <= served_next;
     end
   end
 
   assign fresh = ~(rd_reuse & {4{served}});
+
+  // macros that the next fetch will access
+  always_comb begin
+    next_fresh = '0;
+    for (int f = 0; f < 4; f++) begin
+      if (next_valid && !(next_reuse[f] && served_next)) begin
+        next_fresh[next_macro[f]] = 1'b1;
+      end
+    end
+  end
 
   // Words of one fetch that share a macro are the same word, so the lowest match gives the address.
   always_comb begin
@@ -315,8 +338,8 @@ module tvf_tile_cache
     end
   end
 
-  // write the chosen word where no fresh read is
-  assign write_fire = write_valid & ((write_macro & read_fresh) == '0) & ~bist_quiet & ~bist_mode & ~flush;
+  // The chosen word's macro is free of reads by construction.
+  assign write_fire = write_valid & ~bist_quiet & ~bist_mode & ~flush;
 
   always_comb begin
     for (int m = 0; m < MACROS; m++) begin

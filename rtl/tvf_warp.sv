@@ -22,6 +22,9 @@ module tvf_warp
   output logic [4:0]        addr_slot0,
   output logic [4:0]        addr_slot1,
   output logic [3:0]        addr_reuse,
+  output logic              next_valid,
+  output logic [3:0][2:0]   next_macro,
+  output logic [3:0]        next_reuse,
   output logic [10:0]       addr_y0,
   output logic [10:0]       addr_y1,
   output logic [3:0]        addr_fx,
@@ -545,6 +548,14 @@ module tvf_warp
   logic [4:0] slot0;
   logic [4:0] slot1;
   logic [10:0] x1_s11;
+  logic [10:0] y1_s11;
+  logic carry_s11;
+  logic [10:0] addr_y0_below;
+  logic [10:0] addr_y1_below;
+  logic [7:0] addr_column0_below;
+  logic [7:0] addr_column1_below;
+  logic parity0;
+  logic parity1;
   logic both_valid;
   logic row0_seen;
   logic row1_seen;
@@ -552,7 +563,9 @@ module tvf_warp
   logic column1_seen;
 
   assign last_column = x0_s11 == frame_width_last;
+  assign carry_s11 = x0_s11[2:0] == 3'd7 && !last_column;
   assign x1_s11 = last_column ? x0_s11 : x0_s11 + 11'd1;
+  assign y1_s11 = last_row ? y0_s11 : y0_s11 + 11'd1;
   assign last_row = y0_s11 == band_high_s11;
   assign slot0 = row_slot(y0_s11, frame_base_slot);
 
@@ -567,12 +580,30 @@ module tvf_warp
   end
 
   // Flag each word of the fetch that the fetch just before it also read. The four words of a fetch are every pair of
-  // its two rows and two word columns, so a word was read before if its row and its column each were.
+  // its two rows and two word columns, so a word was read before if its row and its column each were. Rows are
+  // compared instead of slots, which is exact because consecutive fetches lie in one frame and within one band. The
+  // second row and column are compared through registered copies of the previous ones minus one, so that neither
+  // the slot arithmetic nor an incrementer lies on the way to the write pick.
   assign both_valid = valid_s11 & addr_valid;
-  assign row0_seen = slot0 == addr_slot0 || slot0 == addr_slot1;
-  assign row1_seen = slot1 == addr_slot0 || slot1 == addr_slot1;
+  assign row0_seen = y0_s11 == addr_y0 || y0_s11 == addr_y1;
+  assign row1_seen = last_row ? row0_seen : y0_s11 == addr_y0_below || y0_s11 == addr_y1_below;
   assign column0_seen = x0_s11[10:3] == addr_x0[10:3] || x0_s11[10:3] == addr_x1[10:3];
-  assign column1_seen = x1_s11[10:3] == addr_x0[10:3] || x1_s11[10:3] == addr_x1[10:3];
+  assign column1_seen = carry_s11 ? x0_s11[10:3] == addr_column0_below || x0_s11[10:3] == addr_column1_below
+                                  : column0_seen;
+  assign next_reuse[0] = both_valid & row0_seen & column0_seen;
+  assign next_reuse[1] = both_valid & row0_seen & column1_seen;
+  assign next_reuse[2] = both_valid & row1_seen & column0_seen;
+  assign next_reuse[3] = both_valid & row1_seen & column1_seen;
+
+  // Show the tile cache the macros of the next fetch, {slot[0], word[1:0]}, so that it can plan its write. A slot
+  // has the parity of its row plus the frame's base slot, because 24 is even.
+  assign parity0 = y0_s11[0] ^ frame_base_slot[0];
+  assign parity1 = last_row ? parity0 : ~parity0;
+  assign next_valid = valid_s11;
+  assign next_macro[0] = {parity0, x0_s11[4:3]};
+  assign next_macro[1] = {parity0, x0_s11[4:3] + 2'(carry_s11)};
+  assign next_macro[2] = {parity1, x0_s11[4:3]};
+  assign next_macro[3] = {parity1, x0_s11[4:3] + 2'(carry_s11)};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -584,6 +615,10 @@ module tvf_warp
       addr_reuse <= '0;
       addr_y0 <= '0;
       addr_y1 <= '0;
+      addr_y0_below <= '1;
+      addr_y1_below <= '1;
+      addr_column0_below <= '1;
+      addr_column1_below <= '1;
       addr_fx <= '0;
       addr_fy <= '0;
       clamp_event <= 1'b0;
@@ -594,17 +629,32 @@ module tvf_warp
       addr_x1 <= x1_s11;
       addr_slot0 <= slot0;
       addr_slot1 <= slot1;
-      addr_reuse[0] <= both_valid & row0_seen & column0_seen;
-      addr_reuse[1] <= both_valid & row0_seen & column1_seen;
-      addr_reuse[2] <= both_valid & row1_seen & column0_seen;
-      addr_reuse[3] <= both_valid & row1_seen & column1_seen;
+      addr_reuse <= next_reuse;
       addr_y0 <= y0_s11;
-      addr_y1 <= last_row ? y0_s11 : y0_s11 + 11'd1;
+      addr_y1 <= y1_s11;
+      addr_y0_below <= y0_s11 - 11'd1;
+      addr_y1_below <= last_row ? y0_s11 - 11'd1 : y0_s11;
+      addr_column0_below <= x0_s11[10:3] - 8'd1;
+      addr_column1_below <= carry_s11 ? x0_s11[10:3] : x0_s11[10:3] - 8'd1;
       addr_fx <= fx_s11;
       addr_fy <= fy_s11;
       clamp_event <= clamp_s11;
       recip_event <= range_delay[RANGE_DELAY-1];
     end
   end
+
+  // The checks sample the reset in their disable condition.
+  // verilator lint_off SYNCASYNCNET
+
+  // next fetch's parities and reuse flags agree with its slots
+  assert property (@(posedge clk) disable iff (!rst_n) !valid_s11 || (parity0 == slot0[0] && parity1 == slot1[0]));
+  assert property (@(posedge clk) disable iff (!rst_n) !next_reuse[0] || slot0 == addr_slot0 || slot0 == addr_slot1);
+  assert property (@(posedge clk) disable iff (!rst_n) !next_reuse[3] || slot1 == addr_slot0 || slot1 == addr_slot1);
+  assert property (@(posedge clk) disable iff (!rst_n)
+                   row1_seen == (y1_s11 == addr_y0 || y1_s11 == addr_y1)
+                   && column1_seen == (x1_s11[10:3] == addr_x0[10:3] || x1_s11[10:3] == addr_x1[10:3])
+                   && next_macro[1][1:0] == x1_s11[4:3]);
+
+  // verilator lint_on SYNCASYNCNET
 
 endmodule

@@ -6,7 +6,7 @@ out=${EQUIVALENCE_DIR:-build/equivalence}
 gate_rtl=${GATE_RTL_DIR:-rtl}
 files="tvf_pkg.sv tvf_clock_gate.sv tvf_recip.sv tvf_warp.sv"
 # Outputs added after the freeze are left out of the proof
-added=${ADDED_OUTPUTS:-addr_reuse}
+added=${ADDED_OUTPUTS:-addr_reuse next_valid next_macro next_reuse}
 here=$(pwd)
 
 # Take the frozen sources

@@ -27,6 +27,16 @@ module tvf_tile_cache_tb;
     forever #4.255 clk = ~clk;
   end
 
+  // fetch of the next cycle, which the tile cache plans its writes around
+  logic             ahead_valid = 1'b0;
+  logic [10:0]      ahead_x0 = '0;
+  logic [10:0]      ahead_x1 = '0;
+  logic [4:0]       ahead_slot0 = '0;
+  logic [4:0]       ahead_slot1 = '0;
+  logic [3:0]       ahead_fx = '0;
+  logic [3:0]       ahead_fy = '0;
+  logic [3:0][2:0]  ahead_macro;
+
   // dut ports
   logic             rd_valid = 1'b0;
   logic [10:0]      rd_x0 = '0;
@@ -66,6 +76,9 @@ module tvf_tile_cache_tb;
     .rd_slot1(rd_slot1),
     // every fetch reads its macros here; the top-level bench covers skipped reads
     .rd_reuse(4'd0),
+    .next_valid(ahead_valid),
+    .next_macro(ahead_macro),
+    .next_reuse(4'd0),
     .rd_fx(rd_fx),
     .rd_fy(rd_fy),
     .wr_valid(wr_valid),
@@ -96,6 +109,11 @@ module tvf_tile_cache_tb;
     .wr_busy(wr_busy),
     .rdata_q(rdata_q)
   );
+
+  assign ahead_macro[0] = {ahead_slot0[0], ahead_x0[4:3]};
+  assign ahead_macro[1] = {ahead_slot0[0], ahead_x1[4:3]};
+  assign ahead_macro[2] = {ahead_slot1[0], ahead_x0[4:3]};
+  assign ahead_macro[3] = {ahead_slot1[0], ahead_x1[4:3]};
 
   // stimulus and expected trace
   logic [31:0] phase_mem [3 * MAX_PHASES + 1];
@@ -214,7 +232,7 @@ module tvf_tile_cache_tb;
     // start phases and drive reads
     case (state)
       WAITING: begin
-        rd_valid <= 1'b0;
+        ahead_valid <= 1'b0;
         if (phase == phases) begin
           if (rows_done == total_rows && write_pointer == total_writes && !wr_busy && cycle > window_last) begin
             state = DONE;
@@ -225,8 +243,8 @@ module tvf_tile_cache_tb;
                    cycle, phase, phase_reads[phase], phase_writes[phase], rows_done);
           write_limit = write_limit + phase_writes[phase];
           if (phase_reads[phase] > 0) begin
-            window_first = cycle + 1;
-            window_last = cycle + phase_reads[phase] + LATENCY;
+            window_first = cycle + 2;
+            window_last = cycle + phase_reads[phase] + LATENCY + 1;
             window_base = expect_pointer;
             expect_pointer = expect_pointer + phase_reads[phase] + LATENCY;
             reads_left = phase_reads[phase];
@@ -256,17 +274,17 @@ module tvf_tile_cache_tb;
 
     if (state == READING) begin
       if (reads_left > 0) begin
-        rd_valid <= read_mem[read_pointer][40];
-        rd_x0 <= read_mem[read_pointer][39:29];
-        rd_x1 <= read_mem[read_pointer][28:18];
-        rd_slot0 <= read_mem[read_pointer][17:13];
-        rd_slot1 <= read_mem[read_pointer][12:8];
-        rd_fx <= read_mem[read_pointer][7:4];
-        rd_fy <= read_mem[read_pointer][3:0];
+        ahead_valid <= read_mem[read_pointer][40];
+        ahead_x0 <= read_mem[read_pointer][39:29];
+        ahead_x1 <= read_mem[read_pointer][28:18];
+        ahead_slot0 <= read_mem[read_pointer][17:13];
+        ahead_slot1 <= read_mem[read_pointer][12:8];
+        ahead_fx <= read_mem[read_pointer][7:4];
+        ahead_fy <= read_mem[read_pointer][3:0];
         read_pointer = read_pointer + 1;
         reads_left = reads_left - 1;
       end else begin
-        rd_valid <= 1'b0;
+        ahead_valid <= 1'b0;
         state = WAITING;
       end
     end
@@ -291,6 +309,17 @@ module tvf_tile_cache_tb;
     if (running) begin
       step();
     end
+  end
+
+  // issue the planned fetch a cycle later
+  always @(posedge clk) begin
+    rd_valid <= ahead_valid;
+    rd_x0 <= ahead_x0;
+    rd_x1 <= ahead_x1;
+    rd_slot0 <= ahead_slot0;
+    rd_slot1 <= ahead_slot1;
+    rd_fx <= ahead_fx;
+    rd_fy <= ahead_fy;
   end
 
 endmodule
