@@ -413,6 +413,36 @@ def case_warp_rate():
                 "each frame must leave on consecutive cycles.", frames, check)
 
 
+def case_warp_zoom():
+    texture = Texture(1818)
+    quadruple = Homography([[4, 0, 0], [0, 1, 0], [0, 0, 1]])
+
+    # one visible column, 103.5, for every pixel
+    # x0 = 103 is the last pixel of its word, so each bilinear fetch spans two words. H0 = 0 makes the map
+    # singular, so the registers are written raw and the visible scene is left unwarped.
+    column = [0, 0, 0x06780000, 0, 0x00100000, 0, 0, 0, 0x10000000]
+
+    never = 0x1FFFFFFF
+    frames = [
+        Frame(still(texture, quadruple, seed=32),
+              setup(64, 32, fuse=1, band_rows=(-21, 0), gain=16, margin=never, homography=quadruple)),
+        Frame(still(texture, NO_WARP, seed=33), setup(128, 32, band_rows=(-8, 7), homography=column)),
+        Frame(still(texture, NO_WARP, seed=34), setup(112, 16)),
+    ]
+
+    def check(records):
+        bands = [(record[3].frame_set.band_lo, record[3].frame_set.band_hi) for record in records]
+        assert bands == [(-21, 0), (-8, 7), (-8, 7)], bands
+        sizes = [(record[3].frame_set.width, record[3].frame_set.height) for record in records]
+        assert sizes == [(64, 32), (128, 32), (112, 16)], sizes
+        terms = [record[3].frame_set.h[:3] for record in records]
+        assert terms == [(0x00400000, 0, 0)] + [(0, 0, 0x06780000)] * 2, terms
+        expect_parallax(records, [(0, 0)] * 3)
+    return Case("warp_zoom", "Frames whose homography enlarges x or holds every pixel on a column that is the last "
+                "of its cache word, x * 4 at 64 x 32 under BAND -21..0 and the single column 103.5 at 128 x 32 and "
+                "112 x 16 under -8..7, sent with both inputs always valid so that the fused pixels of each frame "
+                "must leave on consecutive cycles.", frames, check)
+
 def case_bist_ahead():
     texture = Texture(1414)
     scene = still(texture, NO_WARP, seed=22)
@@ -459,7 +489,7 @@ def case_thermal_first():
 
 CASES = [case_workload, case_warp, case_divide, case_search_shift, case_search_static, case_search_flat,
          case_search_limits, case_band_wide, case_band_negative, case_band_rate, case_band_rate_narrow,
-         case_warp_rate, case_extent, case_odd_rows, case_sets,
+         case_warp_rate, case_warp_zoom, case_extent, case_odd_rows, case_sets,
          case_fuse_off, case_bist_ahead, case_thermal_first]
 
 
