@@ -3022,6 +3022,7 @@ module simancas_tvf_tb;
     check_fused_rate();
     test_band_narrow();
     test_warp_rate();
+    test_warp_zoom();
   endtask
 
   // widest band at the narrowest widths
@@ -3035,6 +3036,13 @@ module simancas_tvf_tb;
   task automatic test_warp_rate();
     note("case warp_rate with both inputs always valid and fused_ready high");
     run_plain_case("warp_rate", 0);
+    check_fused_rate();
+  endtask
+
+  // a warp that enlarges x, and a column on the last pixel of a word
+  task automatic test_warp_zoom();
+    note("case warp_zoom with both inputs always valid and fused_ready high");
+    run_plain_case("warp_zoom", 0);
     check_fused_rate();
   endtask
 
@@ -3221,6 +3229,7 @@ module simancas_tvf_tb;
       "band": test_band();
       "band_narrow": test_band_narrow();
       "warp_rate": test_warp_rate();
+      "warp_zoom": test_warp_zoom();
       "search": test_search();
       "sets": test_sets();
       "warp": test_warp();
