@@ -30,7 +30,8 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``band``
      - the design-review band cases (Design review), and with both inputs always valid ``BAND`` -21..0 at 64 x 32 and
        32 x 32, -20..0 at 16 x 32, -10..11 at 64 x 40, and -21..0 at 16 x 32 and 24 x 32 (``band_rate_narrow``,
-       also alone as ``+test=band_narrow``), where the fused pixels of a frame must leave on consecutive cycles
+       also alone as ``+test=band_narrow``), where the fused pixels of a frame must leave on consecutive cycles,
+       and in ``warp_zoom``, x * 4 and column 103.5 on the last pixel of a word (also alone as ``+test=warp_zoom``)
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
