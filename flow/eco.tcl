@@ -342,6 +342,41 @@ foreach entry $near_limit {
 }
 puts "eco: $macro_buffers buffers at macro pins"
 
+# Size up standard cells over their capacitance limit
+# Repair judges a net on the placement estimate, which reads a long scan or broadcast wire as within the limit, so
+# it leaves such a driver alone. A stronger cell of the same function keeps the extracted wire and raises the limit.
+set sized 0
+foreach entry $near_limit {
+    lassign $entry kind pin
+    if {$kind ne "capacitance" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
+        continue
+    }
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} {
+        error "eco: instance $inst_name of the electrical report is not in the design"
+    }
+    set master [[$inst getMaster] getName]
+    if {[[$inst getMaster] isBlock] || ![regexp {^(.*_)(\d+)$} $master -> stem drive]} {
+        continue
+    }
+    set stronger ""
+    foreach step {2 4} {
+        set candidate $stem[expr {$drive * $step}]
+        if {[[ord::get_db] findMaster $candidate] ne "NULL" && $candidate ni $kit_dont_use} {
+            set stronger $candidate
+            break
+        }
+    }
+    if {$stronger eq ""} {
+        puts "eco: no stronger cell than $master for $pin, left to repair"
+        continue
+    }
+    replace_cell [get_cells $inst_name] $stronger
+    incr sized
+    puts "eco: $inst_name sized from $master to $stronger ($pin over its capacitance limit)"
+}
+puts "eco: $sized cells sized up for capacitance"
+
 # Repair slew, capacitance, setup and hold
 # Setup is sized first, because a resized cell keeps its extracted parasitics and its claimed slack holds.
 # Buffering works on estimated wires, so it only takes what sizing leaves.
