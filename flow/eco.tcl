@@ -342,11 +342,33 @@ foreach entry $near_limit {
 }
 puts "eco: $macro_buffers buffers at macro pins"
 
-# Size up standard cells over their capacitance limit
+# Size up standard cells within 10% of their capacitance limit
 # Repair judges a net on the placement estimate, which reads a long scan or broadcast wire as within the limit, so
 # it leaves such a driver alone. A stronger cell of the same function keeps the extracted wire and raises the limit.
+# The margin covers what the round's own reroute adds: in run 21 the third round took buffer place18956 to 300.1 fF.
+proc loads_near_capacitance_limit {} {
+    set_cmd_units -capacitance fF -digits 2
+    set report [file join $::out capacitance_worst.rpt]
+    report_check_types -max_capacitance -max_count 20000 -format end > $report
+    set channel [open $report]
+    set found {}
+    set lines 0
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^(\S+)\s+([\d.]+)\s+([\d.]+)\s+-?[\d.]+ \((MET|VIOLATED)\)$} $line -> pin limit load]} {
+            incr lines
+            if {$load > 0.9 * $limit} {
+                lappend found [list capacitance $pin]
+            }
+        }
+    }
+    close $channel
+    if {$lines == 0} {
+        error "eco: no capacitance check line in $report"
+    }
+    return $found
+}
 set sized 0
-foreach entry $near_limit {
+foreach entry [lsort -unique [concat $near_limit [loads_near_capacitance_limit]]] {
     lassign $entry kind pin
     if {$kind ne "capacitance" || ![regexp {^(.*)/([^/]+)$} $pin -> inst_name mterm]} {
         continue
@@ -373,7 +395,7 @@ foreach entry $near_limit {
     }
     replace_cell [get_cells $inst_name] $stronger
     incr sized
-    puts "eco: $inst_name sized from $master to $stronger ($pin over its capacitance limit)"
+    puts "eco: $inst_name sized from $master to $stronger ($pin within 10% of its capacitance limit or over)"
 }
 puts "eco: $sized cells sized up for capacitance"
 
