@@ -429,6 +429,7 @@ Where requests meet
    * - ``bist_en`` mid-frame
      - the frame is abandoned after the issued pixels leave. No hang, because buffered words are discarded
    * - visible word and cache read on one macro
-     - the read goes first. The word waits in the write buffer
+     - the read goes first if it accesses the macro, and the word waits in the write buffer. A read of the word that
+       the previous cycle's fetch read leaves the macro to the write
    * - ``STATUS`` write 1 in the cycle a frame report sets the same bit
      - the bit stays set

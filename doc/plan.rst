@@ -302,15 +302,24 @@ placer keeps in that bank's half of a pin channel. Only the two bytes that the b
 word for the BIST read leave it, 80 nets against 128 read-register bits before the restructuring that the first
 placement called for (runs, run 3).
 
-Reads always win the macros. Visible beats are paired into words in a write buffer of four words. In each cycle the
-buffer picks the word that it will write in the next cycle: the oldest one whose macro the current fetch leaves
-free. The word is written if its macro is still not read in that cycle. A fetch reads both row parities of one or
-two word columns and moves to a new column every eight pixels, so the words behind a blocked one go first, and the
-buffer writes up to one word per cycle against one arriving every two. A row's last word that is written ahead of
-older words hands its last-word flag to the next older one, so a row becomes readable only when every word of it is
-in its macro. A word also waits until band control lets its row be written (Band admission). So the latency is 4
-cycles in every case, and an assertion in the RTL holds it; another holds that no slot is read once the next row has
-begun to overwrite it.
+A fetch accesses a macro only for a word that the fetch just before it did not read. The warp flags, in its address
+register, each of the four words whose row and word column were both among the previous fetch's. If the previous
+fetch was served (no BIST and no flush in that cycle), the tile cache leaves the macro of a flagged word idle, and
+the bank takes the word from that macro's read register, which loads only on an access. Each bank steers its mux by
+the macro that the fetch uses, accessed or held. A warp that compresses x or drives a coordinate into its clamp keeps
+the fetch on the same words for many cycles, and those macros stay free for writes meanwhile.
+
+Reads win the macros that they access. Visible beats are paired into words in a write buffer of four words. In each
+cycle the buffer picks the word that it will write in the next cycle: the oldest one whose macro the next fetch will
+not access. The warp shows the tile cache that fetch's four macros and reuse flags a cycle ahead, from the inputs of
+its address register, so the pick is exact and the macro enables see only registers and the fetch decode. Each
+entry carries its macro address, formed when the word enters the buffer. The words behind a blocked one go first,
+and the buffer writes up to one word per cycle against one arriving every two. A row's last word that is written
+ahead of older words hands its last-word flag to the next older one, so a row becomes readable only when every word
+of it is in its macro. A word also waits until band control lets its row be written (Band admission). So the
+latency is 4 cycles in every case, and an assertion in the RTL holds it. Other assertions hold that no slot is read
+once the next row has begun to overwrite it, that no macro is written while it is read, and that a fetch that skips
+an access finds its word in the read register.
 
 Band admission
 ~~~~~~~~~~~~~~
@@ -331,14 +340,13 @@ The bound counts rows, not cycles. At ``BAND_HI - BAND_LO = 21``, row ``t + BAND
 row *t* - 1 is released, and it must be complete when row *t* + 1 is due, one row time later. A row is released
 ``WARP_LATENCY`` - 3 cycles after its last issue. Three band control registers and the write pick then let the first
 word of the reused slot in no earlier than the cycle of that slot's last fetch, the fetch coming ``WARP_LATENCY`` + 1
-cycles after the issue, and only into a macro that the fetch leaves free. Since the visible input took the row a row
-ahead, its words are already in the buffer, and a row counts for admission from the ``row_written`` pulse after its
-last word. A word still reaches its macro only while the fetch reads another word column, which at 16 columns is
-the other of two. The bench's ``band`` run sends ``BAND`` -21..0 at 16, 24, 32 and 64 columns (cases
-``band_rate_narrow`` and ``band_rate``), and from commit c34a6e4 the fused output leaves on consecutive cycles in
-all four.
-A release one cycle earlier fires the slot-overwrite assertion in the ``band`` run, and one cycle later leaves 4 gaps
-of 8 cycles at 16 columns, so the 16-column frame has no cycle in hand.
+cycles after the issue, and only into a macro that the fetch does not access. Since the visible input took the row a
+row ahead, its words are already in the buffer, and a row counts for admission from the ``row_written`` pulse after
+its last word. A fetch accesses a macro only when it moves to a new row or word column, so each word finds its macro
+free within a few cycles, also when the warp holds the fetch on one or two word columns for a whole row. A warp that
+moves the fetch down a row or more with every pixel while it holds the fetch on one word column can still hold a
+write back by a cycle, and at 16 columns under the widest band the fused output then loses that cycle
+(Simancas-TVF verification, Known miss).
 
 Line store
 ~~~~~~~~~~
@@ -415,11 +423,14 @@ corner. This useful skew covers most of the input hold and widens the ``A_DOUT``
 script.
 
 Flow and sign-off time the cells with the same Liberty, the kit release under ``PDK_ROOT``, and extract with the same
-rules and corner scaling. The closure ECO works on extracted parasitics in two rounds. It sizes cells to 0.1 ns of
-setup margin first, because a resized cell keeps its extracted wires, and only then buffers, to 0.05 ns, on wires that
-are estimated until the next round extracts them. Hold is repaired to 0.05 ns over the derated check, to
-leave room for the routes of the delay cells that the repair adds. SRAM pins are buffered past 90% of their limits (64 fF at ``A_DOUT``,
-0.5952 ns at the inputs), because routing other nets again and antenna diodes add a few femtofarads later.
+rules and corner scaling. The closure ECO works on extracted parasitics in three rounds, each extracting the one
+before. It sizes cells to 0.1 ns of setup margin first, because a resized cell keeps its extracted wires, and only
+then buffers, to 0.05 ns, on wires that are estimated until the next round extracts them. Hold is repaired to 0.05 ns
+over the derated check, to leave room for the routes of the delay cells that the repair adds. SRAM pins are buffered
+past 90% of their limits (64 fF at ``A_DOUT``, 0.5952 ns at the inputs), because routing other nets again and antenna
+diodes add a few femtofarads later. A standard cell whose extracted load is over 90% of its capacitance limit is
+replaced by the next drive strength of the same cell, since repair judges its long scan or broadcast wire on the
+placement estimate and leaves it.
 
 Size
 ----
@@ -465,7 +476,8 @@ RTL freeze
 The RTL was frozen at commit ada2961, where the bench passed its 12 runs with 100% of lines and branches covered
 (one excluded default) and 26 of 30 mutants killed. Since then an RTL change needs a reason from a report, a review
 finding or a failing test, and this table names each. "Before" is the RTL of release 1.1 (ae15abf), "after" commit
-a3b2166, except in the last row, whose before is a3b2166 and after c34a6e4.
+a3b2166, except in the last two rows. The first of them has before a3b2166 and after c34a6e4, and the last has
+before c34a6e4 and after 87455b2.
 
 .. list-table::
    :header-rows: 1
@@ -520,3 +532,15 @@ a3b2166, except in the last row, whose before is a3b2166 and after c34a6e4.
        admission, which at these widths is shorter than that path
      - case ``band_rate_narrow``, now in the ``band`` run, fails before and passes after; the twelve bench runs pass
        after. A release at ``WARP_LATENCY`` - 4 fires the slot-overwrite assertion in the ``band`` run
+   * - ``tvf_warp`` and ``tvf_tile_cache``: the warp flags each word of a fetch that the previous fetch also read, and
+       the tile cache leaves that word's macro idle and takes the word from the bank's read register. Each bank steers
+       its mux by the macro that the fetch uses. The write pick chooses from the next fetch's macros and flags, which
+       the warp gives a cycle ahead, so the write no longer checks the fetch, and buffer entries carry their macro
+       address
+     - failing test: with ``H0`` = x / 2 and ``BAND`` -21..0 at 16 x 32 the fused output was idle for 7 gaps of 16
+       cycles, because a fetch held on one or two word columns for a whole row read those macros in every cycle and
+       kept the visible words of that row in the write buffer
+     - case ``warp_rate`` in the ``band`` run (x / 2, x / 4, a shear of y / 2 and the single column 100.5, at 16 to
+       128 columns under ``BAND`` -21..0 and -8..7) fails before in all seven frames and passes after.
+       ``tests/equivalence/run.sh`` proves the warp's other outputs equivalent to ada2961. The write-read assertion
+       fires when the unit bench leaves the next fetch unconnected

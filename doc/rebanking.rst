@@ -41,10 +41,13 @@ macro.
 Writes and BIST
 ---------------
 
-Reads always win the macros. Visible beats are paired into 64-bit words in a write buffer of four words, which
-writes its oldest word whose macro the fetch leaves free, at most one a cycle. The buffer picks that word a cycle
-ahead, so the macro enables see only registers and the fetch decode. A row becomes readable only when all of its words
-are in their macros, so a fetch never waits for a write.
+Reads win the macros that they access, and a fetch accesses a macro only for a word that the fetch before it did
+not read: a word read again comes from the bank's read register, and the warp flags such words in its address
+register. Visible beats are paired into 64-bit words in a write buffer of four words, which writes its oldest word
+whose macro the fetch does not access, at most one a cycle. The buffer picks that word a cycle ahead from the next
+fetch's macros, which the warp gives from the inputs of its address register, so the macro enables see only
+registers and the fetch decode. A row becomes readable only when all of its words are in their macros, so a fetch
+never waits for a write.
 
 BIST drives each macro's test enable, address and access pins (``A_BIST_EN``, ``A_BIST_ADDR`` and the like), while
 its write data and mask share the functional data and mask nets. ``bist_sel`` values 0 to 7 select C0 to C7, the same

@@ -30,24 +30,29 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
    * - ``band``
      - the design-review band cases (Design review), and with both inputs always valid ``BAND`` -21..0 at 64 x 32 and
        32 x 32, -20..0 at 16 x 32, -10..11 at 64 x 40, and -21..0 at 16 x 32 and 24 x 32 (``band_rate_narrow``,
-       also alone as ``+test=band_narrow``), where the fused pixels of a frame must leave on consecutive cycles,
-       and in ``warp_zoom``, x * 4 and column 103.5 on the last pixel of a word (also alone as ``+test=warp_zoom``)
+       also alone as ``+test=band_narrow``), warps that hold the fetch on one or two word columns, x / 2, x / 4, a
+       shear and a constant column at 16 to 128 columns (``warp_rate``, also alone as ``+test=warp_rate``), and x * 4
+       and the column 103.5 on the last pixel of a word (``warp_zoom``, also alone as ``+test=warp_zoom``), where the
+       fused pixels of a frame must leave on consecutive cycles
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
-Results at commit 6e2d641 (``signoff run --only lock,design,bench,coverage,mutants``): every run passes, with
-18.3 s of simulation over the runs together; the runs cover 100% of the RTL's lines and branches, with one branch
+Results at commit 4c76f4d (``signoff run --only lock,design,bench,coverage,mutants``): every run passes, with
+21.3 s of simulation over the runs together; the runs cover 100% of the RTL's lines and branches, with one branch
 excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever
-holds its enumerated codes. Mutants catch 28 of 30 over all modules and 18 of 20 in control logic; one more in each
-draw is proved equivalent.
+holds its enumerated codes. Mutants catch 27 of 30 over all modules and 18 of 20 in control logic; one more in each
+draw is proved equivalent. At 87455b2, before case ``warp_zoom``, they caught 26 of 30: mutant 4, which drops one of
+the warp's two comparisons for the second word column, then survived and now fires the warp's flag assertion in
+``warp_zoom``'s column 103.5. The tile-cache mutant of an earlier draw that sees macro 7 as free while the fetch
+reads it, which this section listed as a weakness of the bench at 6e2d641, fires the write-read assertion in the
+``workload`` and ``stalls`` runs on a scratch copy of 87455b2.
 
 Surviving mutants
 -----------------
 
-Four mutants of the default draw survive. None of them changes a port or a register in functional operation, where
+Five mutants of the default draw survive. Four of them change no port or register in functional operation, where
 ``scan_mode`` and ``scan_en`` are 0 and every reset is released through its synchronizer. The tool's proof did not
-finish on them, so the table gives the reason for each from the RTL. The last row is a mutant of an earlier draw that
-the present draw leaves out; applied to a scratch copy of 6e2d641's RTL, it passes all twelve runs.
+finish on them, so the table gives the reason for each from the RTL. Mutant 3 is a weakness of the bench.
 
 .. list-table::
    :header-rows: 1
@@ -55,6 +60,14 @@ the present draw leaves out; applied to a scratch copy of 6e2d641's RTL, it pass
    * - mutant
      - change
      - why no test sees it
+   * - 3
+     - bit 0 of one of the write pick's priority muxes stuck at 1 (``tvf_tile_cache``)
+     - The pick then takes the fourth entry where the third is the oldest free one. That matters only when the two
+       oldest entries are both blocked and the third is free. A scratch copy of 4c76f4d with a counter on that state
+       read 0 cycles in the ``band``, ``workload``, ``stalls``, ``warp_rate`` and ``bist`` runs and in scratch frames
+       of zooming, steep and shifted warps, although the buffer held three or more words in up to 30,342 cycles of a
+       run, because those words then wait for band control's write limit, which blocks the third as well. No test
+       reaches the state.
    * - 7
      - ``held_status`` never reset (``tvf_cfg_sync``)
      - It is loaded at every report start, before the request rises, and a pixel reset clears the request at the same
@@ -73,12 +86,20 @@ the present draw leaves out; applied to a scratch copy of 6e2d641's RTL, it pass
      - flush tokens taken as issued in the byte loads (``tvf_line_store``)
      - They touch only the delay words of the row after the last, which the next frame reads as the row above its row
        0. That row emits nothing, and its words are written again before row 2 reads them.
-   * - earlier draw's 30
-     - the write choice of the tile cache sees macro 7 as free while the fetch reads it (``tvf_tile_cache``)
-     - The chosen word then waits until the fetch leaves that macro, and younger words wait behind it. It delays
-       writes of the odd-slot words of column 3 only, which frames under 32 columns do not have; the written data
-       and the order of rows are unchanged. No fused-rate check of the twelve runs reaches it; it shows only in
-       when ``visible_ready`` falls, which the interface document does not fix. This is a weakness of the bench.
+
+Known miss
+----------
+
+A warp that moves the fetch down one or more rows with every pixel while it holds the fetch on one word column
+accesses that column's macros of both row parities in most cycles. At 16 columns under ``BAND`` -21..0, where the
+release of a row leaves no cycle to spare, a write then comes a cycle late now and then, and the fused output loses
+that cycle. A scratch copy of case ``warp_rate`` at commit 87455b2, outside the bench, sent 24 frames of 32 rows with
+``H0`` = 0x00080000 (x / 2) and ``H3`` at -1, -1.4, 1 and 1.4 (0xFFF00000, 0xFFE9999A, 0x00100000 and 0x00166666),
+at 16, 24 and 32 columns under ``BAND`` -21..0 and -10..11. Two frames missed the rate: 16 x 32 under -21..0 with
+``H3`` = -1 (4 gaps of 1 cycle) and with ``H3`` = -1.4 (4 gaps of 2 cycles). The other 22 frames left on
+consecutive cycles. The same scratch copy also sent the two 1280 x 32 frames with the single column 100.5 (``H0`` = 0,
+``H2`` = 0x06480000, ``BAND`` -8..7 and -21..0), which the case generator's limit of 10,000 thermal pixels keeps out
+of the bench, and both left on consecutive cycles.
 
 Own checks
 ----------
