@@ -3,8 +3,8 @@ Simancas-TVF integration notes
 
 You place ``simancas_tvf`` as one hardened block of 1942.56 x 2328.48 um. These notes give what the chip top must
 provide and what it gets. The ports and registers are in the interface document, and the floorplan and clocking in
-the plan. Every figure below comes from run 19 (commit c34a6e4), the ``make signoff`` of the narrow-band mend, unless
-another run is named. Release 1.1 keeps release 1.0.1's outline, pins, macros and power grid, and rebuilds the clock
+the plan. Every figure below comes from run 22 (commit 2bc4290), the ``make signoff`` of the fetch reuse, unless another run
+is named. Release 1.1 keeps release 1.0.1's outline, pins, macros and power grid, and rebuilds the clock
 trees and everything after them.
 
 Views
@@ -84,7 +84,7 @@ constraints: the same clocks and uncertainty, ``sg13g2_buf_4`` drivers, 10 fF lo
 reference register's clock arrival, late for setup and early for hold, as sign-off counts it. The views stage fails
 where a model reads better than the block by more than 5 ps. The worst slack of each interface at slow, in ns:
 
-.. list-table:: Slow corner, run 19
+.. list-table:: Slow corner, run 22
    :header-rows: 1
 
    * - interface
@@ -95,61 +95,61 @@ where a model reads better than the block by more than 5 ps. The worst slack of 
      - model hold
    * - ``thermal_*`` in
      - 11
-     - 0.402
-     - 0.402
-     - 0.537
-     - 0.537
+     - 0.293
+     - 0.293
+     - 0.336
+     - 0.336
    * - ``visible_*`` in
      - 33
-     - 0.420
-     - 0.420
-     - 0.608
-     - 0.608
+     - 0.301
+     - 0.301
+     - 0.385
+     - 0.385
    * - ``fused_*`` out
      - 11
-     - 3.186
-     - 3.186
-     - 0.582
-     - 0.582
+     - 3.467
+     - 3.467
+     - 0.469
+     - 0.469
    * - ``dma_in_*`` in
      - 145
-     - 0.212
-     - 0.212
-     - 0.301
-     - 0.301
+     - 0.323
+     - 0.323
+     - 0.284
+     - 0.284
    * - ``dma_out_*`` out
      - 145
-     - 2.132
-     - 2.133
-     - 0.416
-     - 0.415
+     - 1.617
+     - 1.619
+     - 0.428
+     - 0.427
    * - ``bist_*`` in
      - 145
-     - 0.582
-     - 0.582
-     - 0.429
-     - 0.429
+     - 0.749
+     - 0.749
+     - 0.444
+     - 0.444
    * - ``bist_*`` out
      - 65
-     - 2.231
-     - 2.231
-     - 0.557
-     - 0.557
+     - 2.665
+     - 2.666
+     - 0.457
+     - 0.457
    * - ``reg_*`` in
      - 42
-     - 15.706
-     - 15.706
-     - 0.400
-     - 0.400
+     - 16.044
+     - 16.044
+     - 0.361
+     - 0.361
    * - ``reg_*`` out
      - 33
-     - 22.030
-     - 22.030
-     - 0.429
-     - 0.429
+     - 21.972
+     - 21.972
+     - 0.387
+     - 0.387
 
 The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``), at
-run 19 as at runs 15, 17 and 18.
+run 22 as at runs 15, 17, 18 and 19.
 
 The models of release 1.0 (run 14) read ``pix_clk`` input setup up to 0.37 ns better than the block. One path shows
 why, ``thermal_valid`` rising to ``u_input.port_x_last_reg`` at slow. The block's slack is 0.584 ns, and release
@@ -196,7 +196,7 @@ Clocks
 against the block's insertion delay, which ``make insertion-report`` gives at each corner without OCV derates, from
 the clock port to the register and SRAM clock pins:
 
-.. list-table:: Insertion delay (ns), run 19
+.. list-table:: Insertion delay (ns), run 22
    :header-rows: 1
 
    * - clock
@@ -205,25 +205,25 @@ the clock port to the register and SRAM clock pins:
      - typical min / mean / max
      - fast min / mean / max
    * - ``pix_clk``
-     - 8,832 registers
-     - 2.537 / 2.818 / 3.042
-     - 1.577 / 1.750 / 1.941
-     - 1.040 / 1.152 / 1.316
+     - 8,897 registers
+     - 2.581 / 2.919 / 3.722
+     - 1.609 / 1.816 / 2.295
+     - 1.066 / 1.203 / 1.491
    * - ``pix_clk``
      - 10 SRAMs (20 clock pins)
-     - 2.041 / 2.275 / 2.429
-     - 1.279 / 1.445 / 1.541
-     - 0.853 / 0.974 / 1.047
+     - 2.141 / 2.417 / 2.598
+     - 1.340 / 1.530 / 1.660
+     - 0.893 / 1.030 / 1.122
    * - ``fab_clk``
      - 584 registers
-     - 1.310 / 1.362 / 1.542
-     - 0.839 / 0.877 / 0.990
-     - 0.570 / 0.600 / 0.675
+     - 1.297 / 1.338 / 1.435
+     - 0.831 / 0.858 / 0.911
+     - 0.566 / 0.585 / 0.609
    * - ``cfg_clk``
      - 998 registers
-     - 0.985 / 1.191 / 1.306
-     - 0.612 / 0.738 / 0.801
-     - 0.404 / 0.483 / 0.514
+     - 1.074 / 1.258 / 1.333
+     - 0.667 / 0.779 / 0.818
+     - 0.439 / 0.509 / 0.524
 
 The SRAMs are clocked about 0.5 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
 period. Release 1.0.1 (run 15) reached the ``pix_clk`` registers at 3.352 / 3.620 / 3.801 ns at slow, so a top
@@ -286,7 +286,7 @@ whose straps must cross the stripes and connect to them with vias.
 The block's static IR drop was measured from feed points where horizontal TopMetal2 straps cross the stripes. The
 straps are assumed to alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap every 200 um, the
 first ``VDD`` strap 100 um and the first ``VSS`` strap 200 um above the core's bottom edge. With that grid the block
-drops 1.69 mV (0.141%) on ``VDD`` and 1.04 mV (0.087%) on ``VSS`` on the sustained workload at typical, which leaves
+drops 1.74 mV (0.145%) on ``VDD`` and 1.04 mV (0.087%) on ``VSS`` on the sustained workload at typical, which leaves
 the rest of the 3% budget per rail to the chip's straps, bumps and package. A strap pitch wider than 200 um gives a
 larger drop inside the block.
 

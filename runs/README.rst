@@ -204,6 +204,47 @@ what followed.
      - 0
      - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
      - 1,183,666 finished
+   * - 19
+     - c34a6e4
+     - the narrow-band mend from an empty build folder, three ECO rounds, the whole sign-off run: SIGNOFF PASS;
+       ``pix_clk`` register skew 0.505 ns against the project's 0.44
+     - +0.122 at slow on sign-off's extraction
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,179,390 finished
+   * - 20
+     - 87455b2
+     - fetch reuse and the exact write pick, every stage redone from synthesis, three ECO rounds, sign-off stopped
+       after its electrical check failed on two pins over 300 fF
+     - +0.102 before the third ECO round
+     - 0
+     - +0.043 (slow) before the third ECO round
+     - 0
+     - 0 after the detailed route and each ECO round
+     -
+   * - 21
+     - 7339269
+     - run 20's detailed route with the closure ECO sizing cells over their capacitance limit, three ECO rounds, the
+       whole sign-off run: SIGNOFF FAIL on one buffer at 300.1 fF against 300, every other check passed
+     - +0.103 at slow on sign-off's extraction
+     - 0
+     - +0.050 (fast)
+     - 0
+     - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,197,290 finished
+   * - 22
+     - 2bc4290
+     - run 20's detailed route with the closure ECO sizing cells over 90% of their capacitance limit, three ECO
+       rounds, the whole sign-off run: SIGNOFF PASS; ``pix_clk`` register skew 1.141 ns against the
+       project's 0.44
+     - +0.103 at slow on sign-off's extraction
+     - 0
+     - +0.049 (fast)
+     - 0
+     - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,197,260 finished
 
 Records
 -------
@@ -232,3 +273,5 @@ Records
 - ``18_rtl_repairs.rst``: run 18, the RTL repairs laid out, the core size held at release 1.1's outline, and the
   sign-off run
 - ``19_narrow_band.rst``: run 19, the narrow-band mend laid out from an empty build folder, and the sign-off run
+- ``20_fetch_reuse.rst``: runs 20 to 22, fetch reuse and the exact write pick laid out, the capacitance misses of
+  runs 20 and 21 and the ECO sizing that clears them, and the sign-off runs
