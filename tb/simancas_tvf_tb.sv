@@ -877,8 +877,9 @@ module simancas_tvf_tb;
   int frame_mismatches [FRAME_CAP];
   int frame_gaps [FRAME_CAP];
   int frame_idle [FRAME_CAP];
-  int frame_first_gap [FRAME_CAP];
-  int frame_first_gap_pixel [FRAME_CAP];
+  localparam int GAP_LIST = 8;
+  int frame_gap_pixel [FRAME_CAP][GAP_LIST];
+  int frame_gap_idle [FRAME_CAP][GAP_LIST];
   bit fused_stalled = 1'b0;
   logic [9:0] fused_stalled_item = '0;
 
@@ -924,9 +925,9 @@ module simancas_tvf_tb;
         if (fused_next == thermal_offset[fused_frame]) begin
           frame_first_edge[fused_frame] = pix_edges;
         end else if (pix_edges != fused_last_edge + 1) begin
-          if (frame_gaps[fused_frame] == 0) begin
-            frame_first_gap[fused_frame] = int'(pix_edges - fused_last_edge - 1);
-            frame_first_gap_pixel[fused_frame] = fused_next;
+          if (frame_gaps[fused_frame] < GAP_LIST) begin
+            frame_gap_pixel[fused_frame][frame_gaps[fused_frame]] = fused_next;
+            frame_gap_idle[fused_frame][frame_gaps[fused_frame]] = int'(pix_edges - fused_last_edge - 1);
           end
           frame_gaps[fused_frame]++;
           frame_idle[fused_frame] += int'(pix_edges - fused_last_edge - 1);
@@ -3023,6 +3024,8 @@ module simancas_tvf_tb;
     test_band_narrow();
     test_warp_rate();
     test_warp_zoom();
+    test_warp_steep();
+    test_warp_steep_random();
   endtask
 
   // widest band at the narrowest widths
@@ -3046,29 +3049,68 @@ module simancas_tvf_tb;
     check_fused_rate();
   endtask
 
-  // BAND of frame `frame`, from the last write at or before it
-  function automatic logic [31:0] frame_band(input int frame);
+  // x / 2 and x / 4 with the warped row moving half a row or more per pixel, at 16 columns
+  task automatic test_warp_steep();
+    note("case warp_steep with both inputs always valid and fused_ready high");
+    run_plain_case("warp_steep", 0);
+    check_fused_rate();
+  endtask
+
+  // random x scales and row slopes up to 3 at 16 to 40 columns
+  task automatic test_warp_steep_random();
+    note("case warp_steep_random with both inputs always valid and fused_ready high");
+    run_plain_case("warp_steep_random", 0);
+    check_fused_rate();
+  endtask
+
+  // holding register of frame `frame`, from the last write at or before it
+  function automatic logic [31:0] frame_register(input int frame, input logic [7:0] address);
     logic [31:0] value;
-    value = holding_reset(REG_BAND);
+    value = holding_reset(address);
     for (int line = 0; setup_mem[line][47:40] != 8'hFF && int'(setup_mem[line][47:40]) <= frame; line++) begin
-      if (setup_address(line) == REG_BAND) value = setup_data(line);
+      if (setup_address(line) == address) value = setup_data(line);
     end
     return value;
+  endfunction
+
+  // H registers of frame `frame` that differ from the identity
+  function automatic string frame_warp(input int frame);
+    string text;
+    logic [31:0] value;
+    text = "";
+    for (int index = 0; index < 9; index++) begin
+      value = frame_register(frame, 8'(8 + index));
+      if (value != holding_reset(8'(8 + index))) begin
+        text = {text, $sformatf(" H%0d 0x%08h", index, value)};
+      end
+    end
+    return text.len() == 0 ? "identity" : text.substr(1, text.len() - 1);
   endfunction
 
   // every fused frame of the case left on consecutive cycles
   task automatic check_fused_rate();
     logic [31:0] band;
+    string frame_text;
+    string model_text;
     for (int f = 0; f < frames; f++) begin
-      band = frame_band(f);
+      band = frame_register(f, REG_BAND);
+      frame_text = $sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d, %s)", case_name, f, frame_width[f],
+                             frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]), frame_warp(f));
+      model_text = frame_mismatches[f] == 0 ? "all equal to the model"
+                                            : $sformatf("%0d differ from the model", frame_mismatches[f]);
       if (frame_gaps[f] > 0) begin
-        fail($sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d): fused output idle for %0d cycles before %s, %0d gaps and %0d idle cycles in the frame",
-                       case_name, f, frame_width[f], frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]),
-                       frame_first_gap[f], pixel_place(frame_first_gap_pixel[f]), frame_gaps[f], frame_idle[f]));
+        fail($sformatf("%s: fused output idle for %0d cycles before %s, %0d gaps and %0d idle cycles in the frame, fused values %s",
+                       frame_text, frame_gap_idle[f][0], pixel_place(frame_gap_pixel[f][0]), frame_gaps[f],
+                       frame_idle[f], model_text));
+        for (int gap = 0; gap < frame_gaps[f] && gap < GAP_LIST; gap++) begin
+          note($sformatf("case %s gap %0d: %0d idle cycles before %s", case_name, gap, frame_gap_idle[f][gap],
+                         pixel_place(frame_gap_pixel[f][gap])));
+        end
+        if (frame_gaps[f] > GAP_LIST) begin
+          note($sformatf("case %s frame %0d: %0d more gaps not listed", case_name, f, frame_gaps[f] - GAP_LIST));
+        end
       end else begin
-        note($sformatf("case %s frame %0d (%0dx%0d, BAND %0d..%0d): %0d fused pixels on consecutive cycles", case_name, f,
-                       frame_width[f], frame_height[f], signed_byte(band[7:0]), signed_byte(band[15:8]),
-                       frame_pixels(f)));
+        note($sformatf("%s: %0d fused pixels on consecutive cycles, %s", frame_text, frame_pixels(f), model_text));
       end
     end
   endtask
@@ -3230,6 +3272,8 @@ module simancas_tvf_tb;
       "band_narrow": test_band_narrow();
       "warp_rate": test_warp_rate();
       "warp_zoom": test_warp_zoom();
+      "warp_steep": test_warp_steep();
+      "warp_steep_random": test_warp_steep_random();
       "search": test_search();
       "sets": test_sets();
       "warp": test_warp();
