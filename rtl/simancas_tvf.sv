@@ -141,6 +141,7 @@ module simancas_tvf
   logic            wr_last;
   logic            wr_ready;
   logic            row_written;
+  logic            row_closing;
   logic [2:0]      write_room;
   // The sequencer drains by a fixed count, so the write buffer state is not needed.
   // verilator lint_off UNUSEDSIGNAL
@@ -357,6 +358,7 @@ module simancas_tvf
     .wr_last(wr_last),
     .wr_ready(wr_ready),
     .row_written(row_written),
+    .row_closing(row_closing),
     .write_room(write_room)
   );
 
@@ -437,6 +439,7 @@ module simancas_tvf
     .px_fx(px_fx),
     .px_fy(px_fy),
     .row_written(row_written),
+    .row_closing(row_closing),
     .wr_busy(wr_busy),
     .rdata_q(cache_rdata)
   );

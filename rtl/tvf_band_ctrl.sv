@@ -22,6 +22,7 @@ module tvf_band_ctrl
 
   // cache
   input  logic                  row_written,
+  input  logic                  row_closing,
   output logic [2:0]            write_room,
 
   // thermal side
@@ -67,6 +68,8 @@ module tvf_band_ctrl
   row_t             done_rows;
   logic             admit_row;
   logic             admit_next;
+  logic             admit_row_closing;
+  logic             admit_next_closing;
 
   // Clamp a signed row into [0, height - 1].
   function automatic logic [10:0] clamp_row(input logic signed [ROW_BITS-1:0] row, input logic [10:0] rows);
@@ -228,7 +231,8 @@ module tvf_band_ctrl
   end
 
   // Thermal row t needs rows up to base + clamp(t + BAND_HI + 1) complete, one row ahead for the row change. A row
-  // counts from the cycle in which row_written announces it.
+  // counts from the cycle in which row_written announces it, and for admission already from row_closing, a cycle
+  // before its last word goes in. Its first fetch comes WARP_LATENCY + 1 cycles after the admission.
   assign reach_row = $signed({2'd0, th_row}) + ROW_BITS'($signed(head_hi)) + 13'sd1;
   assign reach_next = reach_row + 13'sd1;
   assign target_row = clamp_row(reach_row, head_height);
@@ -236,6 +240,8 @@ module tvf_band_ctrl
   assign done_rows = complete_rows + ROW_BITS'(row_written) - head_base;
   assign admit_row = head_valid && ($signed(done_rows) > $signed({2'd0, target_row}));
   assign admit_next = head_valid && ($signed(done_rows) > $signed({2'd0, target_next}));
+  assign admit_row_closing = head_valid && ($signed(done_rows) >= $signed({2'd0, target_row}));
+  assign admit_next_closing = head_valid && ($signed(done_rows) >= $signed({2'd0, target_next}));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -243,7 +249,8 @@ module tvf_band_ctrl
     end else if (clear) begin
       th_admit <= 1'b0;
     end else begin
-      th_admit <= th_advance ? admit_next : admit_row;
+      th_admit <= th_advance ? admit_next | (row_closing & admit_next_closing)
+                             : admit_row | (row_closing & admit_row_closing);
     end
   end
 

@@ -59,6 +59,7 @@ module tvf_input
   output logic        wr_last,
   input  logic        wr_ready,
   input  logic        row_written,
+  input  logic        row_closing,
   output logic [2:0]  write_room
 );
 
@@ -593,6 +594,7 @@ module tvf_input
     .vis_slot(vis_slot),
     .base_slot(base_slot),
     .row_written(row_written),
+    .row_closing(row_closing),
     .write_room(write_room),
     .th_row(y),
     .th_advance(issue_pixel & row_end),

@@ -49,6 +49,7 @@ module tvf_tile_cache
   output logic [3:0]       px_fy,
 
   output logic             row_written,
+  output logic             row_closing,
   output logic             wr_busy,
   output logic [3:0][63:0] rdata_q
 );
@@ -237,7 +238,8 @@ module tvf_tile_cache
   end
 
   // A word may go in only while its row is below band control's write limit: the entry's row lies as many rows past
-  // the rows written so far as there are last flags older than it, plus one if this cycle's write ends a row.
+  // the rows counted so far as there are last flags older than it. A row is counted from the cycle in which its last
+  // word is written, since row_written is raised from the choice a cycle ahead.
   assign row_done = write_fire & write_last & (write_offset == 2'd0);
 
   // Choose the next word to write as the oldest one whose macro the next fetch leaves free. The choice is exact, so
@@ -249,7 +251,7 @@ module tvf_tile_cache
     logic older_last;
     logic [2:0] rows_ahead;
     older_last = 1'b0;
-    rows_ahead = 3'(row_done);
+    rows_ahead = '0;
     for (int i = 0; i < DEPTH; i++) begin
       logic [MACROS-1:0] macro;
       macro = MACROS'(1) << {next_tag[i].slot[0], next_tag[i].index[1:0]};
@@ -267,6 +269,10 @@ module tvf_tile_cache
     end
     choice_tag = next_tag[choice_offset];
   end
+
+  // The row's last word goes in next cycle, when nothing but the BIST flush can stop it. Band control is cleared
+  // before the thermal side issues again after BIST, so a row counted early there is never read.
+  assign row_closing = choice_valid & choice_tag.last & (choice_offset == 2'd0);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -356,8 +362,10 @@ module tvf_tile_cache
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       row_written <= 1'b0;
+    end else if (flush) begin
+      row_written <= 1'b0;
     end else begin
-      row_written <= row_done;
+      row_written <= row_closing;
     end
   end
 

@@ -106,6 +106,7 @@ module tvf_tile_cache_tb;
     .px_fx(px_fx),
     .px_fy(px_fy),
     .row_written(row_written),
+    .row_closing(),
     .wr_busy(wr_busy),
     .rdata_q(rdata_q)
   );
