@@ -334,7 +334,11 @@ reaches two columns ahead and the row end is replicated when the next row starts
 last thermal pixel of a frame the block finishes the last fused row by itself, and ``thermal_ready`` stays low until the
 frame's search result has been applied (about two rows and the pipeline, the frame gap). So frame *n* + 1 is always
 warped with the parallax that frame *n* chose. The block passes one fused pixel per ``pix_clk`` cycle. With both inputs
-always valid and ``fused_ready`` always high, the fused pixels of a frame leave on consecutive cycles.
+always valid and ``fused_ready`` always high, the fused pixels of a frame leave on consecutive cycles, unless its warp
+makes the cache fetch read a new visible row in nearly every cycle. A warp whose running sum wraps within a row, such
+as ``H3`` = 0x80000000, can do so at any width, and at 16 columns under a band of 21 rows so can one that moves the
+warped row by about 1.2 to 1.4 rows per pixel. The next thermal row then waits for the cache to write the visible row
+that it needs, and the fused output loses those cycles (Simancas-TVF plan, Band admission).
 
 With ``FUSE`` clear in a frame's set, the fused pixel is the thermal pixel, the visible stream is not taken for that
 frame (``visible_ready`` low) and the search scores nothing, so ``PARALLAX`` stays, apart from a ``LOAD_PARALLAX`` of

@@ -337,15 +337,22 @@ of frame *k* are read, so back-to-back frames neither stall nor deadlock. Clampi
 negative ``BAND_HI`` from admitting row 0 before any visible row exists.
 
 The bound counts rows, not cycles. At ``BAND_HI - BAND_LO = 21``, row ``t + BAND_HI + 2`` may be written only once
-row *t* - 1 is released, and it must be complete when row *t* + 1 is due, one row time later. A row is released
+row *t* - 1 is released, and it must count for admission when row *t* + 1 is due, one row time later. A row is released
 ``WARP_LATENCY`` - 3 cycles after its last issue. Three band control registers and the write pick then let the first
 word of the reused slot in no earlier than the cycle of that slot's last fetch, the fetch coming ``WARP_LATENCY`` + 1
 cycles after the issue, and only into a macro that the fetch does not access. Since the visible input took the row a
-row ahead, its words are already in the buffer, and a row counts for admission from the ``row_written`` pulse after
-its last word. A fetch accesses a macro only when it moves to a new row or word column, so each word finds its macro
-free within a few cycles, also when the warp holds the fetch on one or two word columns for a whole row. A warp that
-moves the fetch down a row or more with every pixel while it holds the fetch on one word column can still hold a
-write back by a cycle, and at 16 columns under the widest band the fused output then loses that cycle
+row ahead, its words are already in the buffer. The write pick raises ``row_written`` when it chooses a row's last
+word, a cycle before the word goes in, and band control admits on that choice as well (``row_closing``). A thermal row
+can therefore issue in the cycle in which the last word of the row that it needs is written, and its first fetch still
+comes ``WARP_LATENCY`` + 1 cycles later. The words of the reused slot so have *W* - 12 cycles, four at 16 columns and
+twelve at 24.
+
+A fetch accesses a macro only when it moves to a new row or word column, so a word finds its macro free within those
+cycles unless the fetches read a new row of its bank in every one of them. Two kinds of warp can do that. A running
+sum that wraps within a row sends consecutive pixels alternately inside the band and to its edge, and the macro then
+alternates between two words for as long as the fetch stays in one word column, at any width. At 16 columns under
+the widest band, a warp that moves the fetch by about 1.2 to 1.4 rows per pixel can read a new row of the bank in each
+of the four cycles around a row change. The next row then waits for the write, and the fused output loses those cycles
 (Simancas-TVF verification, Known miss).
 
 Line store
@@ -476,8 +483,8 @@ RTL freeze
 The RTL was frozen at commit ada2961, where the bench passed its 12 runs with 100% of lines and branches covered
 (one excluded default) and 26 of 30 mutants killed. Since then an RTL change needs a reason from a report, a review
 finding or a failing test, and this table names each. "Before" is the RTL of release 1.1 (ae15abf), "after" commit
-a3b2166, except in the last two rows. The first of them has before a3b2166 and after c34a6e4, and the last has
-before c34a6e4 and after 87455b2.
+a3b2166, except in the last three rows. The first of them has before a3b2166 and after c34a6e4, the second before
+c34a6e4 and after 87455b2, and the last before 87455b2 and after a00aa2f.
 
 .. list-table::
    :header-rows: 1
@@ -544,3 +551,13 @@ before c34a6e4 and after 87455b2.
        128 columns under ``BAND`` -21..0 and -8..7) fails before in all seven frames and passes after.
        ``tests/equivalence/run.sh`` proves the warp's other outputs equivalent to ada2961. The write-read assertion
        fires when the unit bench leaves the next fetch unconnected
+   * - ``tvf_tile_cache``, ``tvf_band_ctrl`` and ``tvf_input``: ``row_written`` rises from the write pick's choice of
+       a row's last word, a cycle before the word goes in, and band control also admits on that choice
+       (``row_closing``), so a thermal row is admitted in the cycle of the last write; the pick's row count starts from
+       the rows counted so far
+     - failing test: at 16 x 32 under bands 21 rows wide, with x / 2 or x / 4 and the warped row moving 0.5 to 1.4 rows
+       per pixel, the fused output was idle for 4 gaps of 1 or 2 cycles, because the two words of a reused slot had to
+       be written in the two cycles after its release
+     - case ``warp_steep`` in the ``band`` run fails before in all ten frames and passes after; ``warp_steep_random``
+       passes before and after. In a scratch probe outside the bench, 88 of 1,800 random frames of 16 x 32 (x
+       scaled by 0 to 1.2, 0 to 1.6 rows per pixel either way, bands of 21 rows) lose cycles before and 6 after

@@ -32,20 +32,20 @@ twelve runs (``design.json``), and ``make ci`` runs it with mutants.
        32 x 32, -20..0 at 16 x 32, -10..11 at 64 x 40, and -21..0 at 16 x 32 and 24 x 32 (``band_rate_narrow``,
        also alone as ``+test=band_narrow``), warps that hold the fetch on one or two word columns, x / 2, x / 4, a
        shear and a constant column at 16 to 128 columns (``warp_rate``, also alone as ``+test=warp_rate``), and x * 4
-       and the column 103.5 on the last pixel of a word (``warp_zoom``, also alone as ``+test=warp_zoom``), where the
-       fused pixels of a frame must leave on consecutive cycles
+       and the column 103.5 on the last pixel of a word (``warp_zoom``, also alone as ``+test=warp_zoom``), x / 2 and
+       x / 4 with the warped row moving 0.5 to 1.4 rows per pixel at 16 x 32 under bands of 21 rows (``warp_steep``,
+       also alone as ``+test=warp_steep``), and random frames of that kind at 16 to 40 columns with up to 3 rows per
+       pixel (``warp_steep_random``, also alone as ``+test=warp_steep_random``), where the fused pixels of a frame
+       must leave on consecutive cycles
    * - ``search``, ``sets``, ``warp``, ``fuse_off``
      - the design-review cases of their names (Design review)
 
-Results at commit 4c76f4d (``signoff run --only lock,design,bench,coverage,mutants``): every run passes, with
-21.3 s of simulation over the runs together; the runs cover 100% of the RTL's lines and branches, with one branch
-excluded: the default of ``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever
-holds its enumerated codes. Mutants catch 27 of 30 over all modules and 18 of 20 in control logic; one more in each
-draw is proved equivalent. At 87455b2, before case ``warp_zoom``, they caught 26 of 30: mutant 4, which drops one of
-the warp's two comparisons for the second word column, then survived and now fires the warp's flag assertion in
-``warp_zoom``'s column 103.5. The tile-cache mutant of an earlier draw that sees macro 7 as free while the fetch
-reads it, which this section listed as a weakness of the bench at 6e2d641, fires the write-read assertion in the
-``workload`` and ``stalls`` runs on a scratch copy of 87455b2.
+Results at commit a00aa2f (``signoff run --only lock,design,bench,coverage,mutants``): every run passes, and the
+runs cover 100% of the RTL's lines (1,869) and branches (754), with one branch excluded: the default of
+``tvf_bist_mux``'s full case, which no input reaches because the sequencer state only ever holds its enumerated codes.
+Mutants catch 27 of 30 over all modules and 18 of 20 in control logic, and one more in each draw is proved equivalent.
+Case ``warp_steep`` fails the rate check in all ten frames on the RTL before that commit, with 4 gaps of 1 or 2 cycles
+each, and its fused values equal the model's there too.
 
 Surviving mutants
 -----------------
@@ -90,16 +90,23 @@ finish on them, so the table gives the reason for each from the RTL. Mutant 3 is
 Known miss
 ----------
 
-A warp that moves the fetch down one or more rows with every pixel while it holds the fetch on one word column
-accesses that column's macros of both row parities in most cycles. At 16 columns under ``BAND`` -21..0, where the
-release of a row leaves no cycle to spare, a write then comes a cycle late now and then, and the fused output loses
-that cycle. A scratch copy of case ``warp_rate`` at commit 87455b2, outside the bench, sent 24 frames of 32 rows with
-``H0`` = 0x00080000 (x / 2) and ``H3`` at -1, -1.4, 1 and 1.4 (0xFFF00000, 0xFFE9999A, 0x00100000 and 0x00166666),
-at 16, 24 and 32 columns under ``BAND`` -21..0 and -10..11. Two frames missed the rate: 16 x 32 under -21..0 with
-``H3`` = -1 (4 gaps of 1 cycle) and with ``H3`` = -1.4 (4 gaps of 2 cycles). The other 22 frames left on
-consecutive cycles. The same scratch copy also sent the two 1280 x 32 frames with the single column 100.5 (``H0`` = 0,
-``H2`` = 0x06480000, ``BAND`` -8..7 and -21..0), which the case generator's limit of 10,000 thermal pixels keeps out
-of the bench, and both left on consecutive cycles.
+Two kinds of warp still make the fused output lose cycles with both inputs always valid, because the words of a
+reused band slot find their macro read in every cycle of the write's window (Simancas-TVF plan, Band admission). The
+fused values stay equal to the model's in both. The bench holds no case of either, since its rate check would fail.
+
+A running sum that wraps within a row, as ``H3`` = 0x80000000 does, sends consecutive pixels alternately inside the
+band and to its edge. The bank's macro then alternates between two words for as long as the fetch stays in one word
+column. A scratch probe outside the bench, with ``H0`` = x / 8 under ``BAND`` -10..11, lost 104 cycles in 7 gaps at
+64 x 32, and with x / 32 it lost 520 cycles in 14 gaps at 256 x 32. Of 40 random frames with wrapping
+``H3`` at each width, 9 lost cycles at 16 columns, 1 at 24 and none at 32 or 40.
+
+At 16 columns, a warp that scales x down and moves the fetch by about 1.2 to 1.4 rows per pixel under a band whose
+``BAND_LO`` is about -18 to -21 can read a new row of the bank in each of the four cycles around a row change. Of
+1,800 random frames of 16 x 32 in the same probe (x scaled by 0 to 1.2, 0 to 1.6 rows per pixel either way, bands of
+21 rows), 6 lost one cycle before each of 4 rows, for example ``H0`` = 0x000542F3 and ``H3`` = 0xFFED6045 under ``BAND``
+-20..1. No frame of 24 to 40 columns lost a cycle without a wrapping sum, neither the probe's 180 frames of 24 x 32
+(x scaled by 0 to 1 and 0.5 to 3 rows per pixel either way, under three band positions) nor those of
+``warp_steep_random``.
 
 Own checks
 ----------
