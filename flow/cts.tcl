@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] lift.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
@@ -20,137 +21,7 @@ set_estimate_rc
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-
-# Find a net's clock sinks
 set macros [macro_masters]
-proc is_macro_pin {iterm} {
-    return [expr {[[[$iterm getInst] getMaster] getName] in $::macros}]
-}
-
-proc tree_sinks {net} {
-    set sinks {}
-    set nets [list $net]
-    while {[llength $nets]} {
-        set next {}
-        foreach net $nets {
-            foreach iterm [$net getITerms] {
-                if {![$iterm isInputSignal]} {
-                    continue
-                }
-                set inst [$iterm getInst]
-                set name [[$inst getMaster] getName]
-                if {[regexp {^sg13g2_(buf|dlygate)} $name]} {
-                    lappend next [[$inst findITerm X] getNet]
-                } elseif {[regexp {^sg13g2_s?lgcp} $name]} {
-                    lappend next [[$inst findITerm GCLK] getNet]
-                } elseif {[is_macro_pin $iterm] || [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] is_register_clock]} {
-                    lappend sinks $iterm
-                }
-            }
-        }
-        set nets [lsearch -all -inline -not $next NULL]
-    }
-    return $sinks
-}
-
-proc mean_late_arrival {iterms} {
-    return [mean [lmap iterm $iterms {get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise}]]
-}
-
-# Pick a cell location
-# A macro pin's cell goes 10 um out from the nearest macro edge, into the channel in front of it.
-proc place_near {iterm} {
-    lassign [$iterm getAvgXY] ok x y
-    set inst [$iterm getInst]
-    if {[is_macro_pin $iterm]} {
-        set box [$inst getBBox]
-        set offset [expr {10 * $::dbu}]
-        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - $offset : [$box yMax] + $offset}]
-    }
-    return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
-}
-
-# Grow the delay chains
-# A chain is a dict of feed net, loads, name and a gap command that returns the delay still wanted in ns.
-proc grow_delays {chains} {
-    set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
-    for {set round 0} {$round < 8} {incr round} {
-        set active {}
-        foreach chain $chains {
-            if {[{*}[dict get $chain gap]] > 0.05} {
-                lappend active $chain
-            }
-        }
-        if {![llength $active]} {
-            break
-        }
-
-        # Insert the longest cell
-        set grown {}
-        foreach chain $active {
-            set anchor [lindex [dict get $chain loads] 0]
-            set load_pins [lmap iterm [dict get $chain loads] {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
-            set location [place_near $anchor]
-            set name [dict get $chain name]_$round
-            insert_buffer -buffer_cell [lindex $cells 0] -net [[dict get $chain feed] getName] \
-                -load_pins $load_pins -buffer_name $name -net_name ${name}_net -location $location
-
-            # Find the new cell from the load side, because a single load makes insert_buffer pick its own names
-            dict set chain cell [[[$anchor getNet] getFirstOutput] getInst]
-            dict set chain size 0
-            dict set chain tried {}
-            lappend grown $chain
-        }
-        estimate_parasitics -placement
-
-        # Step overshooting cells down
-        for {set step 1} {$step <= [llength $cells]} {incr step} {
-            set changed 0
-            set next {}
-            foreach chain $grown {
-                set gap [{*}[dict get $chain gap]]
-                dict lappend chain tried [list [expr {abs($gap)}] [dict get $chain size]]
-                if {$gap < -0.05 && [dict get $chain size] + 1 < [llength $cells]} {
-                    dict incr chain size
-                    [dict get $chain cell] swapMaster [[ord::get_db] findMaster [lindex $cells [dict get $chain size]]]
-                    set changed 1
-                }
-                lappend next $chain
-            }
-            set grown $next
-            if {!$changed} {
-                break
-            }
-            estimate_parasitics -placement
-        }
-
-        # Keep the nearest size
-        set changed 0
-        set next {}
-        foreach chain $grown {
-            set best [lindex [lsort -real -index 0 [dict get $chain tried]] 0 1]
-            if {$best != [dict get $chain size]} {
-                [dict get $chain cell] swapMaster [[ord::get_db] findMaster [lindex $cells $best]]
-                set changed 1
-            }
-            dict set chain feed [[[dict get $chain cell] findITerm X] getNet]
-            dict incr chain count
-            lappend next $chain
-        }
-        if {$changed} {
-            estimate_parasitics -placement
-        }
-        foreach chain $next {
-            set index [lsearch -exact [lmap entry $chains {dict get $entry name}] [dict get $chain name]]
-            lset chains $index $chain
-        }
-    }
-    return $chains
-}
-
-proc macro_gap {registers macro} {
-    return [expr {[mean_late_arrival $registers] - [mean_late_arrival $macro] - $::macro_lead}]
-}
 
 # Place and clone the clock gates at their sinks
 # A gate's sinks are halved across their longer side until each group spans at most 300 um and holds at most 32
@@ -266,10 +137,6 @@ read_sdc $env(ROUTE_SDC)
 # nearest net of the same gating domain whose driver arrives within 0.15 ns of its own driver, stands at most half as
 # far, and drives fewer than eight pins. A repeater left without loads is removed.
 set refeed_distance [expr {650 * $dbu}]
-proc pin_arrival {iterm} {
-    return [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-}
-
 # Name a clock net's gating domain: the first driver up the tree that is not a buffer
 proc clock_domain {net} {
     while {1} {
@@ -435,86 +302,26 @@ estimate_parasitics -placement
 
 # Lift the early branches
 # A branch that holds registers more than 0.30 ns (slow, late) ahead of the clock's latest register, and whose own
-# spread is within 0.30 ns, gets delay cells at its input, as far as its own latest register allows. A wider branch
-# is looked at one level down, and each pass starts again from the root. The budget leaves 0.14 ns of the pixel
-# clock's 0.44 ns skew target to legalization and routing.
+# spread is within 0.30 ns, gets delay cells at its input, as far as its own latest register allows. The budget
+# leaves 0.14 ns of the pixel clock's 0.44 ns skew target to legalization and routing. The global route stage judges
+# these lifts again on its own parasitics.
 set skew_budget 0.30
-estimate_parasitics -placement
-
-proc register_arrivals {net} {
-    return [lmap sink [tree_sinks $net] {
-        expr {[is_macro_pin $sink] ? [continue] : [get_property [get_pins [[$sink getInst] getName]/[[$sink getMTerm] getName]] arrival_max_rise]}
-    }]
-}
-
-proc lift_gap {net} {
-    set arrivals [register_arrivals $net]
-    return [expr {min($::lift_floor - [tcl::mathfunc::min {*}$arrivals], $::lift_ceiling - [tcl::mathfunc::max {*}$arrivals])}]
-}
-
-proc find_lifts {net} {
-    set lifts {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|s?lgcp)} [[$inst getMaster] getName]]} {
-            continue
-        }
-        if {[[$iterm getMTerm] getName] ni {A CLK}} {
-            continue
-        }
-        set output [$inst findITerm [expr {[string match *lgcp* [[$inst getMaster] getName]] ? "GCLK" : "X"}]]
-        if {[$output getNet] eq "NULL"} {
-            continue
-        }
-        set arrivals [register_arrivals [$output getNet]]
-        if {![llength $arrivals] || [tcl::mathfunc::min {*}$arrivals] >= $::lift_floor - 0.02} {
-            continue
-        }
-        set low [tcl::mathfunc::min {*}$arrivals]
-        set high [tcl::mathfunc::max {*}$arrivals]
-        if {$high - $low <= $::skew_budget && $::lift_ceiling - $high >= 0.05} {
-            lappend lifts [list $net $iterm [$output getNet]]
-        } else {
-            set lifts [concat $lifts [find_lifts [$output getNet]]]
-        }
-    }
-    return $lifts
-}
-
-# Lift one clock's early branches
-proc lift_branches {clock} {
-    set root [[$::block findBTerm $clock] getNet]
-    set arrivals [register_arrivals $root]
-    set ::lift_ceiling [tcl::mathfunc::max {*}$arrivals]
-    set ::lift_floor [expr {$::lift_ceiling - $::skew_budget}]
-    set before [expr {$::lift_ceiling - [tcl::mathfunc::min {*}$arrivals]}]
-    set lifts 0
-    set cells 0
-    for {set pass 0} {$pass < 4} {incr pass} {
-        set chains {}
-        foreach lift [find_lifts $root] {
-            lassign $lift feed iterm below
-            lappend chains [dict create feed $feed loads [list $iterm] name ${clock}_lift_[incr ::lift_index] \
-                count 0 gap [list lift_gap $below]]
-        }
-        if {![llength $chains]} {
-            break
-        }
-        foreach chain [grow_delays $chains] {
-            incr cells [dict get $chain count]
-        }
-        incr lifts [llength $chains]
-    }
-    set arrivals [register_arrivals $root]
-    puts [format "cts: %s register spread %.3f ns before, %.3f ns after %d lifts with %d delay cells" $clock $before \
-        [expr {[tcl::mathfunc::max {*}$arrivals] - [tcl::mathfunc::min {*}$arrivals]}] $lifts $cells]
-}
-
+set lift_parasitics -placement
+set lift_name lift
 set lift_index 0
-lift_branches pix_clk
+estimate_parasitics -placement
+set root [[$block findBTerm pix_clk] getNet]
+set before [register_arrivals $root]
+lassign [lift_branches pix_clk [tcl::mathfunc::max {*}$before]] lifts cells
+puts [format "cts: pix_clk register spread %.3f ns before, %.3f ns after %d lifts with %d delay cells" \
+    [spread $before] [spread [register_arrivals $root]] $lifts $cells]
 
 # Trim each macro to the lead
 # The registers' mean moves with the lifts, so the trim comes after them.
+proc macro_gap {registers macro} {
+    return [expr {[mean_late_arrival $registers] - [mean_late_arrival $macro] - $::macro_lead}]
+}
+
 estimate_parasitics -placement
 foreach clock [lsort [lmap clock [all_clocks] {get_name $clock}]] {
     set port [get_full_name [lindex [get_property [get_clocks $clock] sources] 0]]
