@@ -308,6 +308,7 @@ estimate_parasitics -placement
 set skew_budget 0.30
 set lift_parasitics -placement
 set lift_name lift
+set lift_macros 1
 set lift_index 0
 estimate_parasitics -placement
 set root [[$block findBTerm pix_clk] getNet]

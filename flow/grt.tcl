@@ -2,6 +2,7 @@
 
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock_report.tcl]
+source [file join [file dirname [info script]] lift.tcl]
 set_thread_count $env(THREADS)
 fconfigure stdout -buffering line
 set out $env(ROUTE_DIR)
@@ -24,6 +25,7 @@ set_estimate_rc
 set_dont_use $kit_dont_use
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set macros [macro_masters]
 
 # Set the routing layers
 # TopMetal2 is left to the chip's grid, and Metal1 to the rails and pin access.
@@ -126,11 +128,104 @@ if {$overflow} {
     error "grt: global route overflows in $overflow cells; see $report and [file join $out congestion.png]"
 }
 
+# Balance the registers on the global route
+# The tree stage balances on the placement estimate, which reads clock wires that detour around the macros short
+# (0.54 ns at bank 3's read registers in run 22), so the registers are balanced again here on the global route. The
+# window is the tree stage's 0.30 ns, centred on the median register, so that the mean stays near its budget. Late
+# branches shed delay cells first and early branches are lifted after, both judged on the global route.
+set start [clock seconds]
+global_route -start_incremental
+
+# Legalise before the first insertion
+# insert_buffer legalises each new cell with the detailed placer's grid, and crashes (SIGFPE in Opendp) when no
+# placement has run in this session. The placement is legal already, so nothing moves.
+detailed_placement
+set skew_budget 0.30
+# A delay cell that the lift swaps through odb leaves the estimate's list of changed nets filled, and the next
+# insertion then stops on EST-0104. Only the placement estimate empties that list, so it runs ahead of every reading.
+set lift_parasitics {-placement -global_routing}
+set lift_name route_lift
+set lift_macros 0
+set lift_index 0
+estimate_parasitics -global_routing
+set root [[$block findBTerm pix_clk] getNet]
+set before [lsort -real [register_arrivals $root]]
+set lift_ceiling [expr {[lindex $before [expr {[llength $before] / 2}]] + $skew_budget / 2}]
+set lift_floor [expr {$lift_ceiling - $skew_budget}]
+
+# Find the delay cells that late branches can shed
+# A buffer or delay cell with a single load within 100 um comes out when registers below it end past the ceiling and
+# none would fall under the floor without it. A cell farther from its load is a repeater, whose removal would leave
+# a long wire to repair. A branch that can't shed as a whole is looked at one level down. Branches that hold a macro
+# clock pin keep their cells, because the macros' lead was trimmed in the tree stage.
+set shed_distance [expr {100 * $dbu}]
+proc near_its_load {inst load} {
+    lassign [[$inst findITerm X] getAvgXY] ok x y
+    lassign [$load getAvgXY] ok lx ly
+    return [expr {abs($x - $lx) + abs($y - $ly) <= $::shed_distance}]
+}
+
+proc find_sheds {net} {
+    set sheds {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|s?lgcp)} $master]} {
+            continue
+        }
+        set below [[$inst findITerm [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]] getNet]
+        if {$below eq "NULL"} {
+            continue
+        }
+        set arrivals [register_arrivals $below]
+        if {![llength $arrivals] || [tcl::mathfunc::max {*}$arrivals] <= $::lift_ceiling} {
+            continue
+        }
+        set loads [lsearch -all -inline -not [lmap load [$below getITerms] {expr {[$load isInputSignal] ? $load : ""}}] ""]
+        if {![string match *lgcp* $master] && [llength $loads] == 1 && ![llength [$below getBTerms]]
+                && [near_its_load $inst [lindex $loads 0]] && ![holds_macro_pin $below]} {
+            set delay [expr {[pin_arrival [lindex $loads 0]] - [pin_arrival $iterm]}]
+            if {[tcl::mathfunc::min {*}$arrivals] - $delay >= $::lift_floor} {
+                lappend sheds [$inst getName]
+                continue
+            }
+        }
+        set sheds [concat $sheds [find_sheds $below]]
+    }
+    return $sheds
+}
+
+# Shed delay from the late branches
+# The cells go through remove_buffers, because cells taken out through odb leave the estimate inconsistent
+# (EST-0104) at the next insertion. remove_buffers with no names strips every buffer, so it runs only on a list that
+# is not empty.
+set shed 0
+for {set pass 0} {$pass < 4} {incr pass} {
+    set sheds [find_sheds $root]
+    if {![llength $sheds]} {
+        break
+    }
+    remove_buffers {*}$sheds
+    estimate_parasitics -global_routing
+    set removed [llength [lsearch -all -inline -not [lmap name $sheds {$block findInst $name}] NULL]]
+    set removed [expr {[llength $sheds] - $removed}]
+    incr shed $removed
+    if {!$removed} {
+        break
+    }
+}
+
+# Lift the early branches
+lassign [lift_branches pix_clk $lift_ceiling] lifts cells
+estimate_parasitics -global_routing
+puts [format "grt: pix_clk register spread %.3f ns before, %.3f ns after %d delay cells shed, %d lifts with %d delay cells" \
+    [spread $before] [spread [register_arrivals $root]] $shed $lifts $cells]
+puts "grt: balancing took [expr {[clock seconds] - $start}] s"
+
 # Repair on the global route
 # Slew and capacitance keep 15% in hand and setup 0.1 ns, because sign-off's extraction lands a few picoseconds
 # worse than this estimate.
 set start [clock seconds]
-global_route -start_incremental
 repair_design -slew_margin 15 -cap_margin 15
 repair_timing -setup -setup_margin 0.1
 repair_timing -hold -hold_margin 0.05

@@ -52,9 +52,16 @@ proc place_near {iterm} {
     return [list [expr {$x / double($::dbu)}] [expr {$y / double($::dbu)}]]
 }
 
+# Estimate the parasitics that the lifts are judged on
+proc estimate_lift_parasitics {} {
+    foreach source $::lift_parasitics {
+        estimate_parasitics $source
+    }
+}
+
 # Grow the delay chains
 # A chain is a dict of feed net, loads, name and a gap command that returns the delay still wanted in ns. The
-# parasitics come from ::lift_parasitics, the placement estimate or the global route.
+# parasitics come from ::lift_parasitics, a list of estimate_parasitics sources run in order.
 proc grow_delays {chains} {
     set cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_4}
     for {set round 0} {$round < 8} {incr round} {
@@ -84,7 +91,7 @@ proc grow_delays {chains} {
             dict set chain tried {}
             lappend grown $chain
         }
-        estimate_parasitics {*}$::lift_parasitics
+        estimate_lift_parasitics
 
         # Step overshooting cells down
         # Every gap is read before any cell changes, because chains on one feed net move each other's arrivals.
@@ -105,7 +112,7 @@ proc grow_delays {chains} {
             if {!$changed} {
                 break
             }
-            estimate_parasitics {*}$::lift_parasitics
+            estimate_lift_parasitics
         }
 
         # Keep the nearest size
@@ -122,7 +129,7 @@ proc grow_delays {chains} {
             lappend next $chain
         }
         if {$changed} {
-            estimate_parasitics {*}$::lift_parasitics
+            estimate_lift_parasitics
         }
         foreach chain $next {
             set index [lsearch -exact [lmap entry $chains {dict get $entry name}] [dict get $chain name]]
@@ -135,11 +142,21 @@ proc grow_delays {chains} {
 # Lift the early branches
 # A branch whose registers all arrive before ::lift_floor, and whose own spread is within ::skew_budget, gets delay
 # cells at its input, as far as its own latest register allows against ::lift_ceiling. A wider branch is looked at
-# one level down, and each pass starts again from the root.
+# one level down, and each pass starts again from the root. With ::lift_macros at 0, a branch that holds a macro
+# clock pin is looked at one level down too, so that the macros keep their lead.
 proc register_arrivals {net} {
     return [lmap sink [tree_sinks $net] {
         expr {[is_macro_pin $sink] ? [continue] : [pin_arrival $sink]}
     }]
+}
+
+proc holds_macro_pin {net} {
+    foreach sink [tree_sinks $net] {
+        if {[is_macro_pin $sink]} {
+            return 1
+        }
+    }
+    return 0
 }
 
 proc lift_gap {net} {
@@ -167,7 +184,8 @@ proc find_lifts {net} {
         }
         set low [tcl::mathfunc::min {*}$arrivals]
         set high [tcl::mathfunc::max {*}$arrivals]
-        if {$high - $low <= $::skew_budget && $::lift_ceiling - $high >= 0.05} {
+        if {$high - $low <= $::skew_budget && $::lift_ceiling - $high >= 0.05
+                && ($::lift_macros || ![holds_macro_pin [$output getNet]])} {
             lappend lifts [list $net $iterm [$output getNet]]
         } else {
             set lifts [concat $lifts [find_lifts [$output getNet]]]

@@ -31,7 +31,7 @@ endef
 # Stamp each stage's inputs
 ROUTE_COMMON := flow/kit.tcl flow/clock_report.tcl $(SDC)
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/cts.sha256,flow/cts.tcl flow/lift.tcl $(ROUTE_COMMON)))
-$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl flow/channels.tcl flow/gds.py $(ROUTE_COMMON)))
+$(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/grt.sha256,flow/grt.tcl flow/lift.tcl flow/channels.tcl flow/gds.py $(ROUTE_COMMON)))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/drt.sha256,flow/drt.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/finish.sha256,flow/finish.tcl flow/kit.tcl))
 $(eval $(call content_stamp,$(ROUTE_BUILD)/stamps/gds.sha256,flow/gds.py))
