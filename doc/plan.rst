@@ -75,7 +75,14 @@ query.
    and drives fewer than eight pins. The builder had fed two ``fab_clk`` leaves of the southern slice from a branch
    buffer 1.4 mm north, and their registers came 0.5 ns after the clock's mean; seven loads move on this placement.
 5. Branches whose registers all arrive more than 0.30 ns (slow, with the derates) before the clock's latest register
-   get delay cells at their input, from the root down, as far as their own latest register allows.
+   get delay cells at their input, from the root down, as far as their own latest register allows. Every branch's
+   gap is read before any delay cell changes, because branches on one net move each other's arrivals.
+
+The global route stage balances the ``pix_clk`` registers once more, on the global route's parasitics, in a 0.30 ns
+window centred on the median register. A late branch first sheds a buffer or delay cell that stands within 100 um of
+its single load, then takes faster cells at its top, as long as none of its registers falls under the window. Early
+branches are lifted as in step 5. Branches that hold an SRAM clock pin keep their cells, so that the SRAM lead of
+step 2 stands.
 
 The insertion budget of ``pix_clk`` at slow, without derates, is 3.0 ns on average at the registers with at most
 0.44 ns between the earliest and the latest. The clock pin lies on the west edge, 591 um up, and the sinks' centre
@@ -116,12 +123,13 @@ these clocks, because every port budget counts from that mean. Step 4 keeps leav
 reason, and the closure ECO's first round splits any clock wire still over 600 um with a buffer halfway; the later
 rounds extract that buffer and repair hold around it.
 
-The register skew of ``pix_clk`` is set less by the tree as built than by how far the placement estimate, on which
-the builder and the lift balance it, stands from the extracted layout. On run 17's routed database the estimate puts
-the registers 0.21 ns later on average than the extraction, with a standard deviation of 0.056 ns, and the
-difference runs from -0.10 ns on one cache bank's gated read registers to +0.38 ns on another's. Between the 1st and the 99th percentile the registers span 0.29 ns on the
-estimate and 0.53 ns on the extraction. Balancing on extracted parasitics, after the detailed route, is the next step
-for the 0.44 ns target.
+The register skew of ``pix_clk`` is set less by the tree as built than by how far the estimate that it is balanced
+on stands from the extracted layout. The cache banks' read registers sit between the macros, and their clock wires
+detour around them: on run 22's routed database a 518 um leaf net carried 0.28 pF of wire. The placement estimate
+reads such wires short, so it put the registers 0.19 ns later on average than the extraction, with a standard
+deviation of 0.078 ns, and bank 3's read registers up to 0.54 ns early. The global route follows the detours. It put
+every register later than the extraction, 0.35 ns on average with a standard deviation of 0.057 ns, which is why
+the second balancing runs there.
 
 Pipeline
 --------

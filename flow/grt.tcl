@@ -153,6 +153,26 @@ set before [lsort -real [register_arrivals $root]]
 set lift_ceiling [expr {[lindex $before [expr {[llength $before] / 2}]] + $skew_budget / 2}]
 set lift_floor [expr {$lift_ceiling - $skew_budget}]
 
+# Read the branch that a clock cell's input drives
+# Returns the cell, its master, its output net and that net's register arrivals, or nothing when the branch ends
+# within the ceiling.
+proc late_branch {iterm} {
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|s?lgcp)} $master]} {
+        return {}
+    }
+    set below [[$inst findITerm [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]] getNet]
+    if {$below eq "NULL"} {
+        return {}
+    }
+    set arrivals [register_arrivals $below]
+    if {![llength $arrivals] || [tcl::mathfunc::max {*}$arrivals] <= $::lift_ceiling} {
+        return {}
+    }
+    return [list $inst $master $below $arrivals]
+}
+
 # Find the delay cells that late branches can shed
 # A buffer or delay cell with a single load within 100 um comes out when registers below it end past the ceiling and
 # none would fall under the floor without it. A cell farther from its load is a repeater, whose removal would leave
@@ -168,19 +188,11 @@ proc near_its_load {inst load} {
 proc find_sheds {net} {
     set sheds {}
     foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        set master [[$inst getMaster] getName]
-        if {![$iterm isInputSignal] || ![regexp {^sg13g2_(buf|dlygate|s?lgcp)} $master]} {
+        set branch [late_branch $iterm]
+        if {![llength $branch]} {
             continue
         }
-        set below [[$inst findITerm [expr {[string match *lgcp* $master] ? "GCLK" : "X"}]] getNet]
-        if {$below eq "NULL"} {
-            continue
-        }
-        set arrivals [register_arrivals $below]
-        if {![llength $arrivals] || [tcl::mathfunc::max {*}$arrivals] <= $::lift_ceiling} {
-            continue
-        }
+        lassign $branch inst master below arrivals
         set loads [lsearch -all -inline -not [lmap load [$below getITerms] {expr {[$load isInputSignal] ? $load : ""}}] ""]
         if {![string match *lgcp* $master] && [llength $loads] == 1 && ![llength [$below getBTerms]]
                 && [near_its_load $inst [lindex $loads 0]] && ![holds_macro_pin $below]} {
@@ -205,21 +217,76 @@ for {set pass 0} {$pass < 4} {incr pass} {
     if {![llength $sheds]} {
         break
     }
+    set count [llength [$block getInsts]]
     remove_buffers {*}$sheds
     estimate_parasitics -global_routing
-    set removed [llength [lsearch -all -inline -not [lmap name $sheds {$block findInst $name}] NULL]]
-    set removed [expr {[llength $sheds] - $removed}]
+    set removed [expr {$count - [llength [$block getInsts]]}]
     incr shed $removed
     if {!$removed} {
         break
     }
 }
 
+# Find the late branches that a faster cell can speed up
+# A branch that ends past the ceiling, with every register at least 0.02 ns over the floor, can take a faster cell
+# at its top. The cells run from the slowest delay cell to the largest buffer, and a branch whose top cell is already
+# the fastest, or a clock gate, is looked at one level down.
+set speed_cells {sg13g2_dlygate4sd3_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd1_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8
+    sg13g2_buf_16}
+proc find_speedups {net} {
+    set speedups {}
+    foreach iterm [$net getITerms] {
+        set branch [late_branch $iterm]
+        if {![llength $branch]} {
+            continue
+        }
+        lassign $branch inst master below arrivals
+        set size [lsearch -exact $::speed_cells $master]
+        if {$size >= 0 && $size + 1 < [llength $::speed_cells] && [tcl::mathfunc::min {*}$arrivals] >= $::lift_floor + 0.02
+                && ![dict exists $::held [$inst getName]] && ![holds_macro_pin $below]} {
+            lappend speedups [list $inst $below $size]
+            continue
+        }
+        set speedups [concat $speedups [find_speedups $below]]
+    }
+    return $speedups
+}
+
+# Speed up the late branches
+# Every branch steps one cell faster in a pass, and a step that takes a register of its branch under the floor is
+# taken back and not tried again.
+set held {}
+set faster 0
+for {set pass 0} {$pass < 6} {incr pass} {
+    set speedups [find_speedups $root]
+    if {![llength $speedups]} {
+        break
+    }
+    foreach speedup $speedups {
+        lassign $speedup inst below size
+        $inst swapMaster [[ord::get_db] findMaster [lindex $speed_cells $size+1]]
+    }
+    estimate_lift_parasitics
+    set undone 0
+    foreach speedup $speedups {
+        lassign $speedup inst below size
+        if {[tcl::mathfunc::min {*}[register_arrivals $below]] < $lift_floor} {
+            $inst swapMaster [[ord::get_db] findMaster [lindex $speed_cells $size]]
+            dict set held [$inst getName] 1
+            incr undone
+        }
+    }
+    if {$undone} {
+        estimate_lift_parasitics
+    }
+    incr faster [expr {[llength $speedups] - $undone}]
+}
+
 # Lift the early branches
 lassign [lift_branches pix_clk $lift_ceiling] lifts cells
 estimate_parasitics -global_routing
-puts [format "grt: pix_clk register spread %.3f ns before, %.3f ns after %d delay cells shed, %d lifts with %d delay cells" \
-    [spread $before] [spread [register_arrivals $root]] $shed $lifts $cells]
+puts [format "grt: pix_clk register spread %.3f ns before, %.3f ns after %d delay cells shed, %d cells made faster, %d lifts with %d delay cells" \
+    [spread $before] [spread [register_arrivals $root]] $shed $faster $lifts $cells]
 puts "grt: balancing took [expr {[clock seconds] - $start}] s"
 
 # Repair on the global route
