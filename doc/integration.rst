@@ -3,7 +3,7 @@ Simancas-TVF integration notes
 
 You place ``simancas_tvf`` as one hardened block of 1942.56 x 2328.48 um. These notes give what the chip top must
 provide and what it gets. The ports and registers are in the interface document, and the floorplan and clocking in
-the plan. Every figure below comes from run 22 (commit 2bc4290), the ``make signoff`` of the fetch reuse, unless another run
+the plan. Every figure below comes from run 23 (commit c6cb460), the ``make signoff`` of release 1.4, unless another run
 is named. Release 1.1 keeps release 1.0.1's outline, pins, macros and power grid, and rebuilds the clock
 trees and everything after them.
 
@@ -84,7 +84,7 @@ constraints: the same clocks and uncertainty, ``sg13g2_buf_4`` drivers, 10 fF lo
 reference register's clock arrival, late for setup and early for hold, as sign-off counts it. The views stage fails
 where a model reads better than the block by more than 5 ps. The worst slack of each interface at slow, in ns:
 
-.. list-table:: Slow corner, run 22
+.. list-table:: Slow corner, run 23
    :header-rows: 1
 
    * - interface
@@ -95,61 +95,61 @@ where a model reads better than the block by more than 5 ps. The worst slack of 
      - model hold
    * - ``thermal_*`` in
      - 11
-     - 0.293
-     - 0.293
-     - 0.336
-     - 0.336
+     - 0.622
+     - 0.622
+     - 0.400
+     - 0.400
    * - ``visible_*`` in
      - 33
-     - 0.301
-     - 0.301
-     - 0.385
-     - 0.385
+     - 0.334
+     - 0.334
+     - 0.439
+     - 0.439
    * - ``fused_*`` out
      - 11
-     - 3.467
-     - 3.467
-     - 0.469
-     - 0.469
+     - 3.303
+     - 3.303
+     - 0.508
+     - 0.508
    * - ``dma_in_*`` in
      - 145
-     - 0.323
-     - 0.323
-     - 0.284
-     - 0.284
+     - 0.088
+     - 0.088
+     - 0.291
+     - 0.291
    * - ``dma_out_*`` out
      - 145
-     - 1.617
-     - 1.619
-     - 0.428
-     - 0.427
+     - 2.265
+     - 2.266
+     - 0.415
+     - 0.414
    * - ``bist_*`` in
      - 145
-     - 0.749
-     - 0.749
-     - 0.444
-     - 0.444
+     - 0.350
+     - 0.350
+     - 0.486
+     - 0.486
    * - ``bist_*`` out
      - 65
-     - 2.665
-     - 2.666
-     - 0.457
-     - 0.457
+     - 2.504
+     - 2.504
+     - 0.447
+     - 0.447
    * - ``reg_*`` in
      - 42
-     - 16.044
-     - 16.044
-     - 0.361
-     - 0.361
+     - 15.095
+     - 15.095
+     - 0.358
+     - 0.358
    * - ``reg_*`` out
      - 33
-     - 21.972
-     - 21.972
-     - 0.387
-     - 0.387
+     - 21.979
+     - 21.979
+     - 0.476
+     - 0.476
 
 The models agree with the block within 1 ps at every interface, check and corner (``build/reports/ports.txt``), at
-run 22 as at runs 15, 17, 18 and 19.
+run 23 as at runs 15, 17, 18, 19 and 22.
 
 The models of release 1.0 (run 14) read ``pix_clk`` input setup up to 0.37 ns better than the block. One path shows
 why, ``thermal_valid`` rising to ``u_input.port_x_last_reg`` at slow. The block's slack is 0.584 ns, and release
@@ -196,7 +196,7 @@ Clocks
 against the block's insertion delay, which ``make insertion-report`` gives at each corner without OCV derates, from
 the clock port to the register and SRAM clock pins:
 
-.. list-table:: Insertion delay (ns), run 22
+.. list-table:: Insertion delay (ns), run 23
    :header-rows: 1
 
    * - clock
@@ -206,28 +206,28 @@ the clock port to the register and SRAM clock pins:
      - fast min / mean / max
    * - ``pix_clk``
      - 8,897 registers
-     - 2.581 / 2.919 / 3.722
-     - 1.609 / 1.816 / 2.295
-     - 1.066 / 1.203 / 1.491
+     - 2.449 / 2.702 / 3.163
+     - 1.528 / 1.679 / 1.972
+     - 1.006 / 1.107 / 1.297
    * - ``pix_clk``
      - 10 SRAMs (20 clock pins)
-     - 2.141 / 2.417 / 2.598
-     - 1.340 / 1.530 / 1.660
-     - 0.893 / 1.030 / 1.122
+     - 1.942 / 2.175 / 2.396
+     - 1.214 / 1.388 / 1.554
+     - 0.803 / 0.940 / 1.068
    * - ``fab_clk``
      - 584 registers
-     - 1.297 / 1.338 / 1.435
-     - 0.831 / 0.858 / 0.911
-     - 0.566 / 0.585 / 0.609
+     - 1.319 / 1.371 / 1.549
+     - 0.853 / 0.886 / 0.993
+     - 0.584 / 0.607 / 0.671
    * - ``cfg_clk``
      - 998 registers
-     - 1.074 / 1.258 / 1.333
-     - 0.667 / 0.779 / 0.818
-     - 0.439 / 0.509 / 0.524
+     - 1.020 / 1.187 / 1.259
+     - 0.630 / 0.734 / 0.775
+     - 0.412 / 0.479 / 0.499
 
 The SRAMs are clocked about 0.5 ns ahead of the registers' mean at slow on purpose, so that each read has more of the
 period. Release 1.0.1 (run 15) reached the ``pix_clk`` registers at 3.352 / 3.620 / 3.801 ns at slow, so a top
-balanced to release 1.0.1 must take about 0.7 ns out of its ``pix_clk`` path to this block.
+balanced to release 1.0.1 must take about 0.9 ns out of its ``pix_clk`` path to this block.
 
 Port budgets
 ------------
@@ -286,7 +286,7 @@ whose straps must cross the stripes and connect to them with vias.
 The block's static IR drop was measured from feed points where horizontal TopMetal2 straps cross the stripes. The
 straps are assumed to alternate between ``VDD`` and ``VSS`` every 100 um, so each net has a strap every 200 um, the
 first ``VDD`` strap 100 um and the first ``VSS`` strap 200 um above the core's bottom edge. With that grid the block
-drops 1.74 mV (0.145%) on ``VDD`` and 1.04 mV (0.087%) on ``VSS`` on the sustained workload at typical, which leaves
+drops 1.14 mV (0.095%) on ``VDD`` and 1.03 mV (0.086%) on ``VSS`` on the sustained workload at typical, which leaves
 the rest of the 3% budget per rail to the chip's straps, bumps and package. A strap pitch wider than 200 um gives a
 larger drop inside the block.
 

@@ -245,6 +245,16 @@ what followed.
      - 0
      - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
      - 1,197,260 finished
+   * - 23
+     - c6cb460 (RTL a00aa2f)
+     - every stage from synthesis, the tree balanced again at the global route, three ECO rounds, the whole
+       sign-off run: SIGNOFF PASS; ``pix_clk`` register skew 0.714 ns against the project's 0.44
+     - +0.088 at slow on sign-off's extraction
+     - 0
+     - +0.052 (fast)
+     - 0
+     - 0 after the detailed route and each ECO round; 0 DRC markers, 0 LVS and routing errors, 0 antenna nets
+     - 1,191,490 finished
 
 Records
 -------
@@ -275,3 +285,5 @@ Records
 - ``19_narrow_band.rst``: run 19, the narrow-band mend laid out from an empty build folder, and the sign-off run
 - ``20_fetch_reuse.rst``: runs 20 to 22, fetch reuse and the exact write pick laid out, the capacitance misses of
   runs 20 and 21 and the ECO sizing that clears them, and the sign-off runs
+- ``23_row_closing.rst``: run 23, admission on the row-closing choice and the tree balanced again at the global route,
+  laid out from synthesis, the sign-off run and where the register skew now comes from
